@@ -1,0 +1,390 @@
+Wallisite-WFQ specification
+===========================
+
+Wallisite-WFQ is the scheduler of one 50 Gb/s egress port of the switch
+traffic manager. It keeps a finish tag for each of 4,096 flows and grants,
+at most every six cycles, the eligible flow with the smallest tag. This is
+self-clocked fair queueing: the virtual time V is the last winner's tag. A
+12.8 Tb/s switch carries 256 of these slices. The block is built in ASAP7 for
+850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C).
+
+The ports, packet formats and registers are in the interface document
+(Wallisite-WFQ interface). This document says how the block works inside,
+which is what the RTL, the reference model and the floorplan are built from.
+
+Sizes
+-----
+
+================================  ==========================================
+item                              value
+================================  ==========================================
+flows                             4,096, numbered ``f[11:0]``
+groups (``GROUPS``)               128 of 32 flows, ``f[11:5]``
+tag banks                         8 of ``fakeram_256x64``, bank ``f[3:1]``
+tag bank address                  ``f[11:4]`` (group and row ``f[4]``)
+tag entry                         32 bits, two to a word, half ``f[0]``
+weight banks                      2 of ``fakeram_256x128``, bank ``f[11]``
+weight address and lane           row ``f[10:3]``, lane ``f[2:0]``
+selection leaves                  128, one per group, in flip-flops
+selection loop                    6 cycles, 141.7 M grants/s at 850 MHz
+================================  ==========================================
+
+A group is the same two rows in all eight tag banks, so two row reads return
+all 32 of its entries. With ``GROUPS = 64`` a group would be four rows
+(``f[11:6]``, row ``f[5:4]``), the loop would take 8 cycles and the rate would
+fall to 106 M grants/s, below the 141 M grants/s that the block must sustain.
+The first synthesis decides (see the runs record).
+
+The rate follows from the loop: 850 MHz / 6 = 141.7 M grants/s, against
+74.4 M frames/s of 64-byte frames at 50 Gb/s (84 bytes on the wire with
+preamble and gap).
+
+Tag entry
+---------
+
+========  ==========  ==============================================
+bits      field       meaning
+========  ==========  ==============================================
+[31:8]    tag         24-bit finish tag
+[7:2]     epoch       extends the tag to 30 bits for the ``max`` rule
+[1]       in flight   granted, dequeue response due
+[0]       backlogged  the flow has a head packet
+========  ==========  ==============================================
+
+Bits [31:2] together are the 30-bit tag ``T = {epoch, tag}``. The low half of
+a word (bits [31:0]) is the even flow ``f[0] = 0``. A flow is eligible when it
+is backlogged and not in flight.
+
+Tag arithmetic
+--------------
+
+All tag arithmetic is modulo 2\ :sup:`30`. We say that ``a`` is ahead of
+``b`` when ``(a - b) mod 2^30`` is nonzero and below 2\ :sup:`29`, and
+``max(a, b)`` is ``a`` if ``a`` is ahead of ``b``, else ``b``.
+
+The increment of a packet is::
+
+    increment = ceil(length x weight / 2^11)
+
+with the 14-bit length (0 taken as 1) and the 16-bit reciprocal weight. It is
+at least 1 and at most 524,248 (just under 2\ :sup:`19`). A reciprocal weight
+of 2048 gives one tag unit per byte. Configuration refuses a reciprocal
+weight of 0, which would give flows a zero increment and let them starve the
+rest.
+
+The block keeps two times. V is the last winner's 30-bit tag. Vmax is the
+highest V reached: after each grant, Vmax takes the new V if the new V is
+ahead of it. V can move backwards, because a flow that was in flight for a
+long time may come back with a tag below the last winner's.
+
+==========================================  ==============================
+command                                     new tag
+==========================================  ==============================
+event, flow idle                            ``max(T, V) + increment``
+dequeue response with a length, in flight   ``max(T, Vmax - 2^21) + increment``
+dequeue response, empty                     unchanged, flow idle
+scrub, flow not eligible and T more than    ``Vmax - 2^26``
+2^27 behind Vmax
+==========================================  ==============================
+
+The floor on responses acts only on a flow that has fallen 2\ :sup:`21`
+behind Vmax (four maximum increments). It is taken from Vmax rather than V,
+so that a run of late responses, each winning and pulling V down, cannot
+pull the floor down with it. Without that, three late responses in a row can
+leave a backlogged flow more than 2\ :sup:`23` ahead of V.
+
+Keys
+~~~~
+
+Tags compare modulo 2\ :sup:`24` in both trees, on 24-bit keys that are
+plain unsigned numbers::
+
+    key = {tag[23:22] - (Vmax[23:22] - 1), tag[21:0]}
+
+The 2-bit subtract rebases the tag on the quarter of the tag space that Vmax
+is in. Keys keep the modular order of every pair of tags that lie in
+``[Vmax - 2^22, Vmax + 2^23)``. Every live tag (eligible or in flight with a
+response pending) lies in ``[Vmax - 2^21 - 2^20, Vmax + 2^20]``:
+
+* a response sets at least ``Vmax - 2^21 + 1``,
+* an event sets at least ``V + 1``, and V is a winner's tag, which is at
+  least ``Vmax - 2^21`` when it wins,
+* every new tag is at most ``max(T, V) + 2^19``, and an old tag is at most
+  ``Vmax + 2^19``.
+
+The extra 2\ :sup:`20` below covers Vmax moving on while a command is in the
+pipeline. For example, with Vmax = 0x0FF_FFF0, the key base is quarter 3, a
+tag 0x100_0010 (just past the wrap of the 24-bit tag) gets key 0x40_0010 and
+a tag 0xFF_FF00 gets key 0x3F_FF00, so the second is served first, as its
+modular order says.
+
+Epochs and the scrub
+~~~~~~~~~~~~~~~~~~~~
+
+An idle flow's tag is not live, and once Vmax has moved 2\ :sup:`29` past it,
+``max(T, V)`` would read it as ahead. The scrub prevents this. It reads one
+address of every tag bank every second frame, so every entry is visited at
+least once every 512 frames, and at most 512 grants. Every entry that is
+not eligible and lies more than 2\ :sup:`27` behind Vmax (that is,
+``(Vmax - T) mod 2^30`` is above 2\ :sup:`27` and below 2\ :sup:`29`) gets
+``T = Vmax - 2^26``. The scrub writes the word back only if it changed an
+entry.
+
+Vmax moves by at most 2\ :sup:`19` a grant on average, plus one extra
+2\ :sup:`19` at most, so in 512 grants it moves at most about 2\ :sup:`28`,
+and no entry ever lags by 2\ :sup:`29`. The scrub covers flows in flight too,
+because a response can be late by any amount. ``Vmax - 2^26`` is below both
+V and the response floor, so a scrubbed tag gives the same result as the
+original one: an event takes ``max(T, V) = V`` and a response takes the
+floor.
+
+The selection loop
+------------------
+
+The loop is six cycles from one selection to the next, including the
+winner's group rescan. A free-running frame counter numbers the cycles 1 to
+6 from the end of the initialisation sweep. Each frame starts one selection.
+
+=====  ===================================================================
+cycle  work
+=====  ===================================================================
+1      leaf flip-flops, with the last winner's group masked, give keys;
+       tree levels 1 to 3 (128 to 16); the final compare of the last
+       rescan (row 0 minimum against row 1 minimum) into the bypass
+       register
+2      tree levels 4 to 6 (16 to 2, one candidate per half); the bypass
+       value is written into its leaf
+3      the bypass candidate is merged into its half; the root compares the
+       halves; the winner register is loaded; row-0 address of the winner's
+       group to all eight tag banks
+4      row-0 data (16 entries), winner and ineligible entries masked, rescan
+       levels 1 and 2; row-1 address
+5      row-1 data, its levels 1 and 2; row 0 down to one minimum; V and the
+       grant from the winner's entry
+6      row 1 down to one minimum; both row minima registered beside the
+       rescan tree
+=====  ===================================================================
+
+A selection yields a winner only if the grant queue has room for it and some
+flow is eligible. A frame without a winner does no rescan and masks nothing
+in the next frame.
+
+The next selection cannot start before cycle 1 of the next frame, because
+the winner's group minimum is known only when its rescan ends. The fresh
+minimum does not go back into the leaves inside the loop. It waits in the
+bypass register near the root, joins the next selection at the root while
+its stale leaf is masked, and is written into the leaf in cycle 2, outside
+the loop.
+
+Compare-and-mux
+~~~~~~~~~~~~~~~
+
+Each node of both trees takes two candidates (valid, key, index) and passes
+on the smaller key. An invalid candidate loses, and equal keys go to the
+left input, which always holds the lower flow numbers. Every node is an
+MSB-first carry-select compare-and-mux, after the reference paper on
+comparator trees for weighted fair queueing: the key is split into 4-bit
+digits from the top, each digit of the output depends only on that digit and
+the digits above it, and so the next level can start on its top digits
+before this level has settled its low ones. The index, which needs the whole
+compare, arrives last and has the least depth after it.
+
+The root node, ``wfq_select_root``, is a module of its own. Its key-equal
+term, which the compare computes anyway, is kept through synthesis so that a
+later stepping can alternate ties between the two halves from spare gates.
+Ties go to the lower half. The root keeps at least 100 ps of setup slack.
+
+Bypass and leaf masking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bypass candidate belongs to one group, which is in one half (groups 0 to
+63 or 64 to 127). In cycle 3 it is compared with that half's tree output,
+which cannot come from the same group because its leaf was masked. A tie of
+keys there goes to the lower group number.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS an LVT flop leaves about 965 ps of logic a cycle after clock-to-output
+(about 100 ps), setup (33 ps), the 35 ps uncertainty and 5% OCV; with RVT
+flops it is 930 ps. A plain 24-bit compare-and-mux level takes about 370 ps
+in LVT, so three levels in series do not fit in cycle 1. The carry-select
+levels overlap, and three of them cost roughly one compare plus two 4-bit
+digit steps. Cycle 3 carries the bypass compare, the root, the winner
+register and the address fan-out to eight banks, and is the hardest. The SRAM
+read (218 ps, 240 ps with the 10% derate of a typical-only view) starts
+cycles 4 and 5, and the first rescan level sits at each bank's output pins,
+so that 32 bits rather than 64 leave each bank.
+
+Bank schedule
+-------------
+
+Each tag bank has one port and follows the frame.
+
+=====  ==================================================================
+slot   use
+=====  ==================================================================
+1, 2   free
+3      loop read of row 0 (only if the frame has a winner)
+4      loop read of row 1 (only if the frame has a winner)
+5      the winner's in-flight write if its row is 0, else free
+6      the winner's in-flight write if its row is 1, else free
+=====  ==================================================================
+
+Slots 3 and 4 are kept for the loop in every frame, since the winner is known
+only at the end of cycle 3. Free slots serve, in order of priority:
+
+1. the write of a read-modify-write whose new word is ready,
+2. the scrub read (in slot 1 of every second frame),
+3. the read of the update at the head of the bank's queue.
+
+An update reads its word, computes the new tag, writes the word and then
+sends the entry to its group's leaf (the leaf merge). Updates come from
+dequeue responses and events, one a cycle at most, after the increment has
+been computed. An entry read from configuration also goes through the bank
+queue and reads without writing. The rules below keep the leaves exact.
+
+1. The winner's in-flight bit is written in slot 5 or 6 from the word that
+   the loop has just read, and never waits. A read-modify-write of the same
+   word that read it before that write (and writes after it) sets the bit in
+   its own write. In slot 5 of a frame whose winner is in row 1, no other
+   write may go to the winner's word, because the winner's write in slot 6
+   would overwrite it. The next rescan also masks the previous winner.
+2. An address has at most one read-modify-write in flight. The queue head
+   waits while its address is locked, and so does the scrub.
+3. A leaf merge is dropped if a loop read of its row came after its row
+   write. When a frame's winner is known (cycle 4), every merge of the
+   winner's group that is waiting or in progress is dropped, since the
+   rescan read both rows after those writes and its minimum already holds
+   them.
+4. From cycle 4 of a frame with a winner to cycle 2 of the next frame, no
+   merge of the winner's group starts, because the rescan's value is about to
+   overwrite that leaf. Merges of the group whose row writes came after the
+   loop reads wait, and run after the bypass value has been written.
+5. Commands on one flow take effect in the order in which they were
+   accepted, and in the same cycle a dequeue response goes before an event.
+   Configuration never blocks events or responses.
+6. A flow takes part in every selection that starts after its leaf merge
+   ends, and in no earlier one unless a rescan found it.
+
+Rule 3 closes a case in which a flow was granted twice: without it, a merge
+held back by a rescan that had already found the flow could put the flow's
+old tag back into the leaf after the flow had won from the bypass.
+
+A merge reads the leaf of its group through a shared 128-to-1 mux, compares
+the entry's key with the leaf's, and writes the leaf in the third cycle if
+the entry is smaller (or the leaf is empty). If the leaf was written in
+between, the merge runs again.
+
+Continuously backlogged flows need three slots of a bank for each grant (the
+winner's write and the response's read and write), and a bank has four free
+slots a frame, so 141 M grants/s holds even when every active flow sits in
+one tag bank. The scrub takes two more slots every second frame and only
+when it changes something. With single-packet flows, each grant also brings
+an event, and one bank then limits the rate to about 100 M grants/s, still
+above line rate.
+
+Every command takes part in the selections that start 128 cycles or more
+after it was accepted. The bound holds while its bank queue keeps up, which
+the slot budget above ensures for the traffic that the interface allows.
+
+Intake and tag update
+---------------------
+
+Each inbound interface has a two-entry skid buffer, so that its ready comes
+from a register. Dequeue responses and events merge into one command stream,
+one command a cycle, response first. A command reads its flow's reciprocal
+weight (one cycle), computes the increment in two pipeline stages and joins
+the queue of its tag bank. When that queue is full, the stream stops and the
+skid buffers fill.
+
+Configuration weight writes and reads use the weight banks in cycles in which
+no command reads them. A weight write is a read-modify-write of the 128-bit
+row, since the macros have no write mask.
+
+The third stage of the tag update applies the tag rule to the word that the
+bank has read, with the V and Vmax of that cycle.
+
+Grants and replies
+------------------
+
+The winner's 30-bit tag comes from its entry, read by the loop in cycle 4
+or 5, and becomes V at the end of cycle 5, when the grant enters the grant
+queue. Vmax and the key base follow a cycle later. The grant queue holds
+four grants. Replies have a queue of four as well, and a configuration packet
+is accepted only when a reply place is free.
+
+Drops and counters
+------------------
+
+An event for a flow that is not idle and a response for a flow that is not
+in flight are dropped in the bank's read-modify-write, which writes the word
+back unchanged and counts the drop. Refused configuration packets (weight 0,
+unknown operation or register) are counted too. The counters saturate at
+65,535.
+
+Status bits 3 to 1 read 0 through kept tie cells beside the reply mux, so that
+a later metal-only stepping can connect a flag there.
+
+Reset
+-----
+
+There is one clock domain. ``rst_n`` is asynchronous at the pin and passes a
+two-flop synchroniser (``wfq_sync``), so every register inside has a
+synchronous reset. ASAP7 has no scan flop with an asynchronous reset, so this
+keeps every flop scannable.
+
+A reset clears the skid buffers, queues, leaves, the bank and merge state, V,
+Vmax, the counters and the grant and reply queues. After it ends the
+sequencer sweeps all 256 addresses, one a cycle: every tag word is written
+to 0 (tag 0, epoch 0, idle) and every weight row to eight weights of 2048.
+No ready or valid output is high during reset or the sweep. The frame
+counter starts at cycle 1 when the sweep ends.
+
+Clocks, scan and power
+----------------------
+
+``clk`` is the only clock. In functional mode it is ``core_clk`` at
+1.176 ns; in shift mode the tester drives it at 10 ns as ``shift_clk``. The
+leaf registers of each group share a clock gate (``wfq_clock_gate``, an ICG
+sized for its 30 flops, ICGx2 or larger), enabled by a bypass or merge write
+to that leaf. The gate's test enable is ``scan_en``, so every flop shifts.
+The SRAM clock pins hang on the register tree, not on a separate macro tree.
+
+The flow swaps in scan flops (``SDFHx1``) after the floorplan and stitches
+about 16 chains of at most 420 flops by location after global placement.
+
+The power grid has M1 and M2 followpin rails, straps on M5 and M6, and
+straps on M8 and M9, which are the block's supply pins. Every third M7 track
+is kept free of our wires and vias for the traffic manager's descriptor bus.
+The static IR drop budget is 2% of the supply on each rail, with 3 mW for a
+tag bank and 5 mW for a weight bank.
+
+Floorplan
+---------
+
+The core is a rectangle, 1.3 times as wide as it is high, sized for 46%
+utilisation of cells and macros. The ten macros take 8 x 702 + 2 x 1,404
+= 8,427 um\ :sup:`2`. With cells counted at 0.12 um\ :sup:`2` each until
+the first synthesis, 50,000 cells take 6,000 um\ :sup:`2`, so the core is
+(6,000 + 8,427) / 0.46 = 31,360 um\ :sup:`2`, about 202 by 155 um.
+
+==========================  ==================================================
+region                      contents
+==========================  ==================================================
+west strip, 38 um           intake, grant and reply registers, by the pins
+north band, top 84 um       weight banks as a mirrored pair, then the tag
+                            banks in two stacks of two per column and two
+                            mirrored pairs of columns, pins facing 15 um
+                            channels
+bank channels               pin buffers, hold buffers, write-data registers,
+                            first rescan level
+below the tag banks         rest of the rescan tree
+south-east                  leaf flip-flops and the selection tree
+below the weight banks      tag update and weight logic
+==========================  ==================================================
+
+The macros stand upright (R0 or MY), since their pins are on M4 along one
+edge. Functional pins are on the west edge, facing the queue manager, and
+scan pins on the south edge. Spare cell groups sit on a grid of at most
+20 um, with one beside the root.

@@ -1,0 +1,29 @@
+include = "signoff/wfq_slice.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb = "build/flow/results/6_final.odb"
+gds = "build/flow/results/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wfq_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wfq_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
