@@ -128,6 +128,8 @@ bits       field      meaning
 [63:60]    op         operation, below
 =========  =========  ===========================================
 
+Bits not listed for an operation are ignored.
+
 ====  ===============  ===========================================================
 op    name             action
 ====  ===============  ===========================================================
@@ -167,7 +169,9 @@ reg   name                contents
 3     refused packets     configuration packets refused, 16 bits, saturating
 4     virtual time        V, the last winner's 30-bit tag
 5     highest time        Vmax, the highest V reached, 30 bits
-6     grant count         grants issued, 32 bits, wrapping
+6     grant count         grants transferred on the grant port, 32 bits,
+                          wrapping; a transfer counts from the second cycle
+                          after it
 else  --                  refused (result 2)
 ====  ==================  ====================================================
 
@@ -184,9 +188,11 @@ bits       field   meaning
 [63:42]    --      0
 =========  ======  ===========================================
 
-Grants leave in the order of selection through a queue of four. The
-scheduler starts a selection only while that queue has room for its grant, so
-``gnt_ready`` held low stops selection and nothing else. A grant reaches
+Grants leave in the order of selection through a queue of four. A selection
+takes its winner only if the queue has room for the grant in cycle 3 of the
+selection's frame, so ``gnt_ready`` held low stops selection and nothing
+else. A grant behind others in the queue reaches ``gnt_valid`` in the cycle
+after the grant ahead of it is transferred. A grant reaches
 ``gnt_valid`` at most 8 cycles after its selection starts when the queue is
 empty.
 
@@ -220,9 +226,11 @@ Reset
 -----
 
 ``rst_n`` may be asserted at any time, without a clock. It is synchronised
-inside, and its release takes effect two or three rising edges after the pin
-rises. While reset is asserted, and then for the 256-cycle initialisation
-sweep that follows, every ready and valid output of the block is low. The
+inside, so both its assertion and its release take effect two or three rising
+edges after the pin changes. From then on while reset is asserted, and for
+the 256-cycle initialisation sweep that follows, every ready and valid output
+of the block is low. The clock must run for at least three cycles while
+``rst_n`` is low. The
 sweep clears every tag entry (tag 0, epoch 0, idle) and sets every reciprocal
 weight to 2048 (a weight of one, so that the increment equals the length).
 V, Vmax, the counters, the grant queue and the replies are cleared. Anything

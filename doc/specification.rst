@@ -45,8 +45,8 @@ Tag entry
 ========  ==========  ==============================================
 bits      field       meaning
 ========  ==========  ==============================================
-[31:8]    tag         24-bit finish tag
-[7:2]     epoch       extends the tag to 30 bits for the ``max`` rule
+[31:26]   epoch       extends the tag to 30 bits for the ``max`` rule
+[25:2]    tag         24-bit finish tag
 [1]       in flight   granted, dequeue response due
 [0]       backlogged  the flow has a head packet
 ========  ==========  ==============================================
@@ -67,7 +67,7 @@ The increment of a packet is::
     increment = ceil(length x weight / 2^11)
 
 with the 14-bit length (0 taken as 1) and the 16-bit reciprocal weight. It is
-at least 1 and at most 524,248 (just under 2\ :sup:`19`). A reciprocal weight
+at least 1 and at most 524,249 (just under 2\ :sup:`19`). A reciprocal weight
 of 2048 gives one tag unit per byte. Configuration refuses a reciprocal
 weight of 0, which would give flows a zero increment and let them starve the
 rest.
@@ -122,13 +122,18 @@ Epochs and the scrub
 ~~~~~~~~~~~~~~~~~~~~
 
 An idle flow's tag is not live, and once Vmax has moved 2\ :sup:`29` past it,
-``max(T, V)`` would read it as ahead. The scrub prevents this. It reads one
-address of every tag bank every second frame, so every entry is visited at
-least once every 512 frames, and at most 512 grants. Every entry that is
-not eligible and lies more than 2\ :sup:`27` behind Vmax (that is,
-``(Vmax - T) mod 2^30`` is above 2\ :sup:`27` and below 2\ :sup:`29`) gets
-``T = Vmax - 2^26``. The scrub writes the word back only if it changed an
-entry.
+``max(T, V)`` would read it as ahead. The scrub prevents this. Every second
+frame it reads one address of every tag bank in slot 1, and every entry is
+visited at least once every 512 frames, so at most 512 grants. Every entry
+that is not eligible and lies more than 2\ :sup:`27` behind Vmax (that is,
+``(Vmax - T) mod 2^30`` is above 2\ :sup:`27` and below 2\ :sup:`29`) is
+flagged at the end of cycle 2. In the next frame, a bank with a flagged entry
+reads the word again in slot 1 and writes it in slot 2 with
+``T = Vmax - 2^26`` for the flagged entries. The address stays locked against
+updates from the first read to the write, so only an in-flight bit of an
+eligible entry, which was not flagged, can change in between. Splitting the
+scrub this way keeps the tag compare out of the path from the bank's read
+data to its write data.
 
 Vmax moves by at most 2\ :sup:`19` a grant on average, plus one extra
 2\ :sup:`19` at most, so in 512 grants it moves at most about 2\ :sup:`28`,
@@ -234,12 +239,14 @@ slot   use
 Slots 3 and 4 are kept for the loop in every frame, since the winner is known
 only at the end of cycle 3. Free slots serve, in order of priority:
 
-1. the write of a read-modify-write whose new word is ready,
-2. the scrub read (in slot 1 of every second frame),
+1. the scrub (slots 1 and 2, below),
+2. the write of a read-modify-write whose new word is ready,
 3. the read of the update at the head of the bank's queue.
 
 An update reads its word, computes the new tag, writes the word and then
-sends the entry to its group's leaf (the leaf merge). Updates come from
+sends the entry to its group's leaf (the leaf merge). A dropped command
+(an event for a flow that is not idle, a response for a flow not in flight)
+ends after its read, without a write. Updates come from
 dequeue responses and events, one a cycle at most, after the increment has
 been computed. An entry read from configuration also goes through the bank
 queue and reads without writing. The rules below keep the leaves exact.
@@ -263,7 +270,11 @@ queue and reads without writing. The rules below keep the leaves exact.
    loop reads wait, and run after the bypass value has been written.
 5. Commands on one flow take effect in the order in which they were
    accepted, and in the same cycle a dequeue response goes before an event.
-   Configuration never blocks events or responses.
+   Configuration never blocks events or responses. An entry read takes its
+   place in the command stream when it is accepted, so it sees exactly the
+   commands accepted before it, and a weight access may hold the command
+   stream for one cycle. A reply held up by ``rpl_ready`` holds only
+   configuration.
 6. A flow takes part in every selection that starts after its leaf merge
    ends, and in no earlier one unless a rescan found it.
 
@@ -320,7 +331,9 @@ Drops and counters
 An event for a flow that is not idle and a response for a flow that is not
 in flight are dropped in the bank's read-modify-write, which writes the word
 back unchanged and counts the drop. Refused configuration packets (weight 0,
-unknown operation or register) are counted too. The counters saturate at
+unknown operation or register) are counted too. A dropped command counts when
+its read-modify-write ends, which is within the 128 cycles that bound a
+command's effect, and a refused packet counts when it is accepted. The counters saturate at
 65,535.
 
 Status bits 3 to 1 read 0 through kept tie cells beside the reply mux, so that

@@ -1,0 +1,17 @@
+// Clock gate of a leaf register group, on the kit's integrated clock gate
+module wfq_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gated_clk
+);
+
+  (* keep, dont_touch = "true" *)
+  ICGx2_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,1235 @@
+// Self-checking top-level testbench of wfq_slice
+`timescale 1ns/1ps
+
+module wfq_slice_tb;
+  import wfq_model_pkg::*;
+
+  // ports
+  logic        clk = 0;
+  logic        rst_n = 0;
+  logic        evt_valid = 0;
+  logic [63:0] evt_data = 0;
+  wire         evt_ready;
+  logic        cfg_valid = 0;
+  logic [63:0] cfg_data = 0;
+  wire         cfg_ready;
+  logic        deq_valid = 0;
+  logic [31:0] deq_data = 0;
+  wire         deq_ready;
+  wire         gnt_valid;
+  wire  [63:0] gnt_data;
+  logic        gnt_ready = 0;
+  wire         rpl_valid;
+  wire  [63:0] rpl_data;
+  logic        rpl_ready = 0;
+  logic        scan_en = 0;
+  logic [15:0] scan_in = 0;
+  wire  [15:0] scan_out;
+
+  wfq_slice dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .evt_valid (evt_valid),
+    .evt_data  (evt_data),
+    .evt_ready (evt_ready),
+    .cfg_valid (cfg_valid),
+    .cfg_data  (cfg_data),
+    .cfg_ready (cfg_ready),
+    .deq_valid (deq_valid),
+    .deq_data  (deq_data),
+    .deq_ready (deq_ready),
+    .gnt_valid (gnt_valid),
+    .gnt_data  (gnt_data),
+    .gnt_ready (gnt_ready),
+    .rpl_valid (rpl_valid),
+    .rpl_data  (rpl_data),
+    .rpl_ready (rpl_ready),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  localparam int EVT = 0;
+  localparam int DEQ = 1;
+  localparam int CFG = 2;
+  localparam int ENDLESS = -1;
+
+  // queue manager phases of a flow
+  localparam int QM_IDLE = 0;
+  localparam int QM_EVENT = 1;
+  localparam int QM_WAITING = 2;
+  localparam int QM_RESPONSE = 3;
+
+  string  test_name;
+  real    period_ns;
+  longint cycle = 0;
+  longint cycle_limit = 60000;
+  wfq_model model;
+
+  // random numbers
+  longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int pick(int low, int high);
+    int unsigned span = high - low + 1;
+    return low + int'(random32() % span);
+  endfunction
+
+  function automatic bit chance(int per_1024);
+    return (random32() & 1023) < per_1024;
+  endfunction
+
+  // reset state
+  bit     in_reset = 1;
+  longint fell = 0;
+  longint rose = -100000;
+  longint first_ready[3];
+  longint first_accept[3];
+
+  // queue manager
+  bit     active[FLOWS];
+  int     phase[FLOWS];
+  int     backlog[FLOWS];
+  int     burst_of[FLOWS];
+  int     length_of[FLOWS];
+  bit     hold[FLOWS];
+  bit     release_now[FLOWS];
+  int     locked[FLOWS];
+  bit     grant_open[FLOWS];
+  bit     await_empty[FLOWS];
+  longint due[FLOWS];
+  bit     next_empty[FLOWS];
+  int     next_length[FLOWS];
+  longint last_command[FLOWS];
+  int     event_queue[$];
+  int     response_queue[$];
+  logic [63:0] directed_events[$];
+  logic [31:0] directed_responses[$];
+  logic [63:0] config_queue[$];
+  int     config_lock_queue[$];
+  int     lock_fifo[$];
+  int     cfg_lock;
+  bit     evt_directed;
+  bit     deq_directed;
+  bit     evt_taken;
+  bit     deq_taken;
+  bit     cfg_taken;
+
+  // knobs
+  bit traffic = 0;
+  bit draining = 0;
+  bit hold_all = 0;
+  bit reply_stall = 0;
+  int delay_low = 1;
+  int delay_high = 8;
+  int burst_low = 1;
+  int burst_high = 20;
+  int gap_low = 0;
+  int gap_high = 40;
+  int length_mode = 0;
+  int grant_ready_chance = 1024;
+  int reply_ready_chance = 1024;
+  int config_chance = 0;
+  int event_chance = 1024;
+  int response_chance = 1024;
+  int same_cycle_chance = 0;
+  int flow_pool[$];
+
+  // observation
+  bit     grant_held;
+  bit     reply_held;
+  logic [63:0] held_grant;
+  logic [63:0] held_reply;
+  longint last_grant_seen;
+  int     stall_cycles;
+  int     config_stalled_accepts;
+  int     same_group_twice;
+  int     partner_updates;
+  int     group_updates;
+  int     same_cycle_pairs;
+
+  // packet lengths
+  function automatic int packet_length(int f);
+    int r;
+    if (length_of[f] > 0) return length_of[f];
+    case (length_mode)
+      1: return 16383;
+      2: return pick(1, 16383);
+      3: return pick(8000, 16383);
+      default: begin
+        r = pick(0, 99);
+        if (r < 40) return pick(64, 128);
+        if (r < 70) return pick(1, 1518);
+        if (r < 90) return pick(1519, 9000);
+        return pick(9001, 16383);
+      end
+    endcase
+  endfunction
+
+  function automatic int burst_size(int f);
+    if (burst_of[f] != 0) return burst_of[f];
+    return pick(burst_low, burst_high);
+  endfunction
+
+  function automatic void schedule_event(int f, longint when);
+    int packets = burst_size(f);
+    phase[f] = QM_EVENT;
+    due[f] = when;
+    next_length[f] = packet_length(f);
+    backlog[f] = (packets == ENDLESS) ? ENDLESS : packets - 1;
+    event_queue.push_back(f);
+  endfunction
+
+  function automatic void clear_queue_manager();
+    for (int f = 0; f < FLOWS; f++) begin
+      phase[f] = QM_IDLE;
+      backlog[f] = 0;
+      hold[f] = 0;
+      release_now[f] = 0;
+      locked[f] = 0;
+      grant_open[f] = 0;
+      await_empty[f] = 0;
+      last_command[f] = -100000;
+    end
+    event_queue.delete();
+    response_queue.delete();
+    directed_events.delete();
+    directed_responses.delete();
+    config_queue.delete();
+    config_lock_queue.delete();
+    lock_fifo.delete();
+    evt_taken = 0;
+    deq_taken = 0;
+    cfg_taken = 0;
+    grant_held = 0;
+    reply_held = 0;
+    stall_cycles = 0;
+  endfunction
+
+  // configuration packets
+  function automatic logic [63:0] packet(int op, int id, int field);
+    logic [63:0] word = 0;
+    word[63:60] = op;
+    word[59:52] = id;
+    word[31:0] = field;
+    return word;
+  endfunction
+
+  function automatic void send_config(int op, int flow, int weight, int lock);
+    config_queue.push_back(packet(op, pick(0, 255), (weight << 16) | flow));
+    config_lock_queue.push_back(lock);
+  endfunction
+
+  function automatic void read_status(int register_number);
+    send_config(4, register_number, 0, -1);
+  endfunction
+
+  function automatic bit flow_quiet(int f);
+    return phase[f] == QM_IDLE && locked[f] == 0 && last_command[f] < cycle - 150 &&
+           !(evt_valid && evt_data[11:0] == f) && !(deq_valid && deq_data[11:0] == f);
+  endfunction
+
+  function automatic void random_config();
+    int r = pick(0, 99);
+    int f = pick(0, FLOWS - 1);
+    if (r < 30) begin
+      read_status(pick(0, 6));
+    end else if (r < 45) begin
+      send_config(2, f, 0, -1);
+    end else if (r < 60) begin
+      if (flow_pool.size() > 0) f = flow_pool[pick(0, flow_pool.size() - 1)];
+      send_config(3, f, 0, f);
+    end else if (r < 75) begin
+      if (!active[f] && flow_quiet(f)) send_config(1, f, pick(0, 3) == 0 ? pick(1, 65535) : pick(1, 8192), f);
+      else read_status(pick(0, 6));
+    end else if (r < 85) begin
+      send_config(pick(0, 1) ? 0 : pick(5, 15), f, pick(0, 65535), -1);
+    end else if (r < 92) begin
+      read_status(pick(7, 15));
+    end else begin
+      send_config(1, f, 0, -1);
+    end
+  endfunction
+
+  // inputs for this cycle
+  task automatic offer_config();
+    int f;
+    if (config_queue.size() == 0 && config_chance > 0 && chance(config_chance)) random_config();
+    if (config_queue.size() == 0) return;
+    f = config_lock_queue[0];
+    if (f >= 0) begin
+      if (evt_valid && evt_data[11:0] == f || deq_valid && deq_data[11:0] == f) return;
+      locked[f]++;
+    end
+    cfg_data = config_queue.pop_front();
+    cfg_lock = config_lock_queue.pop_front();
+    cfg_valid = 1;
+  endtask
+
+  task automatic offer_event_for(int f);
+    evt_data = 0;
+    evt_data[11:0] = f;
+    evt_data[25:12] = next_length[f];
+    evt_valid = 1;
+    evt_directed = 0;
+  endtask
+
+  task automatic offer_response();
+    int f;
+    if (directed_responses.size() > 0) begin
+      deq_data = directed_responses.pop_front();
+      deq_valid = 1;
+      deq_directed = 1;
+      return;
+    end
+    if (!chance(response_chance)) return;
+    foreach (response_queue[i]) begin
+      f = response_queue[i];
+      if (due[f] > cycle || locked[f] > 0) continue;
+      if ((hold[f] || hold_all) && !release_now[f]) continue;
+      response_queue.delete(i);
+      release_now[f] = 0;
+      deq_data = 0;
+      deq_data[11:0] = f;
+      deq_data[25:12] = next_length[f];
+      deq_data[26] = next_empty[f];
+      deq_valid = 1;
+      deq_directed = 0;
+
+      // an empty response and the next event of its flow in one cycle
+      if (next_empty[f] && same_cycle_chance > 0 && chance(same_cycle_chance) && !evt_valid &&
+          deq_ready && evt_ready && traffic && !draining && active[f]) begin
+        int packets = burst_size(f);
+        next_length[f] = packet_length(f);
+        backlog[f] = (packets == ENDLESS) ? ENDLESS : packets - 1;
+        offer_event_for(f);
+        same_cycle_pairs++;
+      end
+      return;
+    end
+  endtask
+
+  task automatic offer_event();
+    int f;
+    if (directed_events.size() > 0) begin
+      evt_data = directed_events.pop_front();
+      evt_valid = 1;
+      evt_directed = 1;
+      return;
+    end
+    if (!chance(event_chance)) return;
+    foreach (event_queue[i]) begin
+      f = event_queue[i];
+      if (due[f] > cycle || locked[f] > 0) continue;
+      event_queue.delete(i);
+      offer_event_for(f);
+      return;
+    end
+  endtask
+
+  task automatic drive();
+    if (in_reset) begin
+      evt_valid = 0;
+      deq_valid = 0;
+      cfg_valid = 0;
+      gnt_ready = 0;
+      rpl_ready = 0;
+      return;
+    end
+    gnt_ready = chance(grant_ready_chance);
+    rpl_ready = !reply_stall && chance(reply_ready_chance);
+    if (cfg_taken) cfg_valid = 0;
+    if (evt_taken) evt_valid = 0;
+    if (deq_taken) deq_valid = 0;
+    cfg_taken = 0;
+    evt_taken = 0;
+    deq_taken = 0;
+    if (!cfg_valid) offer_config();
+    if (!deq_valid) offer_response();
+    if (!evt_valid) offer_event();
+  endtask
+
+  // outputs of this cycle
+  function automatic void new_grant();
+    int f = gnt_data[11:0];
+    int k;
+    longint start;
+    if (gnt_data[63:42] != 0) model.fail($sformatf("grant 0x%016h: bits 63:42 not 0", gnt_data));
+    assert (!grant_open[f])
+      else $error("cycle %0d: flow %0d granted again without a dequeue response between", cycle, f);
+    grant_open[f] = 1;
+    if (f == trace_flow || trace_flow == FLOWS) $display("cycle %0d: grant of flow %0d tag 0x%08h", cycle, f, gnt_data[41:12]);
+    model.grant(f, gnt_data[41:12]);
+    last_grant_seen = cycle;
+    stall_cycles = 0;
+
+    // scenario coverage
+    k = model.grants();
+    start = model.grant_start[k];
+    if (k > 1 && model.grant_flow[k - 1] >= 0 && model.grant_flow[k - 1] / 32 == f / 32)
+      same_group_twice++;
+    if (last_command[f ^ 1] >= start - 6 && last_command[f ^ 1] <= cycle) partner_updates++;
+    for (int g = (f & ~31); g < (f & ~31) + 32; g++)
+      if (g != f && last_command[g] >= start - 40 && last_command[g] <= start) begin
+        group_updates++;
+        break;
+      end
+  endfunction
+
+  function automatic void grant_taken();
+    int f = gnt_data[11:0];
+    model.grant_transfer();
+    await_empty[f] = 1;
+    if (phase[f] != QM_WAITING) return;
+    if (!draining && backlog[f] != 0) begin
+      next_empty[f] = 0;
+      next_length[f] = packet_length(f);
+      if (backlog[f] > 0) backlog[f]--;
+    end else begin
+      next_empty[f] = 1;
+      next_length[f] = 1;
+    end
+    due[f] = cycle + pick(delay_low, delay_high);
+    phase[f] = QM_RESPONSE;
+    response_queue.push_back(f);
+  endfunction
+
+  function automatic void response_taken();
+    int f = deq_data[11:0];
+    bit empty = deq_data[26];
+    if (!deq_directed)
+      assert (grant_open[f])
+        else $error("cycle %0d: dequeue response for flow %0d, which was not granted", cycle, f);
+    grant_open[f] = 0;
+    if (f == trace_flow) $display("cycle %0d: response 0x%08h", cycle, deq_data);
+    model.response(f, empty, deq_data[25:12]);
+    if (deq_directed) return;
+    last_command[f] = cycle;
+    if (!empty) begin
+      phase[f] = QM_WAITING;
+      return;
+    end
+    await_empty[f] = 0;
+    phase[f] = QM_IDLE;
+    if (evt_valid && !evt_directed && evt_data[11:0] == f) return;
+    if (traffic && !draining && active[f]) schedule_event(f, cycle + pick(gap_low, gap_high));
+  endfunction
+
+  function automatic void event_taken();
+    int f = evt_data[11:0];
+    if (!evt_directed)
+      assert (!await_empty[f])
+        else $error("cycle %0d: event for flow %0d between its grant and its empty response", cycle, f);
+    if (f == trace_flow) $display("cycle %0d: event 0x%016h", cycle, evt_data);
+    model.event_command(f, evt_data[25:12]);
+    if (evt_directed) return;
+    last_command[f] = cycle;
+    phase[f] = QM_WAITING;
+  endfunction
+
+  function automatic void config_taken();
+    if (reply_stall) config_stalled_accepts++;
+    if (cfg_data[11:0] == trace_flow) $display("cycle %0d: configuration 0x%016h", cycle, cfg_data);
+    model.configure(cfg_data);
+    lock_fifo.push_back(cfg_lock);
+    if (model.outstanding() > 4)
+      model.fail($sformatf("configuration packet accepted with %0d replies outstanding",
+                           model.outstanding() - 1));
+  endfunction
+
+  function automatic void reply_taken();
+    int f;
+    model.reply(rpl_data);
+    if (lock_fifo.size() == 0) return;
+    f = lock_fifo.pop_front();
+    if (f >= 0 && locked[f] > 0) locked[f]--;
+  endfunction
+
+  function automatic void sample();
+    bit busy = evt_ready || cfg_ready || deq_ready || gnt_valid || rpl_valid;
+
+    // reset and sweep; the pin passes two flops and may miss the first edge
+    if ((!rst_n && cycle >= fell + 4) || (cycle >= rose && cycle <= rose + 256)) begin
+      if (busy)
+        model.fail($sformatf("ready or valid high in reset or sweep (evt %0b cfg %0b deq %0b gnt %0b rpl %0b), reset released at cycle %0d",
+                             evt_ready, cfg_ready, deq_ready, gnt_valid, rpl_valid, rose));
+    end
+    if (in_reset) return;
+    if (first_ready[EVT] < 0 && evt_ready) first_ready[EVT] = cycle;
+    if (first_ready[DEQ] < 0 && deq_ready) first_ready[DEQ] = cycle;
+    if (first_ready[CFG] < 0 && cfg_ready) first_ready[CFG] = cycle;
+
+    // grants
+    if (grant_held && (!gnt_valid || gnt_data != held_grant))
+      model.fail($sformatf("grant 0x%016h withdrawn or changed before its transfer", held_grant));
+    if (gnt_valid && !grant_held) new_grant();
+    grant_held = gnt_valid && !gnt_ready;
+    held_grant = gnt_data;
+    if (gnt_valid && gnt_ready) grant_taken();
+
+    // replies
+    if (reply_held && (!rpl_valid || rpl_data != held_reply))
+      model.fail($sformatf("reply 0x%016h withdrawn or changed before its transfer", held_reply));
+    reply_held = rpl_valid && !rpl_ready;
+    held_reply = rpl_data;
+    if (rpl_valid && rpl_ready) reply_taken();
+
+    // inbound, a response before an event
+    if (deq_valid && deq_ready) begin
+      deq_taken = 1;
+      if (first_accept[DEQ] < 0) first_accept[DEQ] = cycle;
+      response_taken();
+    end
+    if (evt_valid && evt_ready) begin
+      evt_taken = 1;
+      if (first_accept[EVT] < 0) first_accept[EVT] = cycle;
+      event_taken();
+    end
+    if (cfg_valid && cfg_ready) begin
+      cfg_taken = 1;
+      if (first_accept[CFG] < 0) first_accept[CFG] = cycle;
+      config_taken();
+    end
+
+    model.resolve(model.horizon(gnt_valid, last_grant_seen));
+
+    // progress
+    if (model.eligible.size() > 0 && gnt_ready) stall_cycles++;
+    if (stall_cycles > 1500) begin
+      model.fail($sformatf("no grant for 1500 cycles with %0d flows eligible", model.eligible.size()));
+      stall_cycles = 0;
+    end
+  endfunction
+
+  function automatic void finish_bench();
+    if (model.errors > 0) begin
+      $display("errors %0d", model.errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  // Inputs change a tenth of a period after the edge and outputs are sampled
+  // just before the next one, so every transfer is seen in its own cycle.
+  task automatic engine();
+    forever begin
+      @(posedge clk);
+      cycle++;
+      model.now = cycle;
+      #(period_ns * 0.1);
+      drive();
+      #(period_ns * 0.8);
+      sample();
+      if (model.errors >= model.error_limit) finish_bench();
+    end
+  endtask
+
+  // scenario steps
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_grants(int count, int timeout);
+    longint limit = cycle + timeout;
+    while (model.grants() < count && cycle < limit) @(negedge clk);
+    if (model.grants() < count)
+      model.fail($sformatf("only %0d of %0d grants after %0d cycles", model.grants(), count, timeout));
+  endtask
+
+  task automatic wait_config();
+    longint limit = cycle + 5000;
+    while ((config_queue.size() > 0 || cfg_valid || model.outstanding() > 0) && cycle < limit)
+      @(negedge clk);
+    if (cycle >= limit) model.fail("configuration replies did not arrive");
+  endtask
+
+  task automatic release_reset();
+    @(posedge clk);
+    #(period_ns * (0.3 + 0.4 * (pick(0, 99) / 100.0)));
+    rst_n = 1;
+    rose = cycle;
+    model.now = cycle;
+    model.reset(cycle);
+    clear_queue_manager();
+    for (int i = 0; i < 3; i++) begin
+      first_ready[i] = -1;
+      first_accept[i] = -1;
+    end
+    last_grant_seen = cycle;
+    in_reset = 0;
+  endtask
+
+  task automatic apply_reset(int low_cycles);
+    @(posedge clk);
+    #(period_ns * (0.3 + 0.4 * (pick(0, 99) / 100.0)));
+    rst_n = 0;
+    fell = cycle;
+    in_reset = 1;
+    repeat (low_cycles) @(posedge clk);
+    release_reset();
+  endtask
+
+  task automatic wait_ready();
+    while (cycle < rose + 600 && !(evt_ready && deq_ready && cfg_ready)) @(negedge clk);
+    if (!(evt_ready && deq_ready && cfg_ready))
+      model.fail($sformatf("ports not ready 600 cycles after the reset release at cycle %0d", rose));
+  endtask
+
+  task automatic power_up();
+    rst_n = 0;
+    in_reset = 1;
+    fell = 0;
+    repeat (10) @(posedge clk);
+    release_reset();
+    wait_ready();
+  endtask
+
+  function automatic void use_flows(int count, int bank);
+    int f;
+    flow_pool.delete();
+    while (flow_pool.size() < count) begin
+      f = pick(0, FLOWS - 1);
+      if (bank >= 0) f = (f & ~14) | (bank << 1);
+      if (active[f]) continue;
+      active[f] = 1;
+      flow_pool.push_back(f);
+    end
+  endfunction
+
+  function automatic int random_weight();
+    int r = pick(0, 9);
+    if (r < 6) return pick(256, 4096);
+    if (r < 9) return pick(1, 65535);
+    return 2048;
+  endfunction
+
+  task automatic set_weights(bit random_weights);
+    foreach (flow_pool[i])
+      if (random_weights) send_config(1, flow_pool[i], random_weight(), -1);
+    wait_config();
+  endtask
+
+  task automatic start_traffic(int spread);
+    traffic = 1;
+    draining = 0;
+    foreach (flow_pool[i])
+      if (phase[flow_pool[i]] == QM_IDLE) schedule_event(flow_pool[i], cycle + pick(0, spread));
+  endtask
+
+  // steady grant rate between grant 'first' and grant 'last'
+  function automatic real grant_rate(int first, int last);
+    longint span = model.grant_shown[last] - model.grant_shown[first];
+    return (last - first) * 1000.0 / (span * period_ns);
+  endfunction
+
+  task automatic finish_run();
+    longint limit;
+    traffic = 0;
+    draining = 1;
+    hold_all = 0;
+    reply_stall = 0;
+    config_chance = 0;
+    grant_ready_chance = 1024;
+    reply_ready_chance = 1024;
+    for (int f = 0; f < FLOWS; f++) hold[f] = 0;
+
+    // every flow idle again
+    limit = cycle + 20000;
+    while (cycle < limit) begin
+      bit busy = evt_valid || deq_valid || event_queue.size() > 0 || response_queue.size() > 0;
+      for (int f = 0; f < FLOWS && !busy; f++) busy = phase[f] != QM_IDLE;
+      if (!busy) break;
+      @(negedge clk);
+    end
+    wait_cycles(300);
+    for (int f = 0; f < FLOWS; f++)
+      if (model.state[f] != IDLE)
+        model.fail($sformatf("flow %0d still %s at the end (queue manager phase %0d)", f,
+                             model.state[f].name(), phase[f]));
+
+    // counters and times at rest
+    for (int r = 0; r < 7; r++) read_status(r);
+    wait_config();
+    wait_cycles(100);
+    if (model.deferred.size() > 0)
+      model.fail($sformatf("%0d reads still unresolved at the end", model.deferred.size()));
+    $display("cycles %0d grants %0d replies %0d deferred reads %0d events dropped %0d responses dropped %0d refused %0d",
+             cycle, model.grants(), model.replies_checked, model.deferred_checked,
+             model.event_drops.size(), model.response_drops.size(), model.refused_accepted);
+    finish_bench();
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int first;
+    real rate;
+    realtime steady_start;
+    power_up();
+    use_flows(384, -1);
+    set_weights(1);
+    delay_low = 1;
+    delay_high = 12;
+    burst_low = 4;
+    burst_high = 40;
+    gap_low = 0;
+    gap_high = 60;
+    config_chance = 3;
+    start_traffic(200);
+    wait_grants(400, 20000);
+    first = model.grants();
+    steady_start = $realtime;
+    wait_grants(first + 3000, 30000);
+    rate = grant_rate(first, model.grants());
+    $display("FIGURE grants_per_us %.2f", rate);
+    $display("FIGURE cycles %0d", model.grant_shown[model.grants()] - model.grant_shown[first]);
+    $display("FIGURE steady_start_ns %.1f", steady_start);
+    $display("FIGURE steady_end_ns %.1f", $realtime);
+    if (rate < 141.0) model.fail($sformatf("grant rate %.2f per us, below 141", rate));
+    finish_run();
+  endtask
+
+  task automatic run_reset();
+    int f;
+    int changed;
+    power_up();
+    use_flows(160, -1);
+    set_weights(1);
+    delay_low = 0;
+    delay_high = 10;
+    config_chance = 20;
+    start_traffic(50);
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(pick(400, 900));
+
+      // a changed weight must read back as the default after reset
+      changed = pick(0, FLOWS - 1);
+      while (active[changed]) changed = pick(0, FLOWS - 1);
+      send_config(1, changed, 777, -1);
+      wait_cycles(pick(2, 40));
+      apply_reset(pick(3, 8));
+
+      // offered through the sweep, accepted in the first ready cycle
+      f = flow_pool[pick(0, flow_pool.size() - 1)];
+      next_length[f] = packet_length(f);
+      backlog[f] = 0;
+      phase[f] = QM_EVENT;
+      due[f] = cycle;
+      event_queue.push_back(f);
+      directed_responses.push_back({5'd0, 1'b0, 14'd64, 12'(f ^ 1)});
+      send_config(2, changed, 0, -1);
+      read_status(4);
+      read_status(2);
+      wait_ready();
+      wait_cycles(4);
+      for (int i = 0; i < 3; i++)
+        if (first_accept[i] != first_ready[i])
+          model.fail($sformatf("interface %0d: ready first high in cycle %0d, first transfer in cycle %0d",
+                               i, first_ready[i], first_accept[i]));
+      wait_config();
+      start_traffic(50);
+    end
+    wait_cycles(600);
+    finish_run();
+  endtask
+
+  task automatic run_backpressure();
+    power_up();
+    use_flows(256, -1);
+    set_weights(1);
+    delay_low = 0;
+    delay_high = 20;
+    config_chance = 60;
+    reply_ready_chance = 512;
+    start_traffic(100);
+    for (int round = 0; round < 40; round++) begin
+      grant_ready_chance = pick(0, 4) * 256;
+      reply_ready_chance = pick(1, 4) * 256;
+      event_chance = pick(2, 4) * 256;
+      response_chance = pick(2, 4) * 256;
+      wait_cycles(pick(50, 500));
+    end
+    finish_run();
+  endtask
+
+  task automatic run_same_group();
+    int group = pick(1, 126);
+    power_up();
+    flow_pool.delete();
+    for (int i = 0; i < 32; i++) begin
+      active[group * 32 + i] = 1;
+      flow_pool.push_back(group * 32 + i);
+      length_of[group * 32 + i] = 64;
+      burst_of[group * 32 + i] = (i < 20) ? ENDLESS : 0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      active[(group + 1) * 32 + i * 4] = 1;
+      flow_pool.push_back((group + 1) * 32 + i * 4);
+    end
+    delay_low = 0;
+    delay_high = 14;
+    burst_low = 1;
+    burst_high = 3;
+    gap_low = 0;
+    gap_high = 12;
+    same_cycle_chance = 512;
+
+    // equal increments in the group, so ties go by flow number
+    start_traffic(20);
+    wait_grants(1200, 20000);
+
+    // mixed lengths
+    for (int i = 0; i < 32; i++) length_of[group * 32 + i] = 0;
+    length_mode = 2;
+    wait_grants(2000, 20000);
+    $display("same group twice %0d, partner updates %0d, group updates before a win %0d, same-cycle pairs %0d",
+             same_group_twice, partner_updates, group_updates, same_cycle_pairs);
+    if (same_group_twice < 100 || partner_updates < 20 || group_updates < 100 || same_cycle_pairs < 5)
+      model.fail("same-group cases not reached");
+    finish_run();
+  endtask
+
+  task automatic max_flows(int first, int count);
+    for (int i = 0; i < count; i++) begin
+      int f = first + i * 37;
+      active[f] = 1;
+      flow_pool.push_back(f);
+      length_of[f] = 16383;
+      burst_of[f] = ENDLESS;
+      send_config(1, f, 65535, -1);
+    end
+  endtask
+
+  task automatic run_wrap();
+    int late[3];
+    int far_flow = 4000;
+    longint limit;
+    power_up();
+    flow_pool.delete();
+    max_flows(100, 3);
+    for (int i = 0; i < 3; i++) begin
+      int f = 1024 + i * 131;
+      active[f] = 1;
+      flow_pool.push_back(f);
+      send_config(1, f, pick(32768, 65535), -1);
+    end
+    wait_config();
+    length_mode = 3;
+    delay_low = 0;
+    delay_high = 6;
+    burst_low = 1;
+    burst_high = 30;
+    start_traffic(10);
+
+    // V crosses 2^24 about every 250 grants
+    wait_grants(1500, 30000);
+    $display("V 0x%08h after %0d grants, %0d crossings of 2^24", model.v() & TAG_MASK, model.grants(),
+             model.v() >> 24);
+    if (model.v() >> 24 < 4) model.fail("V crossed 2^24 fewer than four times");
+
+    // late responses that win one after another, flows far ahead
+    for (int i = 0; i < 3; i++) begin
+      late[i] = 2000 + i * 2;
+      send_config(1, late[i], 1, -1);
+      send_config(1, far_flow + i, 65535, -1);
+    end
+    wait_config();
+    for (int i = 0; i < 3; i++) begin
+      hold[late[i]] = 1;
+      length_of[late[i]] = 1;
+      burst_of[late[i]] = 2;
+      schedule_event(late[i], cycle);
+    end
+    limit = cycle + 5000;
+    while (cycle < limit && !(await_empty[late[0]] && await_empty[late[1]] && await_empty[late[2]]))
+      @(negedge clk);
+    wait_grants(model.grants() + 120, 5000);
+    for (int i = 0; i < 3; i++) begin
+      length_of[far_flow + i] = 16383;
+      burst_of[far_flow + i] = 1;
+      schedule_event(far_flow + i, cycle);
+    end
+    wait_cycles(200);
+    for (int i = 0; i < 3; i++) begin
+      hold[late[i]] = 0;
+      wait_cycles(pick(0, 8));
+    end
+    wait_grants(model.grants() + 400, 10000);
+    finish_run();
+  endtask
+
+  task automatic run_slow_response();
+    int quick = 3001;
+    int slow = 3002;
+    longint crossed;
+    longint limit;
+    power_up();
+    flow_pool.delete();
+    max_flows(7, 4);
+    wait_config();
+    active[quick] = 1;
+    active[slow] = 1;
+    length_of[quick] = 100;
+    length_of[slow] = 300;
+    burst_of[quick] = 3;
+    burst_of[slow] = 2;
+    delay_low = 0;
+    delay_high = 3;
+    start_traffic(4);
+    schedule_event(quick, cycle + 30);
+    schedule_event(slow, cycle + 30);
+    hold[quick] = 1;
+    hold[slow] = 1;
+
+    // floor on a response after many maximum increments
+    wait_grants(120, 5000);
+    hold[quick] = 0;
+    wait_grants(200, 5000);
+
+    // in-flight tag moved by the scrub
+    limit = cycle + 40000;
+    while (cycle < limit && model.vmax() - model.tag[slow] <= SCRUB_LAG) @(negedge clk);
+    crossed = cycle;
+    wait_cycles(SCRUB_CYCLES + 40);
+    send_config(3, slow, 0, slow);
+    wait_config();
+    $display("slow flow %0d: V 0x%08h, lag crossed 2^27 at cycle %0d", slow, model.v() & TAG_MASK, crossed);
+    hold[slow] = 0;
+    wait_grants(model.grants() + 60, 5000);
+    finish_run();
+  endtask
+
+  task automatic run_small_weights();
+    power_up();
+    use_flows(64, -1);
+    foreach (flow_pool[i]) send_config(1, flow_pool[i], pick(1, 40), -1);
+    send_config(1, 3000, 2048, -1);
+    active[3000] = 1;
+    flow_pool.push_back(3000);
+    length_of[3000] = 1500;
+    wait_config();
+
+    // a weight of 0 is refused and leaves the weight alone
+    send_config(1, flow_pool[0], 0, -1);
+    send_config(2, flow_pool[0], 0, -1);
+    read_status(3);
+    wait_config();
+    length_mode = 2;
+    delay_low = 0;
+    delay_high = 10;
+    burst_low = 1;
+    burst_high = 30;
+    start_traffic(30);
+    wait_grants(1500, 20000);
+    length_mode = 0;
+    wait_grants(2500, 20000);
+    finish_run();
+  endtask
+
+  task automatic run_reply_stall();
+    int first;
+    real rate;
+    longint stall_end;
+    power_up();
+    use_flows(384, -1);
+    set_weights(1);
+    delay_low = 1;
+    delay_high = 12;
+    burst_low = 4;
+    burst_high = 40;
+    gap_high = 60;
+    start_traffic(200);
+    wait_grants(300, 20000);
+
+    // configuration reads queued behind a stalled reply port
+    reply_stall = 1;
+    for (int i = 0; i < 24; i++) begin
+      if (i % 3 == 0) read_status(pick(0, 6));
+      else send_config(2, pick(0, FLOWS - 1), 0, -1);
+    end
+    first = model.grants();
+    stall_end = cycle + 2500;
+    while (cycle < stall_end) @(negedge clk);
+    rate = grant_rate(first, model.grants());
+    $display("configuration packets accepted while replies stalled: %0d", config_stalled_accepts);
+    $display("FIGURE reply_stall_grants_per_us %.2f", rate);
+    if (rate < 141.0) model.fail($sformatf("grant rate %.2f per us with replies stalled, below 141", rate));
+    if (config_stalled_accepts > 4)
+      model.fail($sformatf("%0d configuration packets accepted while replies stalled", config_stalled_accepts));
+    reply_stall = 0;
+    wait_config();
+    finish_run();
+  endtask
+
+  task automatic run_scrub_dip();
+    int idle_flow = 1234;
+    int dip = 2345;
+    longint limit;
+    longint dip_v;
+    power_up();
+    flow_pool.delete();
+    max_flows(11, 2);
+    wait_config();
+    active[dip] = 1;
+    length_of[dip] = 1;
+    burst_of[dip] = 3;
+    delay_low = 0;
+    delay_high = 2;
+
+    // the idle flow gets one packet, then stays idle
+    burst_of[idle_flow] = 1;
+    length_of[idle_flow] = 500;
+    schedule_event(idle_flow, cycle);
+    traffic = 1;
+    wait_grants(1, 2000);
+    start_traffic(4);
+    hold[dip] = 1;
+    schedule_event(dip, cycle + 20);
+
+    // Vmax runs far past the idle tag
+    limit = cycle + 40000;
+    while (cycle < limit && model.vmax() - model.tag[idle_flow] <= SCRUB_LAG) @(negedge clk);
+
+    // V stands still with every flow in flight while the scrub visits the idle flow
+    hold_all = 1;
+    limit = cycle + 3000;
+    for (int quiet = 0; quiet < 40 && cycle < limit; ) begin
+      @(negedge clk);
+      quiet = (model.eligible.size() == 0 && !deq_valid && !evt_valid) ? quiet + 1 : 0;
+    end
+    wait_cycles(SCRUB_CYCLES + 40);
+
+    // the late response dips V
+    release_now[dip] = 1;
+    hold[dip] = 0;
+    limit = cycle + 3000;
+    while (cycle < limit && model.grant_flow[model.grants()] != dip) @(negedge clk);
+    dip_v = model.v();
+    $display("V dipped to 0x%08h, Vmax 0x%08h, idle flow tag 0x%08h", dip_v & TAG_MASK,
+             model.vmax() & TAG_MASK, model.tag[idle_flow] & TAG_MASK);
+    if (model.vmax() - dip_v < RESPONSE_FLOOR / 2) model.fail("V did not dip below Vmax");
+    wait_cycles(150);
+    send_config(3, idle_flow, 0, idle_flow);
+    wait_config();
+
+    // the scrubbed idle flow turns backlogged: its tag starts from the dipped V
+    burst_of[idle_flow] = 1;
+    schedule_event(idle_flow, cycle);
+    limit = cycle + 2000;
+    while (cycle < limit && model.grant_flow[model.grants()] != idle_flow) @(negedge clk);
+    if (model.grant_flow[model.grants()] != idle_flow) model.fail("the idle flow was not granted");
+    else if (model.v() != dip_v + 500)
+      model.fail($sformatf("idle flow tag 0x%08h, expected V 0x%08h + 500", model.v() & TAG_MASK, dip_v & TAG_MASK));
+    hold_all = 0;
+    wait_grants(model.grants() + 50, 3000);
+    finish_run();
+  endtask
+
+  task automatic run_event_rules();
+    int violator;
+    int eligible_flow = 776;
+    int idle_flow = 778;
+    longint limit;
+    power_up();
+    use_flows(64, -1);
+    while (active[eligible_flow] || active[idle_flow]) begin
+      eligible_flow += 4;
+      idle_flow += 4;
+    end
+    delay_low = 0;
+    delay_high = 10;
+    burst_low = 1;
+    burst_high = 4;
+    gap_high = 20;
+    same_cycle_chance = 512;
+    start_traffic(30);
+    wait_grants(400, 10000);
+
+    // event for a flow in flight
+    violator = flow_pool[0];
+    hold[violator] = 1;
+    limit = cycle + 5000;
+    while (cycle < limit && !(await_empty[violator] && phase[violator] == QM_RESPONSE)) @(negedge clk);
+    next_empty[violator] = 1;
+    next_length[violator] = 1;
+    backlog[violator] = 0;
+    directed_events.push_back({38'd0, 14'd200, 12'(violator)});
+    wait_cycles(20);
+    hold[violator] = 0;
+    wait_cycles(50);
+
+    // event for an eligible flow, response for an idle flow
+    grant_ready_chance = 0;
+    wait_cycles(40);
+    directed_events.push_back({38'd0, 14'd300, 12'(eligible_flow)});
+    wait_cycles(5);
+    directed_events.push_back({38'd0, 14'd301, 12'(eligible_flow)});
+    directed_responses.push_back({5'd0, 1'b0, 14'd5, 12'(idle_flow)});
+    wait_cycles(30);
+    grant_ready_chance = 1024;
+    limit = cycle + 3000;
+    while (cycle < limit && !grant_open[eligible_flow]) @(negedge clk);
+
+    // a zero length on a response is taken as 1
+    directed_responses.push_back({5'd0, 1'b0, 14'd0, 12'(eligible_flow)});
+    limit = cycle + 3000;
+    while (cycle < limit && grant_open[eligible_flow]) @(negedge clk);
+    while (cycle < limit && !grant_open[eligible_flow]) @(negedge clk);
+    directed_responses.push_back({5'd0, 1'b1, 14'd1, 12'(eligible_flow)});
+    wait_cycles(300);
+    read_status(1);
+    read_status(2);
+    wait_config();
+    if (model.event_drops.size() != 2 || model.response_drops.size() != 1)
+      model.fail($sformatf("directed drops: %0d events, %0d responses; expected 2 and 1",
+                           model.event_drops.size(), model.response_drops.size()));
+    wait_grants(model.grants() + 300, 5000);
+    finish_run();
+  endtask
+
+  task automatic run_one_bank();
+    int first;
+    real rate;
+    power_up();
+    use_flows(448, 5);
+    set_weights(1);
+    foreach (flow_pool[i]) burst_of[flow_pool[i]] = (i < 320) ? ENDLESS : 1;
+    delay_low = 1;
+    delay_high = 12;
+    gap_low = 0;
+    gap_high = 30;
+    start_traffic(200);
+    wait_grants(300, 20000);
+    first = model.grants();
+    wait_grants(first + 1600, 30000);
+    rate = grant_rate(first, model.grants());
+    $display("FIGURE one_bank_grants_per_us %.2f", rate);
+    if (rate <= 74.4) model.fail($sformatf("one-bank grant rate %.2f per us, not above 74.4", rate));
+    finish_run();
+  endtask
+
+  task automatic run_config();
+    int f;
+    power_up();
+
+    // every status register and refusal at rest
+    for (int r = 0; r < 16; r++) read_status(r);
+    for (int op = 0; op < 16; op++)
+      if (op < 1 || op > 4) send_config(op, pick(0, FLOWS - 1), pick(0, 65535), -1);
+    for (int i = 0; i < 8; i++) begin
+      f = pick(0, FLOWS - 1);
+      send_config(2, f, 0, -1);
+      send_config(3, f, 0, f);
+    end
+    wait_config();
+
+    // weight writes read back, a weight of 0 refused
+    reply_ready_chance = 600;
+    for (int i = 0; i < 40; i++) begin
+      f = pick(0, FLOWS - 1);
+      send_config(1, f, pick(1, 65535), -1);
+      if (pick(0, 3) == 0) send_config(1, f, 0, -1);
+      send_config(2, f, 0, -1);
+    end
+    wait_config();
+
+    // entries of eligible and in-flight flows
+    use_flows(16, -1);
+    foreach (flow_pool[i]) send_config(1, flow_pool[i], pick(100, 5000), -1);
+    wait_config();
+    grant_ready_chance = 0;
+    burst_low = 2;
+    burst_high = 4;
+    start_traffic(5);
+    wait_cycles(200);
+    foreach (flow_pool[i]) send_config(3, flow_pool[i], 0, flow_pool[i]);
+    for (int r = 4; r < 7; r++) read_status(r);
+    wait_config();
+    foreach (flow_pool[i]) hold[flow_pool[i]] = 1;
+    grant_ready_chance = 1024;
+    wait_cycles(200);
+    foreach (flow_pool[i]) send_config(3, flow_pool[i], 0, flow_pool[i]);
+    wait_config();
+    foreach (flow_pool[i]) hold[flow_pool[i]] = 0;
+
+    // configuration mixed with traffic
+    config_chance = 200;
+    reply_ready_chance = 700;
+    wait_grants(model.grants() + 800, 10000);
+    config_chance = 0;
+    finish_run();
+  endtask
+
+  bit ready_to_run = 0;
+  int seed;
+  int trace_flow = -1;
+
+  initial begin
+    wait (ready_to_run);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    wait (ready_to_run);
+    engine();
+  end
+
+  initial begin
+    wait (ready_to_run);
+    #(period_ns * cycle_limit);
+    model.fail($sformatf("watchdog: run not finished after %0d cycles", cycle_limit));
+    finish_bench();
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    for (int i = 0; i < test_name.len(); i++)
+      random_state = random_state * 31 + test_name[i];
+    void'($value$plusargs("trace=%d", trace_flow));
+    if ($value$plusargs("seed=%d", seed)) random_state ^= longint'(seed) * 64'h2545_f491_4f6c_dd1d;
+    if (random_state == 0) random_state = 1;
+    model = new;
+    model.reset(0);
+    void'($value$plusargs("errors=%d", model.error_limit));
+    for (int f = 0; f < FLOWS; f++) begin
+      active[f] = 0;
+      burst_of[f] = 0;
+      length_of[f] = 0;
+    end
+    clear_queue_manager();
+    $display("test %s, clock period %.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload", "reply_stall", "wrap", "slow_response", "scrub_dip": cycle_limit = 80000;
+      default: cycle_limit = 50000;
+    endcase
+
+    ready_to_run = 1;
+    case (test_name)
+      "workload":      run_workload();
+      "reset":         run_reset();
+      "backpressure":  run_backpressure();
+      "same_group":    run_same_group();
+      "wrap":          run_wrap();
+      "slow_response": run_slow_response();
+      "small_weights": run_small_weights();
+      "reply_stall":   run_reply_stall();
+      "scrub_dip":     run_scrub_dip();
+      "event_rules":   run_event_rules();
+      "one_bank":      run_one_bank();
+      "config":        run_config();
+      default: begin
+        model.fail({"unknown test ", test_name});
+        finish_bench();
+      end
+    endcase
+  end
+
+endmodule
