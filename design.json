@@ -2,6 +2,7 @@
   "top": "wfq_slice",
   "files": [
     "rtl/wfq_min_node.v",
+    "rtl/wfq_min_level.v",
     "rtl/wfq_select_root.v",
     "rtl/wfq_clock_gate.v",
     "rtl/wfq_select.v",

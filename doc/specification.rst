@@ -113,7 +113,13 @@ response pending) lies in ``[Vmax - 2^21 - 2^20, Vmax + 2^20]``:
   ``Vmax + 2^19``.
 
 The extra 2\ :sup:`20` below covers Vmax moving on while a command is in the
-pipeline. For example, with Vmax = 0x0FF_FFF0, the key base is quarter 3, a
+pipeline. The selection tree takes its key base from registers that load at
+the end of cycle 6, from the key base of that moment, so a selection uses the
+key base of the frame before its own. This keeps the key base's fan-out to
+the 128 leaves out of cycle 1. It stays exact because Vmax moves at most
+2\ :sup:`20` a grant, which keeps every live tag inside the older window
+too. The rescan, the bypass compare and the merge compare use the current
+key base. For example, with Vmax = 0x0FF_FFF0, the key base is quarter 3, a
 tag 0x100_0010 (just past the wrap of the 24-bit tag) gets key 0x40_0010 and
 a tag 0xFF_FF00 gets key 0x3F_FF00, so the second is served first, as its
 modular order says.
@@ -202,10 +208,16 @@ Ties go to the lower half. The root keeps at least 100 ps of setup slack.
 Bypass and leaf masking
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+The winner's leaf is masked by clearing its valid bit at the end of cycle 4.
+Nothing else writes that leaf before the bypass value is written at the end
+of cycle 2 of the next frame, and that selection has already read its
+leaves in cycle 1.
+
 The bypass candidate belongs to one group, which is in one half (groups 0 to
 63 or 64 to 127). In cycle 3 it is compared with that half's tree output,
 which cannot come from the same group because its leaf was masked. A tie of
-keys there goes to the lower group number.
+keys there goes to the lower group number. The rescan masks the winner and,
+when the frame before also had a winner, that previous winner too.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -284,8 +296,13 @@ old tag back into the leaf after the flow had won from the bypass.
 
 A merge reads the leaf of its group through a shared 128-to-1 mux, compares
 the entry's key with the leaf's, and writes the leaf in the third cycle if
-the entry is smaller (or the leaf is empty). If the leaf was written in
-between, the merge runs again.
+the entry is smaller (or the leaf is empty, and on equal keys if its flow
+number is lower). Waiting merges sit in a pool of eight, and one starts a
+cycle at most. No merge starts in cycles 5 and 1, so none writes in cycle 2
+(the bypass write) or cycle 4 (the winner's leaf clear), and no two merges
+of one group run at once. Nothing else can then write the leaf while a merge
+is in progress, so a merge never needs to run again. This gives two merges a
+frame for one group and up to four across groups.
 
 Continuously backlogged flows need three slots of a bank for each grant (the
 winner's write and the response's read and write), and a bank has four free

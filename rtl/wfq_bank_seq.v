@@ -462,7 +462,7 @@ module wfq_bank_seq (
       assign scrubbed = {scrub_flags[2*bank+1] ? scrub_tag : read_word[63:34], read_word[33:32], scrub_flags[2*bank] ? scrub_tag : read_word[31:2], read_word[1:0]};
 
       // port
-      assign bank_enable[bank] = sweeping | frame[2] | (frame[3] & win_strobe) | winner_here | scrub_read | rescrub_read | rescrub_write | write_fire[bank] | read_fire[bank];
+      assign bank_enable[bank] = sweeping | win_take | (frame[3] & win_strobe) | winner_here | scrub_read | rescrub_read | rescrub_write | write_fire[bank] | read_fire[bank];
       assign bank_write[bank] = sweeping | winner_here | rescrub_write | write_fire[bank];
       assign bank_address[8*bank +: 8] = frame[2] ? {win_group_next, 1'b0} :
                                          frame[3] ? {win_flow[11:5], 1'b1} :

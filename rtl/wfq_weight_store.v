@@ -60,17 +60,19 @@ module wfq_weight_store (
     end
   end
 
-  // row returned for configuration
+  // row returned for configuration, and the same row with one lane replaced
   wire [127:0] config_row;
-  reg  [127:0] config_row_written;
+  wire [127:0] config_row_written;
 
   assign config_row = config_flow[11] ? bank_read_data[255:128] : bank_read_data[127:0];
   assign config_read_data = config_row[16*config_flow[2:0] +: 16];
 
-  always @* begin
-    config_row_written = config_row;
-    config_row_written[16*config_flow[2:0] +: 16] = config_weight;
-  end
+  genvar lane;
+  generate
+    for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+      assign config_row_written[16*lane +: 16] = (config_flow[2:0] == lane) ? config_weight : config_row[16*lane +: 16];
+    end
+  endgenerate
 
   // command weight, registered one cycle after the read
   reg       command_pending;
