@@ -153,6 +153,20 @@ module wfq_slice_tb;
   int     partner_updates;
   int     group_updates;
   int     same_cycle_pairs;
+  logic [29:0] status_v;
+  logic [31:0] entry_word[FLOWS];
+
+  // scrub scenario: planted idle entries, in four waves
+  int     wave_flow[4][16];
+  longint wave_vmax[4];
+  int     waves_planted;
+  int     read_next;
+  bit     planted[FLOWS];
+  bit     scrub_seen[FLOWS];
+  int     scrub_bands[2][16];
+  int     scrub_parity[2];
+  longint scrub_lag_least;
+  longint scrub_lag_most;
 
   // packet lengths
   function automatic int packet_length(int f);
@@ -443,8 +457,37 @@ module wfq_slice_tb;
                            model.outstanding() - 1));
   endfunction
 
+  // Lag behind Vmax at the first scrub of a planted entry, taken from the
+  // value that the scrub wrote (Vmax - 2^26). The write may use a Vmax one
+  // grant newer than the stale test did, so the figure is close, not exact.
+  function automatic void entry_replied(int f, logic [31:0] word);
+    longint written = word[31:2];
+    longint own = model.tag[f] & TAG_MASK;
+    longint vmax_then;
+    longint lag;
+    bit borrow;
+    entry_word[f] = word;
+    if (!planted[f] || scrub_seen[f] || written == own) return;
+    scrub_seen[f] = 1;
+    vmax_then = (written + SCRUB_BACK) & TAG_MASK;
+    lag = (vmax_then - own) & TAG_MASK;
+    borrow = own[26:0] > vmax_then[26:0];
+    if (lag <= SCRUB_LAG || lag >= TAG_SPAN / 2) begin
+      model.fail($sformatf("entry of flow %0d changed from 0x%08h to 0x%08h, a lag of 0x%08h", f, own, written, lag));
+      return;
+    end
+    scrub_bands[borrow][lag >> 25]++;
+    scrub_parity[(f >> 4) & 1]++;
+    scrub_lag_least = smaller(scrub_lag_least, lag);
+    scrub_lag_most = larger(scrub_lag_most, lag);
+  endfunction
+
   function automatic void reply_taken();
     int f;
+    if (model.replies.size() > 0) begin
+      if (model.replies[0].op == 3) entry_replied(model.replies[0].flow, rpl_data[31:0]);
+      if (model.replies[0].op == 4 && model.replies[0].register_number == 4) status_v = rpl_data[29:0];
+    end
     model.reply(rpl_data);
     if (lock_fifo.size() == 0) return;
     f = lock_fifo.pop_front();
@@ -549,6 +592,19 @@ module wfq_slice_tb;
     while ((config_queue.size() > 0 || cfg_valid || model.outstanding() > 0) && cycle < limit)
       @(negedge clk);
     if (cycle >= limit) model.fail("configuration replies did not arrive");
+  endtask
+
+  // nothing pending apart from held responses
+  task automatic wait_settled(int timeout);
+    longint limit = cycle + timeout;
+    bit busy = 1;
+    while (busy && cycle < limit) begin
+      busy = evt_valid || deq_valid || event_queue.size() > 0;
+      for (int f = 0; f < FLOWS && !busy; f++)
+        busy = phase[f] != QM_IDLE && !(phase[f] == QM_RESPONSE && hold[f]);
+      if (busy) @(negedge clk);
+    end
+    if (busy) model.fail($sformatf("traffic not settled after %0d cycles", timeout));
   endtask
 
   task automatic release_reset();
@@ -759,9 +815,92 @@ module wfq_slice_tb;
     finish_run();
   endtask
 
+  // Two flows of every group get tags that share their high digits: one on
+  // a common tag, so that every node of the selection tree meets ties as the
+  // grants sweep through the groups, and one at a random offset below
+  // 'span'. All events are computed from one V, which stands while four
+  // decoy grants fill the grant queue.
+  task automatic tree_sweep(int span);
+    int decoys[$];
+    int sweep[$];
+    int offset[int];
+    bit taken[int];
+    longint base;
+    longint aligned;
+    int first = model.grants();
+    int missed = 0;
+
+    grant_ready_chance = 0;
+    for (int g = 0; g < 128; g++) begin
+      int a = g * 32 + pick(0, 31);
+      int b = g * 32 + pick(0, 31);
+      while (b == a) b = g * 32 + pick(0, 31);
+      sweep.push_back(a);
+      sweep.push_back(b);
+      offset[a] = 0;
+      offset[b] = pick(0, span - 1);
+      taken[a] = 1;
+      taken[b] = 1;
+    end
+
+    // decoys fill the grant queue, then V stands
+    while (decoys.size() < 4) begin
+      int f = pick(0, FLOWS - 1);
+      if (taken.exists(f)) continue;
+      taken[f] = 1;
+      decoys.push_back(f);
+      length_of[f] = 1;
+      burst_of[f] = 1;
+      schedule_event(f, cycle);
+    end
+    wait_grants(first + 1, 2000);
+    wait_cycles(100);
+    read_status(4);
+    wait_config();
+    base = model.unwrap(status_v);
+    aligned = ((base >> 12) + 1) << 12;
+
+    foreach (sweep[i]) begin
+      int f = sweep[i];
+      longint length = aligned + offset[f] - larger(model.tag[f], base);
+      if (model.weight[f] != 2048 || length < 1 || length > 16383)
+        model.fail($sformatf("tree sweep: flow %0d cannot reach tag 0x%08h", f, aligned + offset[f]));
+      length_of[f] = int'(length);
+      burst_of[f] = 1;
+      schedule_event(f, cycle);
+    end
+    while (event_queue.size() > 0 || evt_valid) @(negedge clk);
+    wait_cycles(MERGE_CYCLES + 20);
+
+    // grants in order of tag, then flow number
+    grant_ready_chance = 1024;
+    wait_settled(6000);
+    foreach (sweep[i]) begin
+      int f = sweep[i];
+      if (model.tag[f] != aligned + offset[f]) missed++;
+      length_of[f] = 0;
+      burst_of[f] = 0;
+    end
+    foreach (decoys[i]) begin
+      length_of[decoys[i]] = 0;
+      burst_of[decoys[i]] = 0;
+    end
+    $display("tree sweep below 0x%0h: %0d flows from tag 0x%08h, %0d grants", span, sweep.size(),
+             aligned & TAG_MASK, model.grants() - first);
+    if (missed > 0) model.fail($sformatf("tree sweep: %0d flows not granted at their planned tags", missed));
+  endtask
+
   task automatic run_same_group();
     int group = pick(1, 126);
+    int first;
     power_up();
+    tree_sweep(16);
+    tree_sweep(4096);
+    first = model.grants();
+    same_group_twice = 0;
+    partner_updates = 0;
+    group_updates = 0;
+    same_cycle_pairs = 0;
     flow_pool.delete();
     for (int i = 0; i < 32; i++) begin
       active[group * 32 + i] = 1;
@@ -783,12 +922,12 @@ module wfq_slice_tb;
 
     // equal increments in the group, so ties go by flow number
     start_traffic(20);
-    wait_grants(1200, 20000);
+    wait_grants(first + 1200, 20000);
 
     // mixed lengths
     for (int i = 0; i < 32; i++) length_of[group * 32 + i] = 0;
     length_mode = 2;
-    wait_grants(2000, 20000);
+    wait_grants(first + 2000, 20000);
     $display("same group twice %0d, partner updates %0d, group updates before a win %0d, same-cycle pairs %0d",
              same_group_twice, partner_updates, group_updates, same_cycle_pairs);
     if (same_group_twice < 100 || partner_updates < 20 || group_updates < 100 || same_cycle_pairs < 5)
@@ -968,47 +1107,178 @@ module wfq_slice_tb;
     finish_run();
   endtask
 
+  // planted entries: one packet each, small lengths, so their tags stay near V
+  function automatic void plant_wave(int wave);
+    for (int i = 0; i < 16; i++) begin
+      int f = wave_flow[wave][i];
+      planted[f] = 1;
+      length_of[f] = pick(1, 400);
+      burst_of[f] = 1;
+      schedule_event(f, cycle + pick(0, 40));
+    end
+    waves_planted = wave + 1;
+  endfunction
+
+  // one entry read every 24 cycles, over planted entries not yet seen scrubbed
+  function automatic void read_planted();
+    if (cycle % 24 != 0) return;
+    for (int n = 0; n < 64; n++) begin
+      int f = wave_flow[read_next / 16][read_next % 16];
+      read_next = (read_next + 1) % 64;
+      if (planted[f] && !scrub_seen[f] && phase[f] == QM_IDLE && locked[f] == 0) begin
+        send_config(3, f, 0, f);
+        return;
+      end
+    end
+  endfunction
+
+  // Vmax ramp by flows of the largest increment that send one packet at a
+  // time, so that each new tag starts from the latest V
+  task automatic ramp(bit on);
+    foreach (flow_pool[i]) active[flow_pool[i]] = on;
+    if (on) start_traffic(4);
+  endtask
+
+  task automatic ramp_until(longint goal, bit all_seen, int timeout);
+    longint limit = cycle + timeout;
+    bit done = 0;
+    while (!done && cycle < limit) begin
+      @(negedge clk);
+      if (waves_planted < 4 && model.vmax() >= wave_vmax[waves_planted]) plant_wave(waves_planted);
+      read_planted();
+      done = model.vmax() >= goal;
+      if (all_seen) begin
+        done = waves_planted == 4;
+        for (int w = 0; w < 4 && done; w++)
+          for (int i = 0; i < 16; i++) done &= scrub_seen[wave_flow[w][i]];
+      end
+    end
+    if (!done) model.fail($sformatf("Vmax ramp not done after %0d cycles, Vmax 0x%08h", timeout, model.vmax() & TAG_MASK));
+  endtask
+
+  // Vmax stepped to 'goal' from a standing V by single events: coarse steps
+  // at 31 tag units a byte, then one at a unit a byte
+  task automatic step_vmax(longint goal, int coarse_a, int coarse_b, int fine);
+    for (int step = 0; step < 40 && model.vmax() < goal; step++) begin
+      longint gap = goal - model.v();
+      int f = fine;
+      int length = int'(gap);
+      if (gap > 16383) begin
+        f = (step % 2) ? coarse_b : coarse_a;
+        length = int'(smaller((gap - 1) / 31, 16383));
+      end
+      length_of[f] = length;
+      burst_of[f] = 1;
+      schedule_event(f, cycle);
+      wait_settled(2000);
+    end
+    if (model.vmax() != goal)
+      model.fail($sformatf("Vmax 0x%08h, not stepped to 0x%08h", model.vmax() & TAG_MASK, goal & TAG_MASK));
+  endtask
+
   task automatic run_scrub_dip();
     int idle_flow = 1234;
     int dip = 2345;
+    int upper = 'h5a0;
+    int lower = 'h5a1;
+    int coarse_a = 3001;
+    int coarse_b = 3017;
+    int fine = 3033;
+    bit taken[int];
+    longint goal;
     longint limit;
     longint dip_v;
     power_up();
     flow_pool.delete();
-    max_flows(11, 2);
+    for (int i = 0; i < 5; i++) begin
+      int f = 11 + i * 37;
+      flow_pool.push_back(f);
+      length_of[f] = 16383;
+      burst_of[f] = 1;
+      taken[f] = 1;
+      send_config(1, f, 65535, -1);
+    end
+    send_config(1, coarse_a, 31 * 2048, -1);
+    send_config(1, coarse_b, 31 * 2048, -1);
     wait_config();
-    active[dip] = 1;
-    length_of[dip] = 1;
-    burst_of[dip] = 3;
     delay_low = 0;
-    delay_high = 2;
+    delay_high = 1;
+    gap_low = 0;
+    gap_high = 0;
+    taken[idle_flow] = 1;
+    taken[dip] = 1;
+    taken[upper] = 1;
+    taken[lower] = 1;
+    taken[coarse_a] = 1;
+    taken[coarse_b] = 1;
+    taken[fine] = 1;
 
-    // the idle flow gets one packet, then stays idle
+    // Planted entries sit at 64 addresses, even and odd, in every bank and
+    // half. Wave 0 goes in at V = 0, the others as Vmax passes 2^25,
+    // 3 x 2^25 and 2^27 - 2^24, so that the low 27 bits of their tags (and
+    // with them the borrow of the stale test) differ from wave to wave.
+    for (int w = 0; w < 4; w++)
+      for (int i = 0; i < 16; i++) begin
+        int f;
+        do f = ((i * 16 + w * 4 + (i & 3)) << 4) | pick(0, 15);
+        while (taken.exists(f));
+        taken[f] = 1;
+        wave_flow[w][i] = f;
+      end
+    wave_vmax = '{0, 64'sd1 << 25, 64'sd3 << 25, (64'sd1 << 27) - (64'sd1 << 24)};
+    waves_planted = 0;
+    read_next = 0;
+    scrub_bands = '{default: '{default: 0}};
+    scrub_parity = '{0, 0};
+    scrub_lag_least = NEVER;
+    scrub_lag_most = 0;
+
+    // wave 0 and the idle flow, then a pair of entries one tag unit apart
+    plant_wave(0);
     burst_of[idle_flow] = 1;
     length_of[idle_flow] = 500;
     schedule_event(idle_flow, cycle);
-    traffic = 1;
-    wait_grants(1, 2000);
-    start_traffic(4);
+    wait_settled(2000);
+    burst_of[lower] = 1;
+    length_of[lower] = 999;
+    burst_of[upper] = 1;
+    length_of[upper] = 1000;
+    schedule_event(lower, cycle);
+    schedule_event(upper, cycle);
+    wait_settled(2000);
+    if (model.tag[upper] != model.tag[lower] + 1)
+      model.fail($sformatf("boundary pair at tags 0x%08h and 0x%08h, not one apart", model.tag[upper], model.tag[lower]));
+    goal = model.tag[upper] + SCRUB_LAG;
+
+    // the dip flow waits in flight with its response held
     hold[dip] = 1;
+    burst_of[dip] = 3;
+    length_of[dip] = 1;
     schedule_event(dip, cycle + 20);
 
-    // Vmax runs far past the idle tag
-    limit = cycle + 40000;
-    while (cycle < limit && model.vmax() - model.tag[idle_flow] <= SCRUB_LAG) @(negedge clk);
+    // Vmax runs up to 2^27 above the pair's upper tag, then stands
+    ramp(1);
+    ramp_until(goal - (64'sd1 << 22), 0, 20000);
+    ramp(0);
+    wait_settled(3000);
+    step_vmax(goal, coarse_a, coarse_b, fine);
 
-    // V stands still with every flow in flight while the scrub visits the idle flow
-    hold_all = 1;
-    limit = cycle + 3000;
-    for (int quiet = 0; quiet < 40 && cycle < limit; ) begin
-      @(negedge clk);
-      quiet = (model.eligible.size() == 0 && !deq_valid && !evt_valid) ? quiet + 1 : 0;
-    end
+    // V stands with only the dip flow in flight while the scrub goes round
     wait_cycles(SCRUB_CYCLES + 40);
+    send_config(3, upper, 0, upper);
+    send_config(3, lower, 0, lower);
+    for (int w = 0; w < 4; w++)
+      for (int i = 0; i < 16; i++) send_config(3, wave_flow[w][i], 0, wave_flow[w][i]);
+    wait_config();
+    if (entry_word[upper][31:2] != (model.tag[upper] & TAG_MASK))
+      model.fail($sformatf("entry lagging Vmax by exactly 2^27 read 0x%08h, was 0x%08h", entry_word[upper][31:2],
+                           model.tag[upper] & TAG_MASK));
+    if (entry_word[lower][31:2] != ((goal - SCRUB_BACK) & TAG_MASK))
+      model.fail($sformatf("entry lagging Vmax by 2^27 + 1 read 0x%08h, not Vmax - 2^26 = 0x%08h",
+                           entry_word[lower][31:2], (goal - SCRUB_BACK) & TAG_MASK));
 
     // the late response dips V
     release_now[dip] = 1;
-    hold[dip] = 0;
     limit = cycle + 3000;
     while (cycle < limit && model.grant_flow[model.grants()] != dip) @(negedge clk);
     dip_v = model.v();
@@ -1020,15 +1290,34 @@ module wfq_slice_tb;
     wait_config();
 
     // the scrubbed idle flow turns backlogged: its tag starts from the dipped V
-    burst_of[idle_flow] = 1;
     schedule_event(idle_flow, cycle);
     limit = cycle + 2000;
     while (cycle < limit && model.grant_flow[model.grants()] != idle_flow) @(negedge clk);
     if (model.grant_flow[model.grants()] != idle_flow) model.fail("the idle flow was not granted");
     else if (model.v() != dip_v + 500)
       model.fail($sformatf("idle flow tag 0x%08h, expected V 0x%08h + 500", model.v() & TAG_MASK, dip_v & TAG_MASK));
-    hold_all = 0;
-    wait_grants(model.grants() + 50, 3000);
+    hold[dip] = 0;
+    wait_settled(2000);
+
+    // the ramp goes on until every planted entry has been seen scrubbed
+    ramp(1);
+    ramp_until(0, 1, 20000);
+    ramp(0);
+    wait_settled(3000);
+    for (int w = 0; w < 4; w++)
+      for (int i = 0; i < 16; i++) send_config(3, wave_flow[w][i], 0, wave_flow[w][i]);
+    wait_config();
+
+    // lags at the first scrub, in steps of 2^25 from 2^27
+    $display("scrubbed entries by lag at the scrub (2^25 steps from 2^27), no borrow: %0d %0d %0d %0d, borrow: %0d %0d %0d %0d",
+             scrub_bands[0][4], scrub_bands[0][5], scrub_bands[0][6], scrub_bands[0][7],
+             scrub_bands[1][4], scrub_bands[1][5], scrub_bands[1][6], scrub_bands[1][7]);
+    $display("lags at the scrub from 0x%08h to 0x%08h, even addresses %0d, odd %0d",
+             scrub_lag_least, scrub_lag_most, scrub_parity[0], scrub_parity[1]);
+    if (scrub_bands[0][4] == 0 || scrub_bands[1][4] + scrub_bands[1][5] + scrub_bands[1][6] + scrub_bands[1][7] == 0 ||
+        scrub_bands[0][6] + scrub_bands[0][7] + scrub_bands[1][6] + scrub_bands[1][7] == 0 ||
+        scrub_parity[0] == 0 || scrub_parity[1] == 0)
+      model.fail("scrub lag bands not reached");
     finish_run();
   endtask
 
