@@ -165,9 +165,10 @@ cycle  work
        register
 2      tree levels 4 to 6 (16 to 2, one candidate per half); the bypass
        value is written into its leaf
-3      the bypass candidate is merged into its half; the root compares the
-       halves; the winner register is loaded; row-0 address of the winner's
-       group to all eight tag banks
+3      the bypass candidate against each half and the two halves against
+       each other, three compares side by side; the root picks the winner
+       from their decisions; the winner register is loaded; row-0 address
+       of the winner's group to all eight tag banks
 4      row-0 data (16 entries), winner and ineligible entries masked, rescan
        levels 1 and 2; row-1 address
 5      row-1 data, its levels 1 and 2; row 0 down to one minimum; V and the
@@ -200,10 +201,16 @@ the digits above it, and so the next level can start on its top digits
 before this level has settled its low ones. The index, which needs the whole
 compare, arrives last and has the least depth after it.
 
-The root node, ``wfq_select_root``, is a module of its own. Its key-equal
-term, which the compare computes anyway, is kept through synthesis so that a
-later stepping can alternate ties between the two halves from spare gates.
-Ties go to the lower half. The root keeps at least 100 ps of setup slack.
+Cycle 3 does not chain the bypass compare and the root. It compares the
+bypass with both half candidates and the two half candidates with each other
+at once, and all three use the same order (validity, key, flow number), so
+their decisions never disagree. The root node, ``wfq_select_root``, is a
+module of its own that turns the three decisions into the half-0 select and
+the winner. Its key-equal term, the equality of the two candidates that
+actually meet at the root, falls out of those compares and is kept through
+synthesis, so that a later stepping can alternate ties between the two
+halves from spare gates. Ties go to the lower half. The root keeps at least
+100 ps of setup slack.
 
 Bypass and leaf masking
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,8 +2,9 @@
 //
 // Every group keeps its minimum in a leaf of flip-flops behind its own clock
 // gate. In cycles 1 and 2 the tree reduces the leaves to one candidate per
-// half; in cycle 3 the last winner's fresh group minimum joins its half from
-// the bypass register and the root picks the winner. Leaf merges from the
+// half; in cycle 3 the last winner's fresh group minimum in the bypass
+// register and the two half candidates are compared in pairs at once, and
+// the root picks the winner from the three results. Leaf merges from the
 // tag banks wait in a small pool and then read, compare and write the leaf
 // over three cycles.
 module wfq_select #(
@@ -84,6 +85,7 @@ module wfq_select #(
   reg [1:0]  bypass_half_valid;
   reg [23:0] bypass_key;
   reg [1:0]  bypass_tag_high;
+  reg [6:0]  bypass_group;
   reg [4:0]  bypass_index;
 
   // merge write stage
@@ -250,6 +252,8 @@ module wfq_select #(
     if (frame[0]) begin
       bypass_key <= rescan_key;
       bypass_tag_high <= take_row0 ? row0_tag[23:22] : row1_tag[23:22];
+      // own copy of the group, off the wide fan-out of win_flow
+      bypass_group <= winner_group;
       bypass_index <= {~take_row0, rescan_index};
     end
   end
@@ -315,56 +319,138 @@ module wfq_select #(
     stage2_index <= level6_index;
   end
 
-  // cycle 3, bypass into its half, lower group wins ties
-  wire [1:0]      half_valid;
-  wire [2*24-1:0] half_key;
-  wire [2*11-1:0] half_index;
+  // cycle 3, bypass and tree candidates
+  wire        tree0_valid;
+  wire [23:0] tree0_key;
+  wire [11:0] tree0_flow;
+  wire [23:0] tree0_tag;
+  wire        tree1_valid;
+  wire [23:0] tree1_key;
+  wire [11:0] tree1_flow;
+  wire [23:0] tree1_tag;
+  wire        bypass_valid;
+  wire [11:0] bypass_flow;
+  wire [23:0] bypass_tag;
 
-  genvar h;
-  generate
-    for (h = 0; h < 2; h = h + 1) begin : half
-      wire [10:0] candidate_index;
-      wire        bypass_first;
-      wire        take_bypass_unused;
-      wire        key_equal_unused;
+  assign tree0_valid = stage2_valid[0];
+  assign tree0_key = stage2_key[23:0];
+  assign tree0_flow = {1'b0, stage2_index[10:0]};
+  assign tree0_tag = {tree0_key[23:22] - tree_offset[1:0], tree0_key[21:0]};
+  assign tree1_valid = stage2_valid[1];
+  assign tree1_key = stage2_key[47:24];
+  assign tree1_flow = {1'b1, stage2_index[21:11]};
+  assign tree1_tag = {tree1_key[23:22] - tree_offset[1:0], tree1_key[21:0]};
+  assign bypass_valid = |bypass_half_valid;
+  assign bypass_flow = {bypass_group, bypass_index};
+  assign bypass_tag = {bypass_tag_high, bypass_key[21:0]};
 
-      assign candidate_index = stage2_index[11*h +: 11];
-      assign bypass_first = winner_group[5:0] < candidate_index[10:5];
+  // Cycle 3, the three candidates compared in pairs at once. Every compare
+  // ranks by key and then by flow number, as the tree does, so the results
+  // agree and give the winner of the bypass merge followed by the root
+  // compare. Only the decisions are used, and synthesis removes the muxes.
+  wire        bypass_first0;
+  wire        bypass_equal0;
+  wire        bypass_first1;
+  wire        bypass_equal1;
+  wire        tree0_first;
+  wire        tree_equal;
+  wire [2:0]  pair_valid_unused;
+  wire [71:0] pair_key_unused;
+  wire [35:0] pair_flow_unused;
 
-      wfq_min_node #(
-        .INDEX_WIDTH (11)
-      ) u_node (
-        .left_valid  (bypass_half_valid[h]),
-        .left_key    (bypass_key),
-        .left_index  ({winner_group[5:0], bypass_index}),
-        .right_valid (stage2_valid[h]),
-        .right_key   (stage2_key[24*h +: 24]),
-        .right_index (candidate_index),
-        .tie_left    (bypass_first),
-        .out_valid   (half_valid[h]),
-        .out_key     (half_key[24*h +: 24]),
-        .out_index   (half_index[11*h +: 11]),
-        .take_left   (take_bypass_unused),
-        .key_equal   (key_equal_unused)
-      );
-    end
-  endgenerate
+  wfq_min_node #(
+    .INDEX_WIDTH (12)
+  ) u_bypass_tree0 (
+    .left_valid  (bypass_valid),
+    .left_key    (bypass_key),
+    .left_index  (bypass_flow),
+    .right_valid (tree0_valid),
+    .right_key   (tree0_key),
+    .right_index (tree0_flow),
+    .tie_left    (bypass_group < tree0_flow[11:5]),
+    .out_valid   (pair_valid_unused[0]),
+    .out_key     (pair_key_unused[23:0]),
+    .out_index   (pair_flow_unused[11:0]),
+    .take_left   (bypass_first0),
+    .key_equal   (bypass_equal0)
+  );
+
+  wfq_min_node #(
+    .INDEX_WIDTH (12)
+  ) u_bypass_tree1 (
+    .left_valid  (bypass_valid),
+    .left_key    (bypass_key),
+    .left_index  (bypass_flow),
+    .right_valid (tree1_valid),
+    .right_key   (tree1_key),
+    .right_index (tree1_flow),
+    .tie_left    (bypass_group < tree1_flow[11:5]),
+    .out_valid   (pair_valid_unused[1]),
+    .out_key     (pair_key_unused[47:24]),
+    .out_index   (pair_flow_unused[23:12]),
+    .take_left   (bypass_first1),
+    .key_equal   (bypass_equal1)
+  );
+
+  wfq_min_node #(
+    .INDEX_WIDTH (12)
+  ) u_tree0_tree1 (
+    .left_valid  (tree0_valid),
+    .left_key    (tree0_key),
+    .left_index  (tree0_flow),
+    .right_valid (tree1_valid),
+    .right_key   (tree1_key),
+    .right_index (tree1_flow),
+    .tie_left    (1'b1),
+    .out_valid   (pair_valid_unused[2]),
+    .out_key     (pair_key_unused[71:48]),
+    .out_index   (pair_flow_unused[35:24]),
+    .take_left   (tree0_first),
+    .key_equal   (tree_equal)
+  );
+
+  // bypass into its half
+  wire        bypass_takes0;
+  wire        bypass_takes1;
+  wire        half0_valid;
+  wire [11:0] half0_flow;
+  wire [23:0] half0_tag;
+  wire        half1_valid;
+  wire [11:0] half1_flow;
+  wire [23:0] half1_tag;
+
+  assign bypass_takes0 = bypass_half_valid[0] & bypass_first0;
+  assign bypass_takes1 = bypass_half_valid[1] & bypass_first1;
+  assign half0_valid = tree0_valid | bypass_half_valid[0];
+  assign half0_flow = bypass_takes0 ? bypass_flow : tree0_flow;
+  assign half0_tag = bypass_takes0 ? bypass_tag : tree0_tag;
+  assign half1_valid = tree1_valid | bypass_half_valid[1];
+  assign half1_flow = bypass_takes1 ? bypass_flow : tree1_flow;
+  assign half1_tag = bypass_takes1 ? bypass_tag : tree1_tag;
 
   // cycle 3, root and winner
   wire        root_valid;
-  wire [23:0] root_key;
   wire [11:0] root_flow;
+  wire [23:0] root_tag;
 
   wfq_select_root u_root (
-    .half0_valid (half_valid[0]),
-    .half0_key   (half_key[23:0]),
-    .half0_index (half_index[10:0]),
-    .half1_valid (half_valid[1]),
-    .half1_key   (half_key[47:24]),
-    .half1_index (half_index[21:11]),
-    .win_valid   (root_valid),
-    .win_key     (root_key),
-    .win_flow    (root_flow)
+    .half0_valid   (half0_valid),
+    .half0_flow    (half0_flow),
+    .half0_tag     (half0_tag),
+    .half1_valid   (half1_valid),
+    .half1_flow    (half1_flow),
+    .half1_tag     (half1_tag),
+    .bypass_takes0 (bypass_takes0),
+    .bypass_takes1 (bypass_takes1),
+    .bypass_first0 (bypass_first0),
+    .bypass_first1 (bypass_first1),
+    .tree0_first   (tree0_first),
+    .bypass_equal0 (bypass_equal0),
+    .bypass_equal1 (bypass_equal1),
+    .tree_equal    (tree_equal),
+    .win_valid     (root_valid),
+    .win_flow      (root_flow),
+    .win_tag       (root_tag)
   );
 
   assign win_take = frame[2] & running & grant_room & root_valid;
@@ -384,7 +470,7 @@ module wfq_select #(
       win_strobe <= win_take;
       if (win_take) begin
         win_flow <= root_flow;
-        win_tag <= {root_key[23:22] - tree_offset[1:0], root_key[21:0]};
+        win_tag <= root_tag;
         prev_valid <= had_winner;
       end
     end

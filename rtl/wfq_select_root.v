@@ -1,42 +1,47 @@
-// Root of the selection tree, comparing the candidates of the two halves
+// Root of the selection tree, choosing between the winners of the two halves
 //
-// Equal keys go to half 0. The key-equal term and the half select are kept
-// as nets through synthesis, so that a metal-only change can alternate ties
-// between the halves by gating the select with a few spare cells.
+// We compare the bypass and the two tree candidates in pairs beside this
+// module, all at once, and turn the three results into the half select here
+// with a few gates, so no compare sits in series with the bypass merge. Equal
+// keys go to half 0. The key-equal term of the two candidates that meet here
+// and the half select are kept as nets through synthesis, so that a
+// metal-only change can alternate ties between the halves by gating the
+// select with a few spare cells.
 module wfq_select_root (
   input  wire        half0_valid,
-  input  wire [23:0] half0_key,
-  input  wire [10:0] half0_index,
+  input  wire [11:0] half0_flow,
+  input  wire [23:0] half0_tag,
   input  wire        half1_valid,
-  input  wire [23:0] half1_key,
-  input  wire [10:0] half1_index,
+  input  wire [11:0] half1_flow,
+  input  wire [23:0] half1_tag,
+  input  wire        bypass_takes0,
+  input  wire        bypass_takes1,
+  input  wire        bypass_first0,
+  input  wire        bypass_first1,
+  input  wire        tree0_first,
+  input  wire        bypass_equal0,
+  input  wire        bypass_equal1,
+  input  wire        tree_equal,
   output wire        win_valid,
-  output wire [23:0] win_key,
-  output wire [11:0] win_flow
+  output wire [11:0] win_flow,
+  output wire [23:0] win_tag
 );
 
   (* keep *) wire key_equal;
   (* keep *) wire take_half0;
 
-  wire [10:0] index;
+  // Once the bypass has taken its half, it meets the other half's tree
+  // candidate here, otherwise the two tree candidates meet.
+  assign key_equal = bypass_takes0 ? bypass_equal1 : (bypass_takes1 ? bypass_equal0 : tree_equal);
 
-  wfq_min_node #(
-    .INDEX_WIDTH (11)
-  ) u_node (
-    .left_valid  (half0_valid),
-    .left_key    (half0_key),
-    .left_index  (half0_index),
-    .right_valid (half1_valid),
-    .right_key   (half1_key),
-    .right_index (half1_index),
-    .tie_left    (1'b1),
-    .out_valid   (win_valid),
-    .out_key     (win_key),
-    .out_index   (index),
-    .take_left   (take_half0),
-    .key_equal   (key_equal)
-  );
+  // Half 0 wins when the bypass has taken half 0 and ranks before half 1's
+  // candidate, or when half 0's candidate ranks before both the bypass and
+  // half 1's candidate. The three compares use one order, so the second
+  // term also covers a bypass that has taken half 1.
+  assign take_half0 = (bypass_takes0 & bypass_first1) | (~bypass_first0 & tree0_first);
 
-  assign win_flow = {~take_half0, index};
+  assign win_valid = half0_valid | half1_valid;
+  assign win_flow = take_half0 ? half0_flow : half1_flow;
+  assign win_tag = take_half0 ? half0_tag : half1_tag;
 
 endmodule
