@@ -2,9 +2,9 @@ include = "signoff/wfq_slice.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,175 @@
+# wfq_slice implementation
+
+THREADS ?= 8
+HALF = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+BUILD ?= build/flow
+RTL ?= $(sort $(wildcard rtl/*.v))
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+# The platform sets DONT_USE_CELLS itself, so the list is given here. DFFHQx4
+# is barred because it has no scan twin: synthesis then maps every register
+# to a DFFHQN flop, which the floorplan swaps for SDFHx1.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
+	FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=$(THREADS) \
+	VERILOG_FILES="$(abspath $(RTL))" \
+	DONT_USE_CELLS="$(DONT_USE)"
+RESULTS = $(BUILD)/orfs/results/asap7/wfq_slice/base
+
+# Synthesis reads only the clock period from the SDC, so a change elsewhere
+# in the constraints redoes the floorplan but not synthesis.
+PERIOD = $(shell sed -n 's/.*create_clock.*-period \([0-9.]*\).*/\1/p' constraints/wfq_slice_func.sdc)
+SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth.v flow/config.mk constraints/wfq_slice_func.sdc \
+	flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
+	flow/macros.tcl flow/pdn.tcl flow/m7_reserve.tcl
+GPLACE_INPUTS = $(BUILD)/floorplan.inputs flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(BUILD)/gplace.inputs flow/detail_place.tcl
+
+.PHONY: all synth floorplan gplace place check-layout test-check-layout test-check-sdc early ci picture clean FORCE
+
+all: place
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage is redone on new content and never on a new date.
+# The scratch file is per process, so that makes run side by side agree.
+define stamp
+	@mkdir -p $(@D); next=$@.$$$$; \
+	{ sha256sum $(1); echo 'DONT_USE=$(DONT_USE) PERIOD=$(PERIOD)'; } > $$next; \
+	if cmp -s $$next $@; then rm -f $$next; else mv $$next $@; echo "$@ changed"; fi
+endef
+
+# synthesis
+synth: $(BUILD)/synth.odb
+
+$(BUILD)/synth.inputs: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+
+$(BUILD)/synth.odb: $(BUILD)/synth.inputs
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(RESULTS)/1_synth.sdc $(BUILD)/synth.sdc
+	cp $(RESULTS)/1_synth.odb $@
+
+# floorplan, pins, macros, power grid, M7 reservation, scan flops
+floorplan: $(BUILD)/floorplan.odb
+
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.odb FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
+	cp constraints/wfq_slice_func.sdc $(RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+
+# global placement, spares and scan chains; CI stops here
+gplace: $(BUILD)/gplace.odb $(BUILD)/gplace_timing.rpt
+
+$(BUILD)/gplace.inputs: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(GPLACE_INPUTS))
+
+$(BUILD)/gplace.odb: $(BUILD)/gplace.inputs
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $@
+
+# repair and detailed placement
+place: $(BUILD)/place.odb $(BUILD)/place_timing.rpt
+
+$(BUILD)/place.inputs: $(BUILD)/gplace.odb FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+$(BUILD)/place.odb: $(BUILD)/place.inputs
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(RESULTS)/3_place.odb $@
+
+# timing of a placed database in both modes; a constraint that matches
+# nothing or an unconstrained endpoint fails it
+PLACED ?= $(BUILD)/place.odb
+$(BUILD)/place_timing.rpt: $(BUILD)/place.odb $(BUILD)/report.inputs
+	$(call report,$<,place)
+
+$(BUILD)/gplace_timing.rpt: $(BUILD)/gplace.odb $(BUILD)/report.inputs
+	$(call report,$<,gplace)
+
+$(BUILD)/report.inputs: FORCE
+	$(call stamp,flow/report_place.tcl flow/setup.tcl scripts/check_sdc_log.sh constraints/wfq_slice_func.sdc constraints/wfq_slice_shift.sdc)
+
+# The two modes are timed side by side, each with half the threads.
+define report
+	pids=; for mode in func shift; do \
+	  WFQ_DB=$(1) WFQ_SDC=constraints/wfq_slice_$$mode.sdc WFQ_REPORT=$(BUILD)/$(2)_timing_$$mode.rpt \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(HALF) flow/report_place.tcl \
+	    > $(BUILD)/$(2)_timing_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in func shift; do \
+	  grep -q '^Clock ' $(BUILD)/$(2)_timing_$$mode.rpt 2>/dev/null || { tail -20 $(BUILD)/$(2)_timing_$$mode.log; status=1; }; \
+	  scripts/check_sdc_log.sh $(BUILD)/$(2)_timing_$$mode.log || status=1; \
+	done; \
+	[ $$status -eq 0 ]
+	cat $(BUILD)/$(2)_timing_func.rpt $(BUILD)/$(2)_timing_shift.rpt > $@
+endef
+
+# floorplan and scan targets on the placed database
+check-layout: $(PLACED)
+	PLACED=$(PLACED) SYNTH=$(BUILD)/synth.odb CONFIG=flow/config.mk \
+	  $(OPENROAD) -exit -no_init scripts/check_layout.tcl
+
+# The check must fail on a placed database with a functional pin moved to
+# the north edge.
+test-check-layout: $(PLACED)
+	PLACED=$(PLACED) OUT=$(BUILD)/moved_pin.odb $(OPENROAD) -exit -no_init tests/cases/moved_pin.tcl \
+	  > $(BUILD)/moved_pin.log 2>&1 || { cat $(BUILD)/moved_pin.log; exit 1; }
+	@if PLACED=$(BUILD)/moved_pin.odb SYNTH=$(BUILD)/synth.odb CONFIG=flow/config.mk \
+	    $(OPENROAD) -exit -no_init scripts/check_layout.tcl > $(BUILD)/moved_pin_check.log 2>&1; then \
+	  echo "check_layout passed a database with a moved pin"; exit 1; \
+	elif grep -q '^FAIL pin sides' $(BUILD)/moved_pin_check.log; then \
+	  grep '^FAIL' $(BUILD)/moved_pin_check.log; echo "check_layout failed as it must"; \
+	else \
+	  tail -20 $(BUILD)/moved_pin_check.log; echo "check_layout failed for another reason"; exit 1; \
+	fi
+
+# The constraint check must fail on the functional SDC with two exceptions
+# on names that the block does not have.
+test-check-sdc: $(PLACED)
+	cat constraints/wfq_slice_func.sdc tests/cases/unmatched.sdc.tail > $(BUILD)/unmatched.sdc
+	WFQ_DB=$< WFQ_SDC=$(BUILD)/unmatched.sdc WFQ_REPORT=$(BUILD)/unmatched.rpt \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/report_place.tcl \
+	  > $(BUILD)/unmatched.log 2>&1 || { tail -20 $(BUILD)/unmatched.log; exit 1; }
+	@if scripts/check_sdc_log.sh $(BUILD)/unmatched.log; then \
+	  echo "check_sdc_log passed constraints that match nothing"; exit 1; \
+	else \
+	  echo "check_sdc_log failed as it must"; \
+	fi
+
+# picture of the placed block, flops coloured by unit
+picture: $(BUILD)/place.odb
+	WFQ_DB=$< WFQ_DEF=$(BUILD)/place.def $(OPENROAD) -exit -no_init flow/write_def.tcl > $(BUILD)/place_def.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/place.def $(BUILD)/place.png \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+# the landing check that .ci/run calls
+ci:
+	scripts/ci.sh
+
+# constraints and taps of the placed block against the sign-off limits
+early: $(PLACED)
+	signoff run signoff/wfq_slice.toml --early $(PLACED) --out $(BUILD)/early
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# The landing check that .ci/run calls through 'make ci'. Every step runs
+# even when an earlier one failed; the last line counts them, and the exit
+# status is 1 when any failed. The sign-off command's function checks run
+# beside the flow, and the checks of the placed block run side by side.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+missed=()
+names=()
+pids=()
+starts=()
+
+# start a step in the background; its output goes to build/ci/NAME.log
+start() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  "$@" > "$out/$name.log" 2>&1 &
+  names+=("$name")
+  pids+=($!)
+  starts+=("$SECONDS")
+}
+
+# wait for every started step and count it
+finish() {
+  local i
+  for i in "${!pids[@]}"; do
+    local name=${names[$i]}
+    if wait "${pids[$i]}"; then
+      passed=$((passed + 1))
+      echo "--- $name passed ($((SECONDS - starts[i])) s)"
+    else
+      failed=$((failed + 1))
+      missed+=("$name")
+      echo "--- $name FAILED ($((SECONDS - starts[i])) s); the end of $out/$name.log:"
+      tail -30 "$out/$name.log"
+    fi
+  done
+  names=()
+  pids=()
+  starts=()
+}
+
+# the limits, bench, mutants and coverage beside synthesis and global placement
+start lock signoff lock
+start function signoff run signoff/wfq_slice.toml --only lock,design,bench,mutants,coverage --out "$out/function"
+start gplace make gplace
+finish
+grep -h -E '^(PASS|FAIL) |^figures' "$out/function.log" || true
+grep -h -E '^(Cells|Clock|Through|Into)' build/flow/gplace_timing.rpt || true
+
+# the globally placed block: layout targets, own checks on bad inputs, early sign-off
+placed=PLACED=build/flow/gplace.odb
+start layout make check-layout $placed
+start test-layout make test-check-layout $placed
+start test-constraints make test-check-sdc $placed
+start early make early $placed
+finish
+grep -h -E '^(PASS|FAIL)' "$out/layout.log" || true
+tail -1 "$out/early.log" || true
+
+echo "ci: $passed passed, $failed failed${missed:+ (${missed[*]})}"
+[ "$failed" -eq 0 ]
