@@ -26,14 +26,14 @@ RESULTS = $(BUILD)/orfs/results/asap7/wfq_slice/base
 # Synthesis reads only the clock period from the SDC, so a change elsewhere
 # in the constraints redoes the floorplan but not synthesis.
 PERIOD = $(shell sed -n 's/.*create_clock.*-period \([0-9.]*\).*/\1/p' constraints/wfq_slice_func.sdc)
-SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.tcl
-FLOORPLAN_INPUTS = $(BUILD)/synth.v flow/config.mk constraints/wfq_slice_func.sdc \
+SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.mk flow/synth.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth.inputs $(BUILD)/synth.v flow/floorplan.mk constraints/wfq_slice_func.sdc \
 	flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/m7_reserve.tcl
-GPLACE_INPUTS = $(BUILD)/floorplan.inputs flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
+GPLACE_INPUTS = $(BUILD)/floorplan.inputs flow/place.mk flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = $(BUILD)/gplace.inputs flow/detail_place.tcl
 
-.PHONY: all synth floorplan gplace place check-layout test-check-layout test-check-sdc early ci picture clean FORCE
+.PHONY: all synth floorplan gplace place cts grt route final check-layout test-check-layout test-check-sdc early ci picture clean FORCE
 
 all: place
 
@@ -89,6 +89,53 @@ $(BUILD)/place.inputs: $(BUILD)/gplace.odb FORCE
 $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(RESULTS)/3_place.odb $@
+
+# clock tree, SRAM clocks on the register tree, repair at both corners
+CTS_INPUTS = $(BUILD)/place.inputs flow/cts.mk flow/cts.tcl flow/cts_repair.tcl
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+
+# global route with repair and antennas
+GRT_INPUTS = $(BUILD)/cts.inputs flow/route.mk flow/global_route.tcl
+grt: $(BUILD)/grt.odb
+
+$(BUILD)/grt.inputs: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(GRT_INPUTS))
+
+$(BUILD)/grt.odb: $(BUILD)/grt.inputs
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+
+# detailed route and filler cells; the routed database and its DEF are
+# written before extraction
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.inputs: $(BUILD)/grt.odb FORCE
+	$(call stamp,$(BUILD)/grt.inputs)
+
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+	WFQ_DB=$@ WFQ_DEF=$(BUILD)/route.def $(OPENROAD) -exit -no_init flow/write_def.tcl > $(BUILD)/route_def.log 2>&1
+
+# final report, netlist and GDS, cells kept as instances
+final: $(BUILD)/final.gds
+
+$(BUILD)/final.inputs: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.inputs)
+
+$(BUILD)/final.gds: $(BUILD)/final.inputs
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(RESULTS)/6_final.gds $@
 
 # timing of a placed database in both modes; a constraint that matches
 # nothing or an unconstrained endpoint fails it

@@ -32,8 +32,8 @@ port                    width  dir     use
 ``rpl_data``            64     out     configuration reply
 ``rpl_ready``           1      in      configuration reply accepted
 ``scan_en``             1      in      scan shift enable, 0 in functional mode
-``scan_in``             16     in      scan chain inputs
-``scan_out``            16     out     scan chain outputs, 0 until scan is inserted
+``scan_in``             18     in      scan chain inputs
+``scan_out``            18     out     scan chain outputs, 0 until scan is inserted
 ======================  =====  ======  ==========================================
 
 The scan ports are declared in the RTL so that the RTL, the netlist and the

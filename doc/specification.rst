@@ -389,7 +389,9 @@ to that leaf. The gate's test enable is ``scan_en``, so every flop shifts.
 The SRAM clock pins hang on the register tree, not on a separate macro tree.
 
 The flow swaps in scan flops (``SDFHx1``) after the floorplan and stitches
-about 16 chains of at most 420 flops by location after global placement.
+18 chains of at most 420 flops by location after global placement. The
+first synthesis gave 7,193 flops, and the spare groups add 128 scan flops,
+so 16 chains would be 458 long; 18 chains hold up to 7,560 flops.
 
 The power grid has M1 and M2 followpin rails, straps on M5 and M6, and
 straps on M8 and M9, which are the block's supply pins. Every third M7 track

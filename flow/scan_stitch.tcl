@@ -1,6 +1,6 @@
 # Scan chains, stitched by location
 
-set chains 16
+set chains 18
 set longest 420
 
 set block [ord::get_db_block]

@@ -23,8 +23,8 @@ module wfq_slice #(
   input  wire        rpl_ready,
 
   input  wire        scan_en,
-  input  wire [15:0] scan_in,
-  output wire [15:0] scan_out
+  input  wire [17:0] scan_in,
+  output wire [17:0] scan_out
 );
 
   genvar bank;
@@ -378,6 +378,6 @@ module wfq_slice #(
   endgenerate
 
   // The flow replaces these with the scan chains.
-  assign scan_out = 16'd0;
+  assign scan_out = 18'd0;
 
 endmodule

@@ -48,14 +48,21 @@ if {[catch {
 
 # flow settings
 set settings {}
+set config_files [list $config_path]
 if {[catch {
-  set file [open $config_path]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-      dict set settings $name $value
+  while {[llength $config_files]} {
+    set path [lindex $config_files 0]
+    set config_files [lrange $config_files 1 end]
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+      } elseif {[regexp {^\s*include\s+\$\(WFQ_FLOW\)/(\S+)\s*$} $line -> included]} {
+        lappend config_files [file join [file dirname $config_path] $included]
+      }
     }
+    close $file
   }
-  close $file
 } message]} {
   puts "FAIL settings: $config_path could not be read ($message)"
   exit 1

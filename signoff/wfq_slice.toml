@@ -27,3 +27,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# rst_n is asynchronous at the pin and reaches the block through the
+# two-flop synchronizer alone
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the reset pin is asynchronous to clk; scan shift leaves the synchronizer in place"

@@ -23,8 +23,8 @@ module wfq_slice_tb;
   wire  [63:0] rpl_data;
   logic        rpl_ready = 0;
   logic        scan_en = 0;
-  logic [15:0] scan_in = 0;
-  wire  [15:0] scan_out;
+  logic [17:0] scan_in = 0;
+  wire  [17:0] scan_out;
 
   wfq_slice dut (
     .clk       (clk),

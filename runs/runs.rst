@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS with 5% derate
+and 35 ps setup uncertainty; before the clock tree the clocks are ideal and
+parasitics are estimated from placement. Hold is the worst hold slack in
+``func``. Area is the design area that the flow reports (cells and macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - SLVT
+   * - 02 first synthesis
+     - eee7ada
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,098
+     - 64,143
+     - not counted
+   * - 03 first placement
+     - 0ef3171 and work in hand
+     - detailed placement
+     - -9.4
+     - -45.3
+     - +9.4
+     - not routed
+     - not routed
+     - not recorded
+     - 65,089
+     - 13.7%
+   * - 04 placement
+     - 9e23057 (RTL d5b12fd)
+     - detailed placement
+     - +1.7
+     - 0
+     - +7.3
+     - not routed
+     - not routed
+     - 16,777 (48%)
+     - 62,272
+     - 15.4%
