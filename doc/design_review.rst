@@ -30,7 +30,7 @@ gave, and the runs record (``runs/``) names that run.
        read and never waits. An update that read the word first sets the bit
        in its own write. The next rescan also masks the previous winner.
      - ``test=same_group``; the bench's double-grant assertion in every run.
-       Result: pending first full bench run.
+       Result: passes (bench at e000bd7).
    * - R2
      - Row 1's last rescan levels, the final compare and the fan-out to 128
        leaves do not fit in cycle 6 (about 1,190 ps against 930 to 965 ps).
@@ -39,7 +39,7 @@ gave, and the runs record (``runs/``) names that run.
        compare runs in the next cycle 1 into a bypass register near the root,
        and the leaf is written in cycle 2, outside the loop.
      - Placed timing at SS (runs record); exactness checked in every bench
-       run. Result: pending placed run.
+       run. Result: placed WNS +1.7 ps, every loop path met (run 04).
    * - R3
      - A plain MSB-first magnitude compare is not the modular compare. With
        V = 0xFFFF00, A = 0xFFFFF0 and B = 0x000010, A is earlier but a
@@ -47,7 +47,8 @@ gave, and the runs record (``runs/``) names that run.
      - serious
      - Every tree compares keys rebased on the quarter of Vmax by a 2-bit
        subtract.
-     - ``test=wrap`` and the long workload. Result: pending.
+     - ``test=wrap`` and the long workload. Result: both pass (bench at
+       e000bd7).
    * - R4
      - A flow in flight falls more than half the tag range behind V while
        maximum-increment flows are granted, and then waits millions of tag
@@ -55,7 +56,7 @@ gave, and the runs record (``runs/``) names that run.
      - serious
      - A response sets ``max(T, floor) + increment``. The floor is now
        ``Vmax - 2^21`` (see R15).
-     - ``test=slow_response``. Result: pending.
+     - ``test=slow_response``. Result: passes (bench at e000bd7).
    * - R5
      - Truncated increments are 0 for small reciprocal weights, so some
        flows keep their tags and starve the rest. A reciprocal weight of 0
@@ -63,7 +64,7 @@ gave, and the runs record (``runs/``) names that run.
      - serious
      - The increment is rounded up with a minimum of 1, and configuration
        refuses a reciprocal weight of 0.
-     - ``test=small_weights``. Result: pending.
+     - ``test=small_weights``. Result: passes (bench at e000bd7).
    * - R6
      - A configuration read that heads a shared command stream while
        ``rpl_ready`` is low stalls dequeue responses and then all grants.
@@ -71,13 +72,14 @@ gave, and the runs record (``runs/``) names that run.
      - Configuration has its own path and is accepted only with a reply place
        reserved.
      - ``test=reply_stall`` compares the grant rate with and without the
-       stall. Result: pending.
+       stall. Result: passes, 141.72 grants/us with the stall (bench at
+       e000bd7).
    * - R7
      - V moves backwards. A scrub that writes V, or a ``max`` with V on
        responses, gives an idle or returning flow a tag far above the dip.
      - serious
      - The scrub writes ``Vmax - 2^26``. Only events take ``max`` with V.
-     - ``test=scrub_dip``. Result: pending.
+     - ``test=scrub_dip``. Result: passes (bench at e000bd7).
    * - R8
      - An event accepted before the same flow's empty response is dropped,
        and the flow is then stranded idle with a packet waiting.
@@ -85,7 +87,8 @@ gave, and the runs record (``runs/``) names that run.
      - The interface forbids the event until the empty response has been
        accepted. A dropped event is counted.
      - Bench assertion on legal traffic in every run; ``test=event_rules``
-       breaks the rule and reads the counter. Result: pending.
+       breaks the rule and reads the counter. Result: passes (bench at
+       e000bd7).
    * - R9
      - Three plain 24-bit compare levels do not fit the 930 to 965 ps cycle
        in any threshold voltage, and SLVT on every node would be 41% of cells.
@@ -93,7 +96,7 @@ gave, and the runs record (``runs/``) names that run.
      - Every level is an MSB-first carry-select compare-and-mux, the loop is
        LVT, and SLVT is kept to a counted share.
      - Trial synthesis and placement at SS; the layout check's SLVT share.
-       Result: pending placed run.
+       Result: placed WNS +1.7 ps with 15.4% SLVT (run 04).
    * - R10
      - A one-cycle leaf merge needs a 128-to-1 read, a compare and a write
        (about 1,090 ps), and the first core was too small for the cells.
@@ -101,7 +104,8 @@ gave, and the runs record (``runs/``) names that run.
      - A three-cycle merge through one shared read mux, and a core sized at
        0.12 um\ :sup:`2` a cell until the first synthesis.
      - First synthesis count and the utilisation of the first placed run.
-       Result: pending.
+       Result: 64,143 cells at the first synthesis, 46% at the floorplan
+       and 48% after placement (runs 02 and 04).
    * - R11
      - With all active flows in one tag bank, a separate read for the
        winner's write takes four slots a grant (124 M grants/s, 83 M with
@@ -109,7 +113,8 @@ gave, and the runs record (``runs/``) names that run.
      - minor
      - The winner's write reuses the loop's read, so a grant costs three
        slots, and updates wait in per-bank queues.
-     - ``test=one_bank`` prints its grant rate. Result: pending.
+     - ``test=one_bank`` prints its grant rate. Result: passes at
+       121.85 grants/us (bench at e000bd7).
    * - R12
      - An ICGx1 driving 30 leaf flops gives about 258 ps of clock slew at SS.
      - minor
@@ -125,7 +130,7 @@ gave, and the runs record (``runs/``) names that run.
        sit beside the root on the winner register's clock branch, and status
        bits 3 to 1 come from kept tie cells.
      - Root slack in every placed run; synthesis of the B0 patch. Result:
-       pending.
+       78.1 ps in run 04, short of 100 ps, with an RTL change in hand.
    * - R14
      - Flows f and w share a group. f's response writes its row in slot 2,
        w wins in cycle 3, and a held merge of f waits while the rescan,
@@ -136,7 +141,7 @@ gave, and the runs record (``runs/``) names that run.
      - A merge whose row write came before a loop read of that row is
        dropped when the winner is known (Bank schedule, rule 3). Only merges
        whose writes came after the reads wait for the bypass write (rule 4).
-     - ``test=same_group``. Result: pending.
+     - ``test=same_group``. Result: passes (bench at e000bd7).
    * - R15
      - Late responses that win one after another each pull V back by up to
        2\ :sup:`22`, and the floor follows V down. After three, a backlogged
@@ -145,7 +150,7 @@ gave, and the runs record (``runs/``) names that run.
      - serious
      - Vmax, the highest V reached, gives the key base, the response floor
        ``Vmax - 2^21`` and the scrub threshold.
-     - ``test=wrap``. Result: pending.
+     - ``test=wrap``. Result: passes (bench at e000bd7).
    * - R16
      - The scrub skipped flows in flight, so a response late by 2\ :sup:`29`
        or more of tag movement reads its old tag as ahead of V and the flow
@@ -153,7 +158,7 @@ gave, and the runs record (``runs/``) names that run.
      - serious
      - The scrub moves every entry that is not eligible, in flight included,
        when it lies more than 2\ :sup:`27` behind Vmax.
-     - ``test=slow_response``. Result: pending.
+     - ``test=slow_response``. Result: passes (bench at e000bd7).
    * - R17
      - The length carried by an empty response was not defined, so a queue
        manager sending length 0 with the empty bit would set the later
@@ -162,4 +167,4 @@ gave, and the runs record (``runs/``) names that run.
      - The interface requires a nonzero length on every response, the empty
        ones included, and the scheduler ignores it there.
      - ``test=event_rules`` sends empty responses with length 1. Result:
-       pending.
+       passes (bench at e000bd7).
