@@ -30,7 +30,7 @@ SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.mk flow/synth.tcl
 FLOORPLAN_INPUTS = $(BUILD)/synth.inputs $(BUILD)/synth.v flow/floorplan.mk constraints/wfq_slice_func.sdc \
 	flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/m7_reserve.tcl
-GPLACE_INPUTS = $(BUILD)/floorplan.inputs flow/place.mk flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
+GPLACE_INPUTS = $(BUILD)/floorplan.inputs flow/place.mk flow/post_global_place.tcl flow/supplies.tcl flow/spares.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = $(BUILD)/gplace.inputs flow/detail_place.tcl
 
 .PHONY: all synth floorplan gplace place cts grt route final check-layout test-check-layout test-check-sdc early ci picture clean FORCE

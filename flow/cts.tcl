@@ -16,4 +16,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   lappend ::wfq_sram_clocks [list [$inst getName] [[$pin getNet] getName]]
   $pin disconnect
 }
-utl::info FLW 941 "[llength $::wfq_sram_clocks] SRAM clock pins taken off the clock net for the tree"
+utl::info FLW 971 "[llength $::wfq_sram_clocks] SRAM clock pins taken off the clock net for the tree"

@@ -57,10 +57,10 @@ foreach entry $::wfq_sram_clocks {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 942 "no leaf of the register tree found for $name"
+    utl::error FLW 972 "no leaf of the register tree found for $name"
   }
   $pin connect $best
-  utl::info FLW 943 [format "%s clock on %s, driver %.1f um away" $name [$best getName] \
+  utl::info FLW 973 [format "%s clock on %s, driver %.1f um away" $name [$best getName] \
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 

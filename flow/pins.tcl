@@ -46,8 +46,13 @@ foreach name $west {
   incr index
 }
 
-# Scan pins on M5 tracks (0.012 + k 0.048 um)
-set chains 16
+# Scan pins on M5 tracks (0.012 + k 0.048 um), a chain's pair to each strip
+set chains 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
+    incr chains
+  }
+}
 set strip [expr {$die_width / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
   foreach {port fraction} {scan_in 0.25 scan_out 0.75} {
