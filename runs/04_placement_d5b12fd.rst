@@ -44,3 +44,21 @@ fanning it out to the address pins of the eight tag banks:
 
 The next RTL change moves the half select to the end of the bank address
 path, so that the group mux and its fan-out no longer sit behind it.
+
+Scan chains
+-----------
+
+``make check-layout`` on this run's database failed on the chains:
+
+::
+
+    FAIL scan chains: chain 0 has 459 flops; chain 1 has 458 flops; ...
+    PASS spare area: 2188 spare cells (128 scan flops), 202.8 um2 of 8214.8 um2 = 2.47% (2 to 3%)
+
+The block has 7,193 flops of its own and 128 spare scan flops, so 16 chains
+are 458 long against the limit of 420. Commit e000bd7 widens ``scan_in`` and
+``scan_out`` to 18 bits and stitches 18 chains of at most 407 flops. The same
+check also found the driver of the root's key-equal net without supplies
+(``FAIL supply connections: 2 supply pins open``), because it is dont_touch
+and ``global_connect`` skips such cells. Its supplies are now joined by
+``flow/supplies.tcl``.

@@ -7,43 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-missed=()
-names=()
-pids=()
-starts=()
-
-# start a step in the background; its output goes to build/ci/NAME.log
-start() {
-  local name=$1
-  shift
-  echo "=== $name: $*"
-  "$@" > "$out/$name.log" 2>&1 &
-  names+=("$name")
-  pids+=($!)
-  starts+=("$SECONDS")
-}
-
-# wait for every started step and count it
-finish() {
-  local i
-  for i in "${!pids[@]}"; do
-    local name=${names[$i]}
-    if wait "${pids[$i]}"; then
-      passed=$((passed + 1))
-      echo "--- $name passed ($((SECONDS - starts[i])) s)"
-    else
-      failed=$((failed + 1))
-      missed+=("$name")
-      echo "--- $name FAILED ($((SECONDS - starts[i])) s); the end of $out/$name.log:"
-      tail -30 "$out/$name.log"
-    fi
-  done
-  names=()
-  pids=()
-  starts=()
-}
+source scripts/steps.sh
 
 # the limits, bench, mutants and coverage beside synthesis and global placement
 start lock signoff lock
@@ -63,5 +27,4 @@ finish
 grep -h -E '^(PASS|FAIL)' "$out/layout.log" || true
 tail -1 "$out/early.log" || true
 
-echo "ci: $passed passed, $failed failed${missed:+ (${missed[*]})}"
-[ "$failed" -eq 0 ]
+summary ci

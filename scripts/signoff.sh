@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# 'make signoff': the block rebuilt to GDS, the sign-off command in every
+# mode, and the project's own checks of what the command does not measure.
+# Takes hours; runs outside CI.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+out=build/signoff_run
+mkdir -p "$out"
+source scripts/steps.sh
+final=PLACED=build/flow/final.odb
+
+# the block to GDS
+start final make final
+finish
+[ -s build/flow/final.gds ] || { echo "no GDS, nothing to sign off"; summary signoff; exit 1; }
+
+# the command, beside the own checks of the routed block
+start signoff signoff run signoff/wfq_slice.toml
+start layout make check-layout $final
+start clock make check-clock
+start scan make scan-sim NETLIST_DB=build/flow/final.odb
+start xcheck make xcheck NETLIST_DB=build/flow/final.odb
+start b0-gates make eco-gates
+start b0-bench make eco-bench
+finish
+tail -3 "$out/signoff.log"
+
+summary signoff
