@@ -220,3 +220,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# gate-level scan shift and four-state checks
+include sim/sim.mk
