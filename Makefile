@@ -223,3 +223,6 @@ FORCE:
 
 # gate-level scan shift and four-state checks
 include sim/sim.mk
+
+# B0 patch on a copy of the RTL, its bench and gate counts
+include eco/eco.mk
