@@ -27,7 +27,7 @@ RESULTS = $(BUILD)/orfs/results/asap7/wfq_slice/base
 # in the constraints redoes the floorplan but not synthesis.
 PERIOD = $(shell sed -n 's/.*create_clock.*-period \([0-9.]*\).*/\1/p' constraints/wfq_slice_func.sdc)
 SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.mk flow/synth.tcl
-FLOORPLAN_INPUTS = $(BUILD)/synth.inputs $(BUILD)/synth.v flow/floorplan.mk constraints/wfq_slice_func.sdc \
+FLOORPLAN_INPUTS = $(BUILD)/synth.inputs $(BUILD)/synth.v flow/floorplan.mk constraints/wfq_slice_func.sdc constraints/wfq_slice_flow.sdc \
 	flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/m7_reserve.tcl
 GPLACE_INPUTS = $(BUILD)/floorplan.inputs flow/place.mk flow/post_global_place.tcl flow/supplies.tcl flow/spares.tcl flow/scan_stitch.tcl
@@ -66,7 +66,7 @@ $(BUILD)/floorplan.inputs: $(BUILD)/synth.odb FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
-	cp constraints/wfq_slice_func.sdc $(RESULTS)/1_synth.sdc
+	cp constraints/wfq_slice_flow.sdc $(RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 

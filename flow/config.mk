@@ -6,7 +6,8 @@ export DESIGN_NICKNAME = wfq_slice
 
 export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 export WFQ_FLOW = $(PROJECT_DIR)/flow
-export WFQ_SDC = $(PROJECT_DIR)/constraints/wfq_slice_func.sdc
+export WFQ_FUNC_SDC = $(PROJECT_DIR)/constraints/wfq_slice_func.sdc
+export WFQ_SDC = $(PROJECT_DIR)/constraints/wfq_slice_flow.sdc
 
 # sources
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))

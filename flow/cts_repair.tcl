@@ -35,7 +35,11 @@ proc clock_tree_leaves {root} {
   return $leaves
 }
 
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the nearest leaf buffer, so that it is clocked with the flops
+# of that leaf and adds no load to it.
 set leaves [clock_tree_leaves [[$block findBTerm clk] getNet]]
+set index 0
 foreach entry $::wfq_sram_clocks {
   lassign $entry name old_net
   set pin [[$block findInst $name] findITerm clk]
@@ -47,10 +51,11 @@ foreach entry $::wfq_sram_clocks {
   foreach net $leaves {
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-        set driver [[$iterm getInst] getBBox]
-        set distance [expr {abs([$driver xMin] - $x) + abs([$driver yMin] - $y)}]
+        set driver [$iterm getInst]
+        set location [$driver getBBox]
+        set distance [expr {abs([$location xMin] - $x) + abs([$location yMin] - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-          set best $net
+          set best $driver
           set best_distance $distance
         }
       }
@@ -59,19 +64,41 @@ foreach entry $::wfq_sram_clocks {
   if {$best eq ""} {
     utl::error FLW 972 "no leaf of the register tree found for $name"
   }
-  $pin connect $best
-  utl::info FLW 973 [format "%s clock on %s, driver %.1f um away" $name [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set feed ""
+  foreach iterm [$best getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+      set feed [$iterm getNet]
+    }
+  }
+  set master [$best getMaster]
+  set buffer [odb::dbInst_create $block $master "sram_clkbuf_$index"]
+  set output [odb::dbNet_create $block "sram_clk_$index"]
+  $output setSigType CLOCK
+  foreach mterm [$master getMTerms] {
+    switch [$mterm getIoType] {
+      INPUT { [$buffer findITerm [$mterm getName]] connect $feed }
+      OUTPUT { [$buffer findITerm [$mterm getName]] connect $output }
+    }
+  }
+  $pin connect $output
+  set macro [[$block findInst $name] getBBox]
+  if {$x < ([$macro xMin] + [$macro xMax]) / 2} {
+    $buffer setLocation [expr {[$macro xMin] - 3 * [$master getWidth]}] [$box yMin]
+  } else {
+    $buffer setLocation [expr {[$macro xMax] + 2 * [$master getWidth]}] [$box yMin]
+  }
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 973 [format "%s clocked by %s from %s, beside leaf %s %.1f um away" $name \
+    [$buffer getName] [$feed getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  incr index
 }
+source $::env(WFQ_FLOW)/supplies.tcl
+detailed_placement
 
 # Port budgets count from the mean clock arrival, which exists only once the
 # tree is built, so the SDC is read again here before repair.
 set ::clock_tree_built 1
 read_sdc $::env(WFQ_SDC)
-
-# scan_en is released for repair, so that shift paths get their hold buffers
-# along with the functional ones.
-unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
 repair_timing_helper
