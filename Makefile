@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(BUILD)/synth.inputs $(BUILD)/synth.v flow/floorplan.mk cons
 GPLACE_INPUTS = $(BUILD)/floorplan.inputs flow/place.mk flow/post_global_place.tcl flow/supplies.tcl flow/spares.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = $(BUILD)/gplace.inputs flow/detail_place.tcl
 
-.PHONY: all synth floorplan gplace place cts grt route final check-layout test-check-layout test-check-sdc early ci picture clean FORCE
+.PHONY: all synth floorplan gplace place cts grt route final check-clock test-check-clock signoff check-layout test-check-layout test-check-sdc early ci picture clean FORCE
 
 all: place
 
@@ -197,6 +197,25 @@ test-check-sdc: $(PLACED)
 	  echo "check_sdc_log failed as it must"; \
 	fi
 
+# clock tree targets on a database with its tree built
+CLOCK_DB ?= $(BUILD)/final.odb
+check-clock: $(CLOCK_DB)
+	WFQ_DB=$(CLOCK_DB) WFQ_SDC=constraints/wfq_slice_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init scripts/check_clock.tcl
+
+# The clock check must fail on the block with one SRAM clock pin open.
+test-check-clock: $(CLOCK_DB)
+	WFQ_DB=$(CLOCK_DB) OUT=$(BUILD)/sram_clock_off.odb $(OPENROAD) -exit -no_init tests/cases/sram_clock_off.tcl \
+	  > $(BUILD)/sram_clock_off.log 2>&1 || { cat $(BUILD)/sram_clock_off.log; exit 1; }
+	@if WFQ_DB=$(BUILD)/sram_clock_off.odb WFQ_SDC=constraints/wfq_slice_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -exit -no_init scripts/check_clock.tcl > $(BUILD)/sram_clock_off_check.log 2>&1; then \
+	  echo "check_clock passed a block with an SRAM clock pin open"; exit 1; \
+	elif grep -q '^FAIL SRAM clocks: 9 SRAM clock pins' $(BUILD)/sram_clock_off_check.log; then \
+	  grep '^FAIL' $(BUILD)/sram_clock_off_check.log; echo "check_clock failed as it must"; \
+	else \
+	  tail -20 $(BUILD)/sram_clock_off_check.log; echo "check_clock failed for another reason"; exit 1; \
+	fi
+
 # picture of the placed block, flops coloured by unit
 picture: $(BUILD)/place.odb
 	WFQ_DB=$< WFQ_DEF=$(BUILD)/place.def $(OPENROAD) -exit -no_init flow/write_def.tcl > $(BUILD)/place_def.log 2>&1
@@ -211,6 +230,10 @@ picture: $(BUILD)/place.odb
 # the landing check that .ci/run calls
 ci:
 	scripts/ci.sh
+
+# the block rebuilt to GDS, the sign-off command and the own checks
+signoff:
+	scripts/signoff.sh
 
 # constraints and taps of the placed block against the sign-off limits
 early: $(PLACED)

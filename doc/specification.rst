@@ -388,6 +388,24 @@ sized for its 30 flops, ICGx2 or larger), enabled by a bypass or merge write
 to that leaf. The gate's test enable is ``scan_en``, so every flop shifts.
 The SRAM clock pins hang on the register tree, not on a separate macro tree.
 
+The tree is routed on M5 and M6 and built for these targets at SS, which
+``make check-clock`` measures on the built tree:
+
+=====================================  ==========================
+item                                   target
+=====================================  ==========================
+insertion delay at any flop            at most 550 ps
+skew between any two flops             at most 100 ps
+SRAM clock arrival from the flop mean  within 60 ps
+leaf clock gate                        ICGx2 or larger, 30 flops
+=====================================  ==========================
+
+The skew target is about 8% of the period, which is what setup and hold
+repair can absorb without a large number of delay cells. The SRAM target
+keeps the 50 ps address setup and hold of the macros within what the
+channel buffers can mend. The port registers are also held by the sign-off
+timing check to within 30 ps of the mean arrival.
+
 The flow swaps in scan flops (``SDFHx1``) after the floorplan and stitches
 18 chains of at most 420 flops by location after global placement. The
 first synthesis gave 7,193 flops, and the spare groups add 128 scan flops,

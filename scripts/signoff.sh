@@ -18,10 +18,10 @@ finish
 start signoff signoff run signoff/wfq_slice.toml
 start layout make check-layout $final
 start clock make check-clock
-start scan make scan-sim NETLIST_DB=build/flow/final.odb
-start xcheck make xcheck NETLIST_DB=build/flow/final.odb
-start b0-gates make eco-gates
-start b0-bench make eco-bench
+start test-clock make test-check-clock
+start test-layout make test-check-layout $final
+start gate-sims make -k scan-sim xcheck test-scan-sim test-xcheck NETLIST_DB=build/flow/final.odb
+start b0 make -k eco-gates eco-bench test-eco-gates test-eco-bench
 finish
 tail -3 "$out/signoff.log"
 
