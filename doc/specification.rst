@@ -403,8 +403,8 @@ leaf clock gate                        ICGx2 or larger, 30 flops
 The skew target is about 8% of the period, which is what setup and hold
 repair can absorb without a large number of delay cells. The SRAM target
 keeps the 50 ps address setup and hold of the macros within what the
-channel buffers can mend. The port registers are also held by the sign-off
-timing check to within 30 ps of the mean arrival.
+channel buffers can mend. The sign-off timing check also holds the
+registers on port paths close to the mean clock arrival.
 
 The flow swaps in scan flops (``SDFHx1``) after the floorplan and stitches
 18 chains of at most 420 flops by location after global placement. The
