@@ -424,7 +424,9 @@ The core is a rectangle, 1.3 times as wide as it is high, sized for 46%
 utilisation of cells and macros. The ten macros take 8 x 702 + 2 x 1,404
 = 8,427 um\ :sup:`2`. With cells counted at 0.12 um\ :sup:`2` each until
 the first synthesis, 50,000 cells take 6,000 um\ :sup:`2`, so the core is
-(6,000 + 8,427) / 0.46 = 31,360 um\ :sup:`2`, about 202 by 155 um.
+(6,000 + 8,427) / 0.46 = 31,360 um\ :sup:`2`, about 202 by 155 um. The
+synthesis of commit d5b12fd gave 7,610 um\ :sup:`2` of cells, so the core
+is 215.8 by 165.0 um (46.0%), and the die 218.0 by 167.7 um (runs 03 and 04).
 
 ==========================  ==================================================
 region                      contents
@@ -445,3 +447,15 @@ The macros stand upright (R0 or MY), since their pins are on M4 along one
 edge. Functional pins are on the west edge, facing the queue manager, and
 scan pins on the south edge. Spare cell groups sit on a grid of at most
 20 um, with one beside the root.
+
+Sign-off
+--------
+
+The block is signed off by the sign-off command on the routed database in
+both modes (``func`` and ``shift``) at the slow and fast corners, and by the
+project's own checks of what the command does not measure: the scan shift
+through every chain and the four-state reset simulation of the final
+netlist, the clock tree targets above, and the floorplan, pin, M7, spare and
+SLVT targets of the layout check. ``make signoff`` runs all of them. The
+block is a single level with no hardened partition, so there is no flat
+timing across a hierarchy to check.
