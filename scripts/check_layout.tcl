@@ -398,10 +398,19 @@ item "scan chains" {
     lappend problems "no flop takes rst_n"
   }
 
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
+      incr ports
+    }
+  }
+  if {$ports == 0} {
+    lappend problems "no scan_in port"
+  }
   set chains 0
   set longest 0
   set chain_ends {}
-  for {set chain 0} {$chain < 16} {incr chain} {
+  for {set chain 0} {$chain < $ports} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
       lappend problems "scan_in\[$chain\] is missing or open"
