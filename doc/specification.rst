@@ -459,3 +459,12 @@ netlist, the clock tree targets above, and the floorplan, pin, M7, spare and
 SLVT targets of the layout check. ``make signoff`` runs all of them. The
 block is a single level with no hardened partition, so there is no flat
 timing across a hierarchy to check.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e000bd7, the last commit that changed ``rtl/``.
+From there on an RTL change needs a reason from a report, a review or a
+failing test, recorded in the runs records or in the design review table.
+The B0 changes do not touch the frozen RTL. They are a patch in ``eco/``
+that make applies to a copy.
