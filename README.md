@@ -38,48 +38,68 @@ counts as signed off.
 
 ## Test command
 
-`.ci/run` calls `make ci` (scripts/ci.sh). It runs, in about 20 minutes:
+`.ci/run` calls `make ci` (scripts/ci.sh). It ran in 18 min 36 s from a
+clean clone of commit 1420dec, with an empty HOME, on a machine that was
+also routing the block. It runs:
 
 - `signoff lock`, and `signoff run signoff/wfq_slice.toml --only
   lock,design,bench,mutants,coverage` beside the flow;
-- synthesis and the flow through global placement with spares and scan
-  chains (`make gplace`), with timing in both modes, failing on an
-  unconstrained endpoint or a constraint that matches nothing;
+- synthesis and the flow through global placement, with spares, scan chains
+  and a first legalization (`make gplace`), and timing in both modes, failing
+  on an unconstrained endpoint or a constraint that matches nothing;
 - `make check-layout` (floorplan, pins, macros, keep-outs, routing layers,
   the M7 reservation, chains, spares, SLVT share, supplies),
   `make test-check-layout` and `make test-check-sdc` (each own check must
   fail on a bad input), and `make early` (`signoff run --early` on the
   globally placed database).
 
-`make place` continues to detailed placement; `make cts`, `make grt`,
-`make route` and `make final` take the block to GDS.
+## Other make targets
+
+| target | what it does |
+|---|---|
+| `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage to GDS; each stage is redone only when the content of its inputs changes |
+| `check-clock`, `test-check-clock` | clock tree targets on a built tree, and the check failing on an SRAM clock pin taken off the tree |
+| `scan-sim`, `xcheck` and their `test-` forms | scan shift through every chain and a four-state reset simulation of a netlist (`NETLIST_DB`) |
+| `eco-rtl`, `eco-bench`, `eco-gates` | the B0 patch applied to a copy, its bench, and its gate count per change |
+| `signoff` | the block rebuilt to GDS, `signoff run` in every mode and corner, and every own check; takes hours, outside CI |
+| `picture` | the layout picture of the placed block |
 
 ## Targets and measured results
 
 | target | measured | run, commit |
 |---|---|---|
-| sustained grants, at least 141 per us | 141.72 per us | bench, d5b12fd (`--only lock,design,bench,mutants,coverage`) |
-| all tag flows in one bank | 121.85 per us | bench `test=one_bank`, d5b12fd |
-| mutants, at least 26/30 and 14/20 | 30/30 and 19/20 | mutants, d5b12fd |
-| coverage, at least 90% | 100% of lines, 100% of branches | coverage, d5b12fd |
-| placed WNS at SS no worse than -59 ps | +1.7 ps (TNS 0) | run 04, 9e23057 |
-| root node slack at least 100 ps | 78.1 ps (not met) | run 04, 9e23057 |
-| cells, ceiling 100,000 (estimate 50,000) | 62,272 placed | run 04, 9e23057 |
-| SLVT share at most 35% | 15.4% | run 04, 9e23057 |
-| utilisation 46% at the floorplan | 46.0% | run 03 |
+| sustained grants, at least 141 per us | 141.72 per us | CI bench, 1420dec |
+| all tag flows in one bank | 121.85 per us | CI bench `test=one_bank`, 1420dec |
+| mutants, at least 26/30 and 14/20 | 30/30 and 19/20 | CI mutants, 1420dec |
+| coverage, at least 90% | 100% of lines, 100% of branches | CI coverage, d5b12fd (lines 561, branches 292) |
+| placed WNS at SS no worse than -59 ps | +1.7 ps after detailed placement; -1.7 ps after global placement | run 04 (9e23057); CI gplace (1420dec) |
+| root node slack at least 100 ps | 78.1 ps (not met) | run 04 (9e23057) |
+| cells, ceiling 100,000 (estimate 50,000) | 62,487 placed, 73,399 after the clock tree and global route | CI gplace (1420dec), run 05 (1b4c34e) |
+| SLVT share at most 35% | 15.3% | CI gplace (1420dec) |
+| utilisation 46% at the floorplan | 45.9% | CI gplace (1420dec) |
+| scan chains of at most 420 flops | 18 chains, longest 409 | CI gplace (1420dec) |
+| spare cells 2 to 3%, a group within 20 um | 2.47%, 16.9 um | CI gplace (1420dec) |
+| B0 changes at most 30 gates each | 8 and 8 cells | `make eco-gates`, c045e78 |
+| clock skew at most 100 ps | 184 ps (not met) | run 05 (1b4c34e) |
+| global route without overflow | 0 overflow, WNS -1.3 ps, no hold miss | run 05 (1b4c34e) |
 
 ## Closed and open
 
 Closed: full-size RTL and reference model, the self-checking bench (12 runs,
 all passing), mutants and coverage in CI, constraints for both modes, the flow
-through detailed placement with WNS within 5% of the period at SS.
+through global route with timing within 5% of the period at SS, the B0 patch
+within its gate budget, and the project's own checks, each shown to fail on a
+bad input. The RTL is frozen at e000bd7 (see the specification).
 
 Open:
 
 - The root node keeps 78.1 ps of placed slack against the 100 ps that the
-  plan reserves for the B0 tie-break (run 04). An RTL change that puts the
-  half select last on the bank address path is in progress.
+  plan reserves for the B0 tie-break (run 04). Three RTL forms gained at most
+  17 ps and were not kept (run 06).
+- The clock tree misses its skew and SRAM arrival targets (184 ps and 170 ps
+  against 100 and 60), and hold repair put 4,113 buffers on scan paths
+  (run 05).
 - One control mutant survives (bank enable of idle slots stuck at 1): it only
   adds SRAM reads that no output uses, which no port-level test can see.
-- Clock tree, routing, GDS and the full sign-off run are not done yet. The
-  block is not signed off.
+- Detailed routing, GDS and the full sign-off run are in progress. The block
+  is not signed off.
