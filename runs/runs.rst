@@ -53,3 +53,25 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 16,777 (48%)
      - 62,272
      - 15.4%
+   * - 05 clock tree and global route
+     - 1b4c34e (RTL e000bd7)
+     - global route
+     - -1.3
+     - -3.3
+     - no hold miss
+     - 0
+     - not routed
+     - 17,959 (51%)
+     - 73,399
+     - 13.4%
+   * - CI global placement
+     - 1420dec (RTL e000bd7)
+     - global placement
+     - -1.7
+     - -3.1
+     - +7.2
+     - not routed
+     - not routed
+     - 16,037 synthesized (45.9%)
+     - 62,487
+     - 15.3%
