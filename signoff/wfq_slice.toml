@@ -1,6 +1,9 @@
 include = "signoff/wfq_slice.limits.toml"
 design = "design.json"
 
+# 73,000 cells and ten SRAMs: every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
