@@ -6,3 +6,7 @@
 # mode.
 source $::env(WFQ_FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
+
+# The selection root keeps 100 ps of slack for the metal-only tie-break, so
+# the flow times every path through its half select 100 ps short.
+set_max_delay 1076 -through [get_nets u_select.u_root.take_half0]
