@@ -75,3 +75,14 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 16,037 synthesized (45.9%)
      - 62,487
      - 15.3%
+   * - 07 root constraint
+     - f0c856f (RTL e000bd7)
+     - detailed placement
+     - +17.0
+     - 0
+     - +7.5
+     - not routed
+     - not routed
+     - not recorded
+     - 62,532
+     - 15.3%
