@@ -130,7 +130,9 @@ gave, and the runs record (``runs/``) names that run.
        sit beside the root on the winner register's clock branch, and status
        bits 3 to 1 come from kept tie cells.
      - Root slack in every placed run; synthesis of the B0 patch. Result:
-       78.1 ps in run 04, short of 100 ps, with an RTL change in hand.
+       133.6 ps after placement with the flow constraint of run 07 (78.1 ps
+       in run 04); the B0 patch costs 8 cells for each change
+       (``make eco-gates``).
    * - R14
      - Flows f and w share a group. f's response writes its row in slot 2,
        w wins in cycle 3, and a held merge of f waits while the rescan,
