@@ -19,9 +19,14 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_db $::env(WFQ_DB)
 # scripts/check_sdc_log.sh reads the messages between these two lines: a
 # warning there is a constraint that matched nothing.
+# A database with a clock tree is timed with propagated clocks.
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 puts "SDC read: begin $::env(WFQ_SDC)"
 read_sdc $::env(WFQ_SDC)
 puts "SDC read: end"
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source [file dirname [info script]]/setup.tcl
 estimate_parasitics -placement
 
@@ -47,7 +52,7 @@ foreach inst [$block getInsts] {
   }
 }
 line "Database $::env(WFQ_DB), constraints $::env(WFQ_SDC)"
-line "Corner SS (0.63 V, 100 C), parasitics estimated from placement, ideal clocks"
+line "Corner SS (0.63 V, 100 C), parasitics estimated from placement, [expr {$::clock_tree_built ? {propagated} : {ideal}}] clocks"
 line [format "Cells %d (taps and macros not counted), SLVT %d (%.1f%%)" \
   $cells $slvt [expr {100.0 * $slvt / $cells}]]
 
