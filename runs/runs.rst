@@ -86,3 +86,14 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - not recorded
      - 62,532
      - 15.3%
+   * - 08 root constraint, global route
+     - f0c856f (RTL e000bd7)
+     - global route
+     - -1.5
+     - -3.0
+     - no hold miss
+     - 0
+     - not routed
+     - 17,939 (51%)
+     - 73,031
+     - 13.4%

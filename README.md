@@ -73,7 +73,7 @@ also routing the block. It runs:
 | mutants, at least 26/30 and 14/20 | 30/30 and 19/20 | CI mutants, 1420dec |
 | coverage, at least 90% | 100% of lines, 100% of branches | CI coverage, d5b12fd (lines 561, branches 292) |
 | placed WNS at SS no worse than -59 ps | +1.7 ps after detailed placement; -1.7 ps after global placement | run 04 (9e23057); CI gplace (1420dec) |
-| root node slack at least 100 ps | 133.6 ps after placement (78.1 ps before the flow constraint) | run 07 (f0c856f); run 04 (9e23057) |
+| root node slack at least 100 ps | 133.6 ps after placement, 124.7 ps after global route (78.1 ps before the flow constraint) | runs 07 and 08 (f0c856f); run 04 (9e23057) |
 | cells, ceiling 100,000 (estimate 50,000) | 62,487 placed, 73,399 after the clock tree and global route | CI gplace (1420dec), run 05 (1b4c34e) |
 | SLVT share at most 35% | 15.3% | CI gplace (1420dec) |
 | utilisation 46% at the floorplan | 45.9% | CI gplace (1420dec) |
@@ -93,9 +93,9 @@ bad input. The RTL is frozen at e000bd7 (see the specification).
 
 Open:
 
-- The root node keeps 133.6 ps after placement with the flow constraint of
-  run 07 (three RTL forms had gained at most 17 ps, run 06). It is not yet
-  measured after the clock tree and routing with that constraint.
+- The root node keeps 133.6 ps after placement and 124.7 ps after global
+  route with the flow constraint of runs 07 and 08 (three RTL forms had
+  gained at most 17 ps, run 06). That database is not yet detail-routed.
 - The clock tree misses its skew and SRAM arrival targets (184 ps and 170 ps
   against 100 and 60), and hold repair put 4,113 buffers on scan paths
   (run 05).
