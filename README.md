@@ -38,8 +38,8 @@ counts as signed off.
 
 ## Test command
 
-`.ci/run` calls `make ci` (scripts/ci.sh). It ran in 18 min 36 s from a
-clean clone of commit 1420dec, with an empty HOME, on a machine that was
+`.ci/run` calls `make ci` (scripts/ci.sh). It ran in 18 min 5 s from a
+clean clone of commit 0e1a020, with an empty HOME, on a machine that was
 also routing the block. It runs:
 
 - `signoff lock`, and `signoff run signoff/wfq_slice.toml --only
