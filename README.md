@@ -68,12 +68,12 @@ also routing the block. It runs:
 
 | target | measured | run, commit |
 |---|---|---|
-| sustained grants, at least 141 per us | 141.72 per us | CI bench, 1420dec |
-| all tag flows in one bank | 121.85 per us | CI bench `test=one_bank`, 1420dec |
-| mutants, at least 26/30 and 14/20 | 30/30 and 19/20 | CI mutants, 1420dec |
-| coverage, at least 90% | 100% of lines, 100% of branches | CI coverage, d5b12fd (lines 561, branches 292) |
-| placed WNS at SS no worse than -59 ps | +1.7 ps after detailed placement; -1.7 ps after global placement | run 04 (9e23057); CI gplace (1420dec) |
-| root node slack at least 100 ps | 133.6 ps after placement, 124.7 ps after global route (78.1 ps before the flow constraint) | runs 07 and 08 (f0c856f); run 04 (9e23057) |
+| sustained grants, at least 141 per us | 141.72 per us | CI bench, 0e1a020 |
+| all tag flows in one bank | 121.85 per us | CI bench `test=one_bank`, 0e1a020 |
+| mutants, at least 26/30 and 14/20 | 30/30 and 19/20 | CI mutants, 0e1a020 |
+| coverage, at least 90% | 100% of lines, 100% of branches | CI coverage, 0e1a020 |
+| placed WNS at SS no worse than -59 ps | +17.0 ps after detailed placement; +15.1 ps after global placement | run 07 (f0c856f); CI gplace (0e1a020) |
+| root node slack at least 100 ps | 131.1 ps after global placement, 133.6 ps after placement, 124.7 ps after global route (78.1 ps before the flow constraint) | CI (0e1a020); runs 07 and 08 (f0c856f); run 04 (9e23057) |
 | cells, ceiling 100,000 (estimate 50,000) | 62,487 placed, 73,399 after the clock tree and global route | CI gplace (1420dec), run 05 (1b4c34e) |
 | SLVT share at most 35% | 15.3% | CI gplace (1420dec) |
 | utilisation 46% at the floorplan | 45.9% | CI gplace (1420dec) |
