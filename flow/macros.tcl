@@ -64,14 +64,18 @@ foreach name $weight_banks column [lrange $columns 0 1] {
 }
 
 # tag banks, two to a column
+# The lower bank of a stack has a read data pin at its top edge, and the
+# router left an M4 spacing fault against the upper bank there when the two
+# abutted. Ten M4 tracks between them leave room for its wire.
+set stack_gap 0.48
 set index 0
 foreach column [lrange $columns 2 5] {
   lassign $column x orientation
   foreach level {1 2} {
     set name [lindex $tag_banks $index]
-    set y [on_track [expr {$core_top - 2 * $tag_height}]]
+    set y [on_track [expr {$core_top - 2 * $tag_height - $stack_gap}]]
     if {$level == 1} {
-      set y [expr {$y + $tag_height}]
+      set y [expr {$y + $tag_height + $stack_gap}]
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     incr index
