@@ -170,3 +170,26 @@ gave, and the runs record (``runs/``) names that run.
        ones included, and the scheduler ignores it there.
      - ``test=event_rules`` sends empty responses with length 1. Result:
        passes (bench at e000bd7).
+   * - R18
+     - The flow held ``scan_en`` at 0 up to the clock tree, so its net to
+       7,456 scan and clock gate enables was never buffered. Released after
+       the tree, it had a 34 ns transition and every path failed by 40 ns.
+     - serious
+     - The flow's own SDC leaves ``scan_en`` free from the floorplan on.
+       Sign-off still holds it in each mode.
+     - Run 05. Result: the next tree met setup after repair.
+   * - R19
+     - Placement repairs only failing paths, so the root's 100 ps margin
+       for the B0 tie-break was not kept (78.1 ps), and RTL forms of the
+       root moved it by at most 17 ps.
+     - minor
+     - The flow SDC times paths through the half select 100 ps short.
+     - Runs 06 to 08. Result: 133.6 ps after placement, 124.7 ps after
+       global route.
+   * - R20
+     - Stacked tag banks abutted, and the router left an M4 spacing fault
+       at each stack between the upper bank's ``read_data[0]`` wire and the
+       lower bank.
+     - minor
+     - 0.48 um between the banks of a stack.
+     - Detailed routing of the first full pass. Result: fix not yet routed.
