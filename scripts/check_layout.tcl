@@ -267,20 +267,50 @@ item "routing layers" {
       }
     }
   }
+  # Signal wires and vias, shape by shape. Those on M7 are kept for the M7
+  # reservation below: wire segments by their box, and vias by their M7
+  # enclosure about the via's centre.
   set wires 0
+  set ::m7_signal_boxes {}
+  set m7 [$tech findLayer M7]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      incr wires
-      foreach shape [odb::getWireShapes $wire] {
-        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top} {
-          lappend problems "[$net getName] has a wire on [[$shape getTechLayer] getName]"
-          break
+    if {$wire eq "NULL"} {
+      continue
+    }
+    incr wires
+    set high ""
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set layer [$path_shape cget -layer]
+        if {[$layer getRoutingLevel] > $top && $high eq ""} {
+          set high [$layer getName]
+        }
+        if {$layer ne $m7} {
+          continue
+        }
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          lappend ::m7_signal_boxes [list [$net getName] [$shape xMin] [$shape xMax]]
+          continue
+        }
+        set center [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        foreach box [[$shape getTechVia] getBoxes] {
+          if {[$box getTechLayer] eq $m7} {
+            lappend ::m7_signal_boxes [list [$net getName] [expr {$center + [$box xMin]}] [expr {$center + [$box xMax]}]]
+          }
         }
       }
+    }
+    if {$high ne ""} {
+      lappend problems "[$net getName] has a wire on $high"
     }
   }
   result "routing layers" [expr {![llength $problems]}] \
@@ -337,8 +367,15 @@ item "M7 reservation" {
       }
     }
   }
+  foreach entry $::m7_signal_boxes {
+    lassign $entry name left right
+    set first [lsearch -sorted -integer -bisect $reserved [expr {$right + $half + $spacing - 1}]]
+    if {$first >= 0 && [lindex $reserved $first] > $left - $half - $spacing} {
+      lappend problems "$name M7 signal shape at [format %.3f [um $left]] um on a reserved track"
+    }
+  }
   result "M7 reservation" [expr {![llength $problems]}] \
-    [expr {[llength $problems] ? "[llength $problems] problems, first: [join [lrange $problems 0 2] {; }]" : "[llength $reserved] reserved tracks obstructed over the die height, $shapes M7 supply shapes clear of them"}]
+    [expr {[llength $problems] ? "[llength $problems] problems, first: [join [lrange $problems 0 2] {; }]" : "[llength $reserved] reserved tracks obstructed over the die height, $shapes M7 supply shapes and [llength $::m7_signal_boxes] M7 signal shapes clear of them"}]
 }
 
 # scan
