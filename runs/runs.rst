@@ -97,3 +97,14 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 17,939 (51%)
      - 73,031
      - 13.4%
+   * - 09/10 first full pass and sign-off
+     - 1b4c34e (RTL e000bd7)
+     - GDS, sign-off run
+     - +9.8 (all corners)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 4 (router and sign-off)
+     - 17,959 (51%)
+     - 73,292
+     - 13.4%

@@ -82,24 +82,37 @@ also routing the block. It runs:
 | B0 changes at most 30 gates each | 8 and 8 cells | `make eco-gates`, c045e78 |
 | clock skew at most 100 ps | 184 ps (not met) | run 05 (1b4c34e) |
 | global route without overflow | 0 overflow, WNS -1.3 ps, no hold miss | run 05 (1b4c34e) |
+| setup and hold in both modes, SS/TT/FF, extracted | setup +9.8 ps, hold +4.3 ps (SRAM paths estimates) | sign-off run 10 (layout of 1b4c34e) |
+| routing without DRC marker | 4 M4 spacing markers at the tag bank stacks | sign-off run 10 |
+| static IR drop at most 2% | 2.0129% on VDD | sign-off run 10 |
+| power | 71.1 mW (an estimate: typical-only SRAM views) | sign-off run 10 |
 
 ## Closed and open
 
 Closed: full-size RTL and reference model, the self-checking bench (12 runs,
 all passing), mutants and coverage in CI, constraints for both modes, the flow
-through global route with timing within 5% of the period at SS, the B0 patch
-within its gate budget, and the project's own checks, each shown to fail on a
-bad input. The RTL is frozen at e000bd7 (see the specification).
+to GDS, the B0 patch within its gate budget, and the project's own checks,
+each shown to fail on a bad input. The RTL is frozen at e000bd7 (see the
+specification). The first sign-off run (run 10) passed 23 checks, among them
+setup and hold in both modes at all three corners, gate-level simulation,
+equivalence, LVS and DRC; the scan shift and four-state checks passed on the
+final netlist.
 
-Open:
+Open (signoff/pending lists each with its figure):
 
-- The root node keeps 133.6 ps after placement and 124.7 ps after global
-  route with the flow constraint of runs 07 and 08 (three RTL forms had
-  gained at most 17 ps, run 06). That database is not yet detail-routed.
-- The clock tree misses its skew and SRAM arrival targets (184 ps and 170 ps
-  against 100 and 60), and hold repair put 4,113 buffers on scan paths
-  (run 05).
+- Sign-off run 10 failed on four M4 spacing markers at the tag bank stacks
+  (floorplan fix 0207cf4, not routed yet), a VDD drop of 2.0129% against 2%,
+  and one pin 4 ps over the slew limit at SS. Its structure and crossing
+  failures were configuration and pass now on the same layout.
+- The clock tree misses its own targets: 184 ps of skew against 100, the
+  latest flop at 637.7 ps against 550, an SRAM clock 169.6 ps from the mean
+  against 60. Hold repair put about 4,000 buffers on scan paths.
+- The root keeps 133.6 ps after placement and 124.7 ps after global route
+  with the flow constraint of runs 07 and 08, but that database has not been
+  detail-routed; run 10's layout predates the constraint.
+- `make signoff` has not yet been run from a clean checkout end to end; the
+  first full pass was built stage by stage in the working build folder.
 - One control mutant survives (bank enable of idle slots stuck at 1): it only
   adds SRAM reads that no output uses, which no port-level test can see.
-- Detailed routing, GDS and the full sign-off run are in progress. The block
-  is not signed off.
+
+The block is not signed off.
