@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(BUILD)/synth.inputs $(BUILD)/synth.v flow/floorplan.mk cons
 GPLACE_INPUTS = $(BUILD)/floorplan.inputs flow/place.mk flow/post_global_place.tcl flow/supplies.tcl flow/spares.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = $(BUILD)/gplace.inputs flow/detail_place.tcl
 
-.PHONY: all synth floorplan gplace place cts grt route final check-clock test-check-clock signoff check-layout test-check-layout test-check-sdc early ci picture clean FORCE
+.PHONY: all synth floorplan gplace place cts grt route final check-clock test-check-clock test-check-m7 signoff check-layout test-check-layout test-check-sdc early ci picture clean FORCE
 
 all: place
 
@@ -182,6 +182,20 @@ test-check-layout: $(PLACED)
 	  grep '^FAIL' $(BUILD)/moved_pin_check.log; echo "check_layout failed as it must"; \
 	else \
 	  tail -20 $(BUILD)/moved_pin_check.log; echo "check_layout failed for another reason"; exit 1; \
+	fi
+
+# On a routed database the check must also fail with a signal wire laid
+# along a reserved M7 track.
+test-check-m7: $(PLACED)
+	PLACED=$(PLACED) OUT=$(BUILD)/m7_wire.odb $(OPENROAD) -exit -no_init tests/cases/m7_wire.tcl \
+	  > $(BUILD)/m7_wire.log 2>&1 || { cat $(BUILD)/m7_wire.log; exit 1; }
+	@if PLACED=$(BUILD)/m7_wire.odb SYNTH=$(BUILD)/synth.odb CONFIG=flow/config.mk \
+	    $(OPENROAD) -exit -no_init scripts/check_layout.tcl > $(BUILD)/m7_wire_check.log 2>&1; then \
+	  echo "check_layout passed a wire on a reserved M7 track"; exit 1; \
+	elif grep -q '^FAIL M7 reservation: .*planted_m7_wire' $(BUILD)/m7_wire_check.log; then \
+	  grep '^FAIL' $(BUILD)/m7_wire_check.log; echo "check_layout failed as it must"; \
+	else \
+	  tail -20 $(BUILD)/m7_wire_check.log; echo "check_layout failed for another reason"; exit 1; \
 	fi
 
 # The constraint check must fail on the functional SDC with two exceptions

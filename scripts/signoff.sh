@@ -20,6 +20,7 @@ start layout make check-layout $final
 start clock make check-clock
 start test-clock make test-check-clock
 start test-layout make test-check-layout $final
+start test-m7 make test-check-m7 $final
 start gate-sims make -k scan-sim xcheck test-scan-sim test-xcheck NETLIST_DB=build/flow/final.odb
 start b0 make -k eco-gates eco-bench test-eco-gates test-eco-bench
 finish
