@@ -74,5 +74,5 @@ The project's own checks on the same database:
 Every scan chain shifted in the final netlist with its hold buffers, and
 every other layout target of the layout check passed (outline, pins,
 macros, keep-outs, chains, spare spacing 16.8 um). The M7 item's check of
-signal shapes was added after this run and has not yet been seen to fail on
-a planted wire; its supply part and the rest of the layout check have.
+signal shapes was added after this run; it fails on a wire planted on a
+reserved track (make test-check-m7).
