@@ -108,3 +108,7 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 17,959 (51%)
      - 73,292
      - 13.4%
+
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off
+run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 10's
+layout, configuration of commit 8662f51 and later), not by hand.
