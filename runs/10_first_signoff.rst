@@ -76,3 +76,16 @@ every other layout target of the layout check passed (outline, pins,
 macros, keep-outs, chains, spare spacing 16.8 um). The M7 item's check of
 signal shapes was added after this run; it fails on a wire planted on a
 reserved track (make test-check-m7).
+
+Second run, recorded
+--------------------
+
+The same layout with the configuration fixes, run with ``--record`` to write
+``runs/signoff.csv`` (22 min 1 s):
+
+::
+
+    SIGNOFF FAIL wfq_slice (not signed off): 25 passed; failed: routing, ir, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The three failures are those listed in ``signoff/pending``. The pending
+list was written while this run was going, so the run judged without it.
