@@ -59,6 +59,7 @@ also routing the block. It runs:
 |---|---|
 | `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage to GDS; each stage is redone only when the content of its inputs changes |
 | `check-clock`, `test-check-clock` | clock tree targets on a built tree, and the check failing on an SRAM clock pin taken off the tree |
+| `test-check-m7` | the layout check failing on a signal wire planted on a reserved M7 track of a routed database |
 | `scan-sim`, `xcheck` and their `test-` forms | scan shift through every chain and a four-state reset simulation of a netlist (`NETLIST_DB`) |
 | `eco-rtl`, `eco-bench`, `eco-gates` | the B0 patch applied to a copy, its bench, and its gate count per change |
 | `signoff` | the block rebuilt to GDS, `signoff run` in every mode and corner, and every own check; takes hours, outside CI |
