@@ -38,9 +38,9 @@ counts as signed off.
 
 ## Test command
 
-`.ci/run` calls `make ci` (scripts/ci.sh). It ran in 18 min 5 s from a
-clean clone of commit 0e1a020, with an empty HOME, on a machine that was
-also routing the block. It runs:
+`.ci/run` calls `make ci` (scripts/ci.sh). It ran in 16 min 14 s from a
+clean clone of commit fbc9999, with an empty HOME, on an otherwise idle
+machine (18 min 5 s at 0e1a020 beside a routing run). It runs:
 
 - `signoff lock`, and `signoff run signoff/wfq_slice.toml --only
   lock,design,bench,mutants,coverage` beside the flow;
