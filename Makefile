@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(BUILD)/synth.inputs $(BUILD)/synth.v flow/floorplan.mk cons
 GPLACE_INPUTS = $(BUILD)/floorplan.inputs flow/place.mk flow/post_global_place.tcl flow/supplies.tcl flow/spares.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = $(BUILD)/gplace.inputs flow/detail_place.tcl
 
-.PHONY: all synth floorplan gplace place cts grt route final check-clock test-check-clock test-check-m7 signoff check-layout test-check-layout test-check-sdc early ci picture clean FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco final check-clock test-check-clock test-check-m7 signoff check-layout test-check-layout test-check-sdc early ci picture clean FORCE
 
 all: place
 
@@ -124,11 +124,29 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	cp $(RESULTS)/5_route.odb $@
 	WFQ_DB=$@ WFQ_DEF=$(BUILD)/route.def $(OPENROAD) -exit -no_init flow/write_def.tcl > $(BUILD)/route_def.log 2>&1
 
+# repair on the routed block with extracted parasitics; the routed database
+# is put back first, so the stage starts from the same point each time
+ECO_LOG = $(BUILD)/orfs/logs/asap7/wfq_slice/base/5_4_eco.log
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.inputs flow/eco.tcl)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	cp $(BUILD)/route.odb $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	@test -s $(RESULTS)/5_4_eco.odb || { echo "ECO stage failed, see $(ECO_LOG)"; exit 1; }
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_4_eco.odb $@
+	grep FLW-098 $(ECO_LOG)
+
 # final report, netlist and GDS, cells kept as instances
 final: $(BUILD)/final.gds
 
-$(BUILD)/final.inputs: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.inputs)
+$(BUILD)/final.inputs: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.inputs)
 
 $(BUILD)/final.gds: $(BUILD)/final.inputs
 	$(ORFS) do-finish

@@ -1,0 +1,113 @@
+# Repair on the routed block by threshold-voltage swaps
+#
+# A cell and its twins in the other two threshold flavors share one layout
+# of pins and outline, so a swap needs no new wires. Buffering and sizing on
+# the routed database were tried and left aside: with the global routes that
+# it keeps, the resizer stops on nets whose routes no longer reach every pin
+# (RSZ-0074), and detailed routing then rerouted every net.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(WFQ_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# extracted parasitics, read for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco.spef
+foreach scene [get_scenes] {
+  read_spef -corner $scene $::env(RESULTS_DIR)/eco.spef
+}
+
+proc eco_summary {label} {
+  utl::info FLW 980 [format "%s: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations" \
+    $label [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+eco_summary "routed"
+report_check_types -max_slew -max_capacitance -violators
+
+# masters and the layout of their pins
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+proc twin {master flavor} {
+  set name [regsub {_(L|R|SL)$} [$master getName] "_$flavor"]
+  return [[ord::get_db] findMaster $name]
+}
+proc swap {inst flavor} {
+  set master [$inst getMaster]
+  set other [twin $master $flavor]
+  if {$other eq "NULL" || $other eq $master} {
+    return 0
+  }
+  if {[footprint $other] ne [footprint $master]} {
+    utl::error FLW 983 "[$other getName] does not match the layout of [$master getName]"
+  }
+  replace_cell [$inst getName] [$other getName]
+  return 1
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Global routing is opened so that the resizer's callbacks find it; without
+# it, a swap crashes in them.
+global_route -start_incremental
+
+# setup by threshold swaps alone; hold needs buffers, which this stage
+# cannot add
+repair_timing -setup -setup_margin 0 -sequence vt_swap -verbose
+
+# Each pin over its slew limit gets its driver in SLVT. This comes after
+# the resizer, which finds its parasitics inconsistent after such swaps
+# (EST-0104).
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set swaps 0
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    incr swaps [swap $inst SL]
+  }
+}
+utl::info FLW 984 "$swaps drivers of slew violations swapped to SLVT"
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    utl::error FLW 985 "the repair added $name, which would need wires"
+  }
+  set before [$db findMaster [dict get $masters $name]]
+  if {$before ne [$inst getMaster]} {
+    if {[footprint $before] ne [footprint [$inst getMaster]]} {
+      utl::error FLW 986 "$name changed layout from [$before getName] to [[$inst getMaster] getName]"
+    }
+    incr changed
+  }
+}
+utl::info FLW 987 "$changed cells swapped to another threshold flavor"
+eco_summary "after the swaps"
+report_check_types -max_slew -max_capacitance -violators
+
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
