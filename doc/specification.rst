@@ -387,6 +387,10 @@ leaf registers of each group share a clock gate (``wfq_clock_gate``, an ICG
 sized for its 30 flops, ICGx2 or larger), enabled by a bypass or merge write
 to that leaf. The gate's test enable is ``scan_en``, so every flop shifts.
 The SRAM clock pins hang on the register tree, not on a separate macro tree.
+The tree builder is not told about the macros, so a branch buffer that
+falls on a tag bank is legalized at the nearest free site, close to its
+sinks, and not on the far side of the bank pair. The tree wires cross the
+banks on M5 and M6, which the banks leave free (run 11).
 
 The tree is routed on M5 and M6 and built for these targets at SS, which
 ``make check-clock`` measures on the built tree:
