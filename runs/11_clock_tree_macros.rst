@@ -49,5 +49,19 @@ The clock tree stage of the sign-off build at b1f1673 gave the same tree,
 and the clock check passed on its database (``build/flow/cts.odb``) with
 the figures above. Hold repair after it inserted 7,548 buffers (+3.2% of
 area), against 4,113 in run 05, from a worst hold slack of -60.6 ps. Most
-endpoints that the repair log names are scan inputs (``SI``). Why the count
-nearly doubled has not been looked into.
+endpoints that the repair log names are scan inputs (``SI``). The tree is
+not the cause: timed at FF on both trees before repair (flow SDC, scan
+enable free, parasitics from placement), the scan inputs lack about the
+same hold slack.
+
+=========================================  ===========  ==============
+scan inputs (7,328)                        stock tree   no obstruction
+=========================================  ===========  ==============
+hold slack below 0                         940          814
+hold slack below the flow's 20 ps margin   5,169        5,061
+sum of the shortfall to 20 ps              59.7 ns      56.0 ns
+=========================================  ===========  ==============
+
+About 3,000 of those inputs lie between 10 and 20 ps, so the flow's hold
+margin, not the tree, sets most of the buffer count. Why run 05 needed
+fewer buffers for the same shortfall has not been looked into.
