@@ -65,3 +65,20 @@ sum of the shortfall to 20 ps              59.7 ns      56.0 ns
 About 3,000 of those inputs lie between 10 and 20 ps, so the flow's hold
 margin, not the tree, sets most of the buffer count. Why run 05 needed
 fewer buffers for the same shortfall has not been looked into.
+
+A scratch build of the same flow with the hold margin at 10 ps
+(``HOLD_SLACK_MARGIN=10`` on the command line) carried this to global
+route:
+
+=====================================  ============  ============
+hold margin                            20 ps         10 ps
+=====================================  ============  ============
+hold buffers after the tree            7,548         2,844
+hold buffers at global route           685           405
+setup at global route (flow's view)    +0.2 ps       +0.1 ps
+global route overflow                  0             0
+=====================================  ============  ============
+
+It was not routed or signed off. The flow keeps 20 ps until a routed run
+shows how much of the margin sign-off's hold needs; run 10 ended at
++4.3 ps of hold with 20 ps in the flow.

@@ -57,7 +57,7 @@ machine (18 min 5 s at 0e1a020 beside a routing run). It runs:
 
 | target | what it does |
 |---|---|
-| `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage to GDS; each stage is redone only when the content of its inputs changes |
+| `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage to GDS; each stage is redone only when the content of its inputs changes. `eco` repairs the routed block by threshold swaps, which need no new wires (run 12) |
 | `check-clock`, `test-check-clock` | clock tree targets on a built tree, and the check failing on an SRAM clock pin taken off the tree |
 | `test-check-m7` | the layout check failing on a signal wire planted on a reserved M7 track of a routed database |
 | `scan-sim`, `xcheck` and their `test-` forms | scan shift through every chain and a four-state reset simulation of a netlist (`NETLIST_DB`) |
