@@ -124,31 +124,34 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	cp $(RESULTS)/5_route.odb $@
 	WFQ_DB=$@ WFQ_DEF=$(BUILD)/route.def $(OPENROAD) -exit -no_init flow/write_def.tcl > $(BUILD)/route_def.log 2>&1
 
-# repair on the routed block with extracted parasitics; the routed database
-# is put back first, so the stage starts from the same point each time
+# threshold swaps on the routed block, chosen with extracted parasitics and
+# made on a fresh copy of it. The stage is not yet on the way to GDS: its
+# first form wrote the database after extraction, which drops the wires'
+# patches, and the fixed form has not been through a sign-off run (run 12).
 ECO_LOG = $(BUILD)/orfs/logs/asap7/wfq_slice/base/5_4_eco.log
 eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.inputs flow/eco.tcl)
+	$(call stamp,$(BUILD)/route.inputs flow/eco.tcl flow/eco_apply.tcl)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	cp $(BUILD)/route.odb $(RESULTS)/5_route.odb
-	rm -f $(RESULTS)/5_4_eco.odb
+	rm -f $(RESULTS)/5_4_eco_swaps.tcl $(RESULTS)/5_4_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
-	@test -s $(RESULTS)/5_4_eco.odb || { echo "ECO stage failed, see $(ECO_LOG)"; exit 1; }
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	@test -f $(RESULTS)/5_4_eco_swaps.tcl || { echo "ECO stage failed, see $(ECO_LOG)"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply > /dev/null
+	@test -s $(RESULTS)/5_4_eco.odb || { echo "ECO stage failed in flow/eco_apply.tcl"; exit 1; }
 	cp $(RESULTS)/5_4_eco.odb $@
-	grep FLW-098 $(ECO_LOG)
+	grep -h "FLW-098" $(ECO_LOG) $(basename $(ECO_LOG))_apply.log
 
 # final report, netlist and GDS, cells kept as instances
 final: $(BUILD)/final.gds
 
-$(BUILD)/final.inputs: $(BUILD)/eco.odb FORCE
-	$(call stamp,$(BUILD)/eco.inputs)
+$(BUILD)/final.inputs: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.inputs)
 
 $(BUILD)/final.gds: $(BUILD)/final.inputs
+	cp $(BUILD)/route.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
@@ -248,10 +251,11 @@ test-check-clock: $(CLOCK_DB)
 	  tail -20 $(BUILD)/sram_clock_off_check.log; echo "check_clock failed for another reason"; exit 1; \
 	fi
 
-# picture of the placed block, flops coloured by unit
-picture: $(BUILD)/place.odb
-	WFQ_DB=$< WFQ_DEF=$(BUILD)/place.def $(OPENROAD) -exit -no_init flow/write_def.tcl > $(BUILD)/place_def.log 2>&1
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/place.def $(BUILD)/place.png \
+# the layout picture of a stage's database (STAGE=final for the routed block)
+STAGE ?= place
+picture: $(BUILD)/$(STAGE).odb
+	WFQ_DB=$< WFQ_DEF=$(BUILD)/$(STAGE)_picture.def $(OPENROAD) -exit -no_init flow/write_def.tcl > $(BUILD)/$(STAGE)_picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$(STAGE)_picture.def $(BUILD)/$(STAGE).png \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \

@@ -2,9 +2,10 @@
 #
 # A cell and its twins in the other two threshold flavors share one layout
 # of pins and outline, so a swap needs no new wires. Buffering and sizing on
-# the routed database were tried and left aside: with the global routes that
-# it keeps, the resizer stops on nets whose routes no longer reach every pin
-# (RSZ-0074), and detailed routing then rerouted every net.
+# the routed database were tried and left aside (run 12). This session only
+# chooses the swaps and writes them as a script: extract_parasitics drops
+# the wires' patches, so the database it has read must not be written.
+# flow/eco_apply.tcl makes the swaps on a fresh copy of the routed block.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -91,7 +92,7 @@ foreach line [split $report "\n"] {
 }
 utl::info FLW 984 "$swaps drivers of slew violations swapped to SLVT"
 
-set changed 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
@@ -102,12 +103,15 @@ foreach inst [$block getInsts] {
     if {[footprint $before] ne [footprint [$inst getMaster]]} {
       utl::error FLW 986 "$name changed layout from [$before getName] to [[$inst getMaster] getName]"
     }
-    incr changed
+    lappend changed [list $name [[$inst getMaster] getName]]
   }
 }
-utl::info FLW 987 "$changed cells swapped to another threshold flavor"
+utl::info FLW 987 "[llength $changed] cells swapped to another threshold flavor"
 eco_summary "after the swaps"
 report_check_types -max_slew -max_capacitance -violators
 
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+set script [open $::env(RESULTS_DIR)/5_4_eco_swaps.tcl w]
+foreach entry $changed {
+  puts $script [list eco_swap {*}$entry]
+}
+close $script

@@ -28,7 +28,13 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 source [file dirname [info script]]/setup.tcl
-estimate_parasitics -placement
+if {[info exists ::env(WFQ_SPEF)]} {
+  read_spef $::env(WFQ_SPEF)
+  set parasitics "extracted ($::env(WFQ_SPEF))"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
 
 set output $::env(WFQ_REPORT)
 set report [open $output w]
@@ -52,7 +58,7 @@ foreach inst [$block getInsts] {
   }
 }
 line "Database $::env(WFQ_DB), constraints $::env(WFQ_SDC)"
-line "Corner SS (0.63 V, 100 C), parasitics estimated from placement, [expr {$::clock_tree_built ? {propagated} : {ideal}}] clocks"
+line "Corner SS (0.63 V, 100 C), parasitics $parasitics, [expr {$::clock_tree_built ? {propagated} : {ideal}}] clocks"
 line [format "Cells %d (taps and macros not counted), SLVT %d (%.1f%%)" \
   $cells $slvt [expr {100.0 * $slvt / $cells}]]
 
