@@ -192,4 +192,5 @@ gave, and the runs record (``runs/``) names that run.
        lower bank.
      - minor
      - 0.48 um between the banks of a stack.
-     - Detailed routing of the first full pass. Result: fix not yet routed.
+     - Detailed routing of the first full pass. Result: no marker in the
+       sign-off build (run 13).

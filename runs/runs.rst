@@ -108,7 +108,18 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 17,959 (51%)
      - 73,292
      - 13.4%
+   * - 13 sign-off build from a clean checkout
+     - b1f1673 (RTL e000bd7)
+     - GDS, sign-off run
+     - +14.2 (all corners)
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 17,909 (51%)
+     - 72,584
+     - 13.7%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
-run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 10's
-layout, configuration of commit 8662f51 and later), not by hand.
+run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 13's
+layout), not by hand.

@@ -10,14 +10,16 @@ rescan of the winner's group. At 850 MHz that is 141.7 M grants/s. The block
 scripts, and is handed to chip integration with its constraints, floorplan,
 clock, power grid and closure scripts.
 
-![Placed block](runs/place.png)
+![Routed block](runs/final.png)
 
-The placed block (run 04). The ten SRAMs are dark grey. Flip-flops, which
-keep their unit's name through flat synthesis, are coloured by unit: the
-selection tree blue, the rescan green, the bank sequencer orange, the tag
-update purple, the weight store red, the intake teal, grants and replies
-yellow. Other cells are grey and spare cells magenta.
-Functional pins are on the west edge and scan pins on the south edge.
+The routed block (run 13, `make picture STAGE=final`). The ten SRAMs are
+dark grey. Flip-flops, which keep their unit's name through flat synthesis,
+are coloured by unit: the selection tree blue, the rescan green, the bank
+sequencer orange, the tag update purple, the weight store red, the intake
+teal, grants and replies yellow. Other cells, fill among them, are grey and
+spare cells magenta. Functional pins are on the west edge and scan pins on
+the south edge. `runs/place.png` shows the placed block of run 04 without
+fill.
 
 ## Documents
 
@@ -40,7 +42,8 @@ counts as signed off.
 
 `.ci/run` calls `make ci` (scripts/ci.sh). It ran in 16 min 14 s from a
 clean clone of commit fbc9999, with an empty HOME, on an otherwise idle
-machine (18 min 5 s at 0e1a020 beside a routing run). It runs:
+machine, and passed 7 of 7 steps in 24 min 12 s at f1b95ca beside a detailed
+routing run on 8 threads. It runs:
 
 - `signoff lock`, and `signoff run signoff/wfq_slice.toml --only
   lock,design,bench,mutants,coverage` beside the flow;
@@ -57,63 +60,76 @@ machine (18 min 5 s at 0e1a020 beside a routing run). It runs:
 
 | target | what it does |
 |---|---|
-| `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage to GDS; each stage is redone only when the content of its inputs changes. `eco` repairs the routed block by threshold swaps, which need no new wires (run 12) |
+| `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage to GDS; each stage is redone only when the content of its inputs changes |
+| `eco` | threshold swaps on the routed block, which need no new wires; beside the path to GDS until a sign-off run has checked it (run 12) |
 | `check-clock`, `test-check-clock` | clock tree targets on a built tree, and the check failing on an SRAM clock pin taken off the tree |
 | `test-check-m7` | the layout check failing on a signal wire planted on a reserved M7 track of a routed database |
 | `scan-sim`, `xcheck` and their `test-` forms | scan shift through every chain and a four-state reset simulation of a netlist (`NETLIST_DB`) |
 | `eco-rtl`, `eco-bench`, `eco-gates` | the B0 patch applied to a copy, its bench, and its gate count per change |
-| `signoff` | the block rebuilt to GDS, `signoff run` in every mode and corner, and every own check; takes hours, outside CI |
-| `picture` | the layout picture of the placed block |
+| `signoff` | the block rebuilt to GDS, `signoff run` in every mode and corner, and every own check; 4 h 7 min from a clean checkout on 8 threads (run 13), outside CI |
+| `picture` | the layout picture of a stage's database (`STAGE=place` or `final`) |
 
 ## Targets and measured results
 
+Run 13 is `make signoff` from a clean checkout of b1f1673; its figures come
+from `signoff run` on that layout unless the row says otherwise.
+
 | target | measured | run, commit |
 |---|---|---|
-| sustained grants, at least 141 per us | 141.72 per us | CI bench, 0e1a020 |
-| all tag flows in one bank | 121.85 per us | CI bench `test=one_bank`, 0e1a020 |
-| mutants, at least 26/30 and 14/20 | 30/30 and 19/20 | CI mutants, 0e1a020 |
-| coverage, at least 90% | 100% of lines, 100% of branches | CI coverage, 0e1a020 |
+| sustained grants, at least 141 per us | 141.72 per us | CI bench (0e1a020); sign-off run 13 |
+| all tag flows in one bank | 121.85 per us | CI bench `test=one_bank` (0e1a020); sign-off run 13 |
+| mutants, at least 26/30 and 14/20 | 30/30 and 19/20 | CI mutants (0e1a020); sign-off run 13 |
+| coverage, at least 90% | 100% of lines, 100% of branches | CI coverage (0e1a020) |
 | placed WNS at SS no worse than -59 ps | +17.0 ps after detailed placement; +15.1 ps after global placement | run 07 (f0c856f); CI gplace (0e1a020) |
-| root node slack at least 100 ps | 131.1 ps after global placement, 133.6 ps after placement, 124.7 ps after global route (78.1 ps before the flow constraint) | CI (0e1a020); runs 07 and 08 (f0c856f); run 04 (9e23057) |
-| cells, ceiling 100,000 (estimate 50,000) | 62,487 placed, 73,399 after the clock tree and global route | CI gplace (1420dec), run 05 (1b4c34e) |
-| SLVT share at most 35% | 15.3% | CI gplace (1420dec) |
+| setup and hold in both modes, SS/TT/FF, extracted | setup +14.2 ps, hold +12.8 ps (SRAM paths are estimates) | run 13 (b1f1673) |
+| root node slack at least 100 ps | 116.0 ps on the routed block with sign-off's SS parasitics | run 13 (b1f1673), `flow/report_place.tcl` |
+| clock insertion at most 550 ps | 427.2 ps at the latest flop | run 13, `make check-clock` (wire parasitics estimated) |
+| clock skew at most 100 ps | 82.6 ps | run 13, `make check-clock` |
+| SRAM clocks within 60 ps of the flop mean | 42.5 ps | run 13, `make check-clock` |
+| global route without overflow | 0 overflow | run 13 (b1f1673) |
+| routing without DRC marker | 0 markers; the router ended at 0 after 7 passes | run 13 |
+| static IR drop at most 2% | VDD 1.9274%, VSS 1.2447% | run 13 |
+| slew at most 0.32 ns | worst 0.3188 ns at SS | run 13 |
+| power | 70.9 mW at TT (SRAMs from typical-only views) | run 13 |
+| cells, ceiling 100,000 (estimate 50,000) | 62,487 placed, 72,584 routed | CI gplace (1420dec); run 13 |
+| SLVT share at most 35% | 13.7% routed | run 13 |
 | utilisation 46% at the floorplan | 45.9% | CI gplace (1420dec) |
-| scan chains of at most 420 flops | 18 chains, longest 409 | CI gplace (1420dec) |
-| spare cells 2 to 3%, a group within 20 um | 2.47%, 16.9 um | CI gplace (1420dec) |
-| B0 changes at most 30 gates each | 8 and 8 cells | `make eco-gates`, c045e78 |
-| clock skew at most 100 ps | 184 ps (not met) | run 05 (1b4c34e) |
-| global route without overflow | 0 overflow, WNS -1.3 ps, no hold miss | run 05 (1b4c34e) |
-| setup and hold in both modes, SS/TT/FF, extracted | setup +9.8 ps, hold +4.3 ps (SRAM paths estimates) | sign-off run 10 (layout of 1b4c34e) |
-| routing without DRC marker | 4 M4 spacing markers at the tag bank stacks | sign-off run 10 |
-| static IR drop at most 2% | 2.0129% on VDD | sign-off run 10 |
-| power | 71.1 mW (an estimate: typical-only SRAM views) | sign-off run 10 |
+| scan chains of at most 420 flops | 18 chains, longest 409; all shift in simulation | run 13, `make scan-sim` |
+| spare cells 2 to 3%, a group within 20 um | 2.18% of routed cell area, 16.9 um | run 13, `make check-layout` |
+| B0 changes at most 30 gates each | 8 and 8 cells | `make eco-gates`, c045e78; run 13 |
 
 ## Closed and open
 
 Closed: full-size RTL and reference model, the self-checking bench (12 runs,
-all passing), mutants and coverage in CI, constraints for both modes, the flow
-to GDS, the B0 patch within its gate budget, and the project's own checks,
-each shown to fail on a bad input. The RTL is frozen at e000bd7 (see the
-specification). The first sign-off run (run 10) passed 23 checks, among them
-setup and hold in both modes at all three corners, gate-level simulation,
-equivalence, LVS and DRC; the scan shift and four-state checks passed on the
-final netlist.
+all passing), mutants and coverage in CI, constraints for both modes, the
+flow to GDS, the B0 patch within its gate budget, and the project's own checks, each shown to fail on a bad
+input. The RTL is frozen at e000bd7 (see the specification). `make signoff`
+from a clean checkout (run 13) built the block to GDS, and every design
+check of `signoff run` passed in both modes at all three corners; the run
+failed only on four rows of `signoff/pending` that had no fault left under
+them, and those rows are gone. The clock, root, scan, four-state, layout
+and B0 checks passed on the same layout.
 
-Open (signoff/pending lists each with its figure):
+With those rows gone, `signoff run signoff/wfq_slice.toml --record` on the
+run 13 layout gave SIGNOFF PASS (28 checks passed), and wrote
+`runs/signoff.csv`. The block is signed off at that layout, built from
+commit b1f1673 (RTL e000bd7).
 
-- Sign-off run 10 failed on four M4 spacing markers at the tag bank stacks
-  (floorplan fix 0207cf4, not routed yet), a VDD drop of 2.0129% against 2%,
-  and one pin 4 ps over the slew limit at SS. Its structure and crossing
-  failures were configuration and pass now on the same layout.
-- The clock tree misses its own targets: 184 ps of skew against 100, the
-  latest flop at 637.7 ps against 550, an SRAM clock 169.6 ps from the mean
-  against 60. Hold repair put about 4,000 buffers on scan paths.
-- The root keeps 133.6 ps after placement and 124.7 ps after global route
-  with the flow constraint of runs 07 and 08, but that database has not been
-  detail-routed; run 10's layout predates the constraint.
-- `make signoff` has not yet been run from a clean checkout end to end; the
-  first full pass was built stage by stage in the working build folder.
+Open and weak points:
+
+- Paths that touch the SRAMs are timed from typical-only views, and their
+  power comes from the views and the budget.
+- The VDD drop (1.9274%) and the worst slew (0.3188 ns against 0.32) pass
+  by small margins.
+- The clock check times the tree with wire parasitics estimated from
+  placement, not extracted.
+- The flow's 20 ps hold margin puts about 8,200 hold buffers on scan
+  paths. A 10 ps margin needed 3,249 up to global route (run 11) but has
+  not been routed or signed off.
+- The ECO stage repairs only by threshold swaps. Buffering or sizing on the
+  routed database stopped in the tools, and its first form dropped the
+  wires' patches by writing the database after extraction (run 12). The
+  fixed form made no swap on run 13's block but has not been signed off,
+  so `make final` does not use it yet.
 - One control mutant survives (bank enable of idle slots stuck at 1): it only
   adds SRAM reads that no output uses, which no port-level test can see.
-
-The block is not signed off.
