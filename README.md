@@ -40,10 +40,10 @@ counts as signed off.
 
 ## Test command
 
-`.ci/run` calls `make ci` (scripts/ci.sh). It ran in 16 min 14 s from a
-clean clone of commit fbc9999, with an empty HOME, on an otherwise idle
-machine, and passed 7 of 7 steps in 24 min 12 s at f1b95ca beside a detailed
-routing run on 8 threads. It runs:
+`.ci/run` calls `make ci` (scripts/ci.sh). It passed 7 of 7 steps in
+18 min 47 s from a clean clone of commit 9753860, with an empty HOME, on an
+otherwise idle machine (16 min 14 s at fbc9999; 24 min 12 s at f1b95ca
+beside a detailed routing run on 8 threads). It runs:
 
 - `signoff lock`, and `signoff run signoff/wfq_slice.toml --only
   lock,design,bench,mutants,coverage` beside the flow;
