@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(BUILD)/synth.inputs $(BUILD)/synth.v flow/floorplan.mk cons
 GPLACE_INPUTS = $(BUILD)/floorplan.inputs flow/place.mk flow/post_global_place.tcl flow/supplies.tcl flow/spares.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = $(BUILD)/gplace.inputs flow/detail_place.tcl
 
-.PHONY: all synth floorplan gplace place cts grt route eco final check-clock test-check-clock test-check-m7 signoff check-layout test-check-layout test-check-sdc early ci picture clean FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco final test-floorplan check-clock test-check-clock test-check-m7 signoff check-layout test-check-layout test-check-sdc early ci picture clean FORCE
 
 all: place
 
@@ -203,6 +203,18 @@ test-check-layout: $(PLACED)
 	  grep '^FAIL' $(BUILD)/moved_pin_check.log; echo "check_layout failed as it must"; \
 	else \
 	  tail -20 $(BUILD)/moved_pin_check.log; echo "check_layout failed for another reason"; exit 1; \
+	fi
+
+# The floorplan must stop on a synthesis that misses 46% utilization at the
+# frozen outline by more than a point.
+test-floorplan: $(BUILD)/synth.odb
+	@if SYNTH_DB=$< WFQ_FLOW=$(CURDIR)/flow $(OPENROAD) -exit -no_init tests/cases/outline_off.tcl \
+	    > $(BUILD)/outline_off.log 2>&1; then \
+	  echo "the floorplan took a synthesis 20% smaller"; exit 1; \
+	elif grep -q 'FLW-0904' $(BUILD)/outline_off.log; then \
+	  grep 'Floorplan:\|FLW-0904' $(BUILD)/outline_off.log; echo "the floorplan stopped as it must"; \
+	else \
+	  tail -20 $(BUILD)/outline_off.log; echo "the floorplan stopped for another reason"; exit 1; \
 	fi
 
 # On a routed database the check must also fail with a signal wire laid

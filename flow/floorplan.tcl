@@ -1,10 +1,11 @@
-# Die and core from the synthesized area
+# Die and core, frozen at RTL freeze
 
-# The outline is 1.3 times as wide as it is high, and the core is sized for
-# 46% utilization of the synthesized cells and the macros.
-set aspect 1.3
-set utilization 0.46
-set margin 2.16
+# The outline is handed to chip integration as an abstract, so it is fixed
+# here and never follows a synthesis run. A synthesis that no longer fits
+# 46% utilization within a point stops the floorplan instead.
+set ::env(DIE_AREA) "0 0 217.998 167.670"
+set ::env(CORE_AREA) "2.160 2.160 215.838 165.510"
+set core_area [expr {(215.838 - 2.160) * (165.510 - 2.160)}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,29 +14,12 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set core_area [expr {$synth_area / $utilization}]
-
-# (W - 2m)(H - 2m) = core area with W = 1.3 H
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-# Rows are 0.27 um and sites 0.054 um, and the margin is a whole number of
-# both, so the core snaps to the rows with the die.
-set row 0.27
-set site 0.054
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row) * $row}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set die_width [expr {round($aspect * $die_height / $site) * $site}]
-set core_width [expr {$die_width - 2.0 * $margin}]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-  [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+set utilization [expr {100.0 * $synth_area / $core_area}]
 puts [format "Floorplan: synthesized area %.1f um2, core %.1f um2 (%.1f%%), die %s" \
-  $synth_area [expr {$core_width * $core_height}] \
-  [expr {100.0 * $synth_area / ($core_width * $core_height)}] $::env(DIE_AREA)]
+  $synth_area $core_area $utilization $::env(DIE_AREA)]
+if {abs($utilization - 46.0) > 1.0} {
+  utl::error FLW 904 [format "Synthesized utilization %.1f%% is off 46%% by more than a point at the frozen outline" $utilization]
+}
 
 # The selection root keeps its key-equal net for a later metal-only change,
 # though nothing reads it yet. Its driver is set dont_touch, or the dead

@@ -83,3 +83,10 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_grants_per_us"
 min = 141.0
+
+# outline at RTL freeze: the rectangle, 1.3 times as wide as high, that
+# gives 46% utilization of the synthesized cells and macros (run 13 die
+# 36,551.7 um2, with its 2.16 um margin ring)
+[[goal]]
+figure = "die_area_um2"
+max = 36600
