@@ -27,6 +27,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "defines": ["WFQ_BANK_PINS"],
     "plusargs": [
       "+test=workload",
       "+test=reset",

@@ -168,6 +168,33 @@ module wfq_slice_tb;
   longint scrub_lag_least;
   longint scrub_lag_most;
 
+  // Bank pins against the bank schedule, as the macro models record them
+  // (WFQ_BANK_PINS). At most three grants wait behind the one at the port,
+  // since the grant queue holds four, and one more can be on its way from
+  // its loop read to the queue.
+  localparam int TAG_BANKS = 8;
+  localparam int WEIGHT_BANKS = 2;
+  localparam int LOOP_AHEAD = 4;
+  longint sweep_end = -1;
+  bit     swept_254;
+  bit     loop_read;
+  int     loop_address;
+  int     loop_reads;
+  int     scrub_reads;
+  int     scrub_rewrites;
+  int     other_reads;
+  int     other_writes;
+  bit     slot1_enable[TAG_BANKS];
+  bit     slot1_write[TAG_BANKS];
+  int     slot1_address[TAG_BANKS];
+  int     weight_reads;
+  int     weight_writes;
+  int     events_accepted;
+  int     responses_accepted;
+  int     entry_reads_accepted;
+  int     weight_reads_accepted;
+  int     weight_writes_accepted;
+
   // packet lengths
   function automatic int packet_length(int f);
     int r;
@@ -449,6 +476,12 @@ module wfq_slice_tb;
 
   function automatic void config_taken();
     if (reply_stall) config_stalled_accepts++;
+    case (cfg_data[63:60])
+      1: if (cfg_data[31:16] != 0) weight_writes_accepted++;
+      2: weight_reads_accepted++;
+      3: entry_reads_accepted++;
+      default: ;
+    endcase
     if (cfg_data[11:0] == trace_flow) $display("cycle %0d: configuration 0x%016h", cycle, cfg_data);
     model.configure(cfg_data);
     lock_fifo.push_back(cfg_lock);
@@ -494,6 +527,140 @@ module wfq_slice_tb;
     if (f >= 0 && locked[f] > 0) locked[f]--;
   endfunction
 
+  function automatic void clear_bank_pins();
+    sweep_end = -1;
+    swept_254 = 0;
+    loop_read = 0;
+    loop_reads = 0;
+    scrub_reads = 0;
+    scrub_rewrites = 0;
+    other_reads = 0;
+    other_writes = 0;
+    weight_reads = 0;
+    weight_writes = 0;
+    events_accepted = 0;
+    responses_accepted = 0;
+    entry_reads_accepted = 0;
+    weight_reads_accepted = 0;
+    weight_writes_accepted = 0;
+  endfunction
+
+  function automatic void count_other(bit write);
+    if (write) other_writes++;
+    else other_reads++;
+  endfunction
+
+  // A tag bank may be enabled only for an access of the bank schedule. Slots
+  // 3 and 4 carry the loop's reads in all eight banks, and only in a frame
+  // with a winner. In slot 1 the scrub reads one address of every bank, or
+  // a flagged bank reads it again and writes it in slot 2. Every other
+  // enable is the winner's write or an update's read or write, and
+  // finish_run holds their count to the commands and grants.
+  function automatic void check_bank_pins();
+    bit enable[TAG_BANKS];
+    bit write[TAG_BANKS];
+    int address[TAG_BANKS];
+    bit rewrite[TAG_BANKS];
+    int enabled = 0;
+    int written = 0;
+    bit same = 1;
+    bit scrub = 1;
+    int slot;
+
+    for (int b = 0; b < TAG_BANKS; b++) begin
+      enable[b] = fakeram_256x64_pins::enable[b];
+      write[b] = fakeram_256x64_pins::write[b];
+      address[b] = fakeram_256x64_pins::address[b];
+      enabled += enable[b];
+      written += enable[b] && write[b];
+      same &= address[b] == address[0];
+    end
+
+    // frame slot 1 follows the sweep's write of address 255
+    if (sweep_end < 0) begin
+      if (written == TAG_BANKS && same && address[0] == 255 && swept_254) sweep_end = cycle;
+      swept_254 = written == TAG_BANKS && same && address[0] == 254;
+      if (sweep_end < 0 && cycle == rose + 600)
+        model.fail($sformatf("no sweep seen at the tag bank pins after the reset release at cycle %0d", rose));
+      return;
+    end
+    slot = int'((cycle - sweep_end - 1) % 6) + 1;
+
+    for (int b = 0; b < WEIGHT_BANKS; b++)
+      if (fakeram_256x128_pins::enable[b]) begin
+        if (fakeram_256x128_pins::write[b]) weight_writes++;
+        else weight_reads++;
+      end
+
+    case (slot)
+      1: begin
+        slot1_enable = enable;
+        slot1_write = write;
+        slot1_address = address;
+      end
+      2: begin
+        for (int b = 0; b < TAG_BANKS; b++) begin
+          rewrite[b] = slot1_enable[b] && !slot1_write[b] && enable[b] && write[b] && address[b] == slot1_address[b];
+          if (rewrite[b]) scrub_rewrites++;
+          scrub &= slot1_enable[b] && !slot1_write[b] && !rewrite[b] && slot1_address[b] == slot1_address[0];
+        end
+        if (scrub) scrub_reads++;
+        for (int b = 0; b < TAG_BANKS; b++) begin
+          if (!rewrite[b] && !scrub && slot1_enable[b]) count_other(slot1_write[b]);
+          if (!rewrite[b] && enable[b]) count_other(write[b]);
+        end
+      end
+      3, 4: begin
+        if (slot == 3) begin
+          loop_read = enabled > 0;
+          loop_address = address[0];
+          if (loop_read) loop_reads++;
+        end
+        if (written > 0 || enabled != (loop_read ? TAG_BANKS : 0) ||
+            loop_read && (!same || loop_address % 2 != 0 || address[0] != loop_address + slot - 3))
+          model.fail($sformatf("slot %0d: %0d tag banks enabled and %0d written, not the loop's row %0d read in all eight banks or in none",
+                               slot, enabled, written, slot - 3));
+      end
+      default:
+        for (int b = 0; b < TAG_BANKS; b++)
+          if (enable[b]) count_other(write[b]);
+    endcase
+
+    if (loop_reads < model.grants() || loop_reads > model.grants() + LOOP_AHEAD)
+      model.fail($sformatf("%0d frames with loop reads of the tag banks and %0d grants shown", loop_reads,
+                           model.grants()));
+  endfunction
+
+  // At rest each update has read its word once and written it once unless
+  // dropped, an entry read has read it, and each grant has written the
+  // winner's word. A weight bank is read by every command and by each weight
+  // read and write, and written by each weight write.
+  function automatic void check_bank_counts();
+    int commands = events_accepted + responses_accepted + entry_reads_accepted;
+    int writes = events_accepted + responses_accepted - model.event_drops.size() - model.response_drops.size();
+    longint frames = (cycle - sweep_end) / 6;
+    if (sweep_end < 0) return;
+    $display("tag bank pins over %0d frames: %0d loop reads, %0d scrub reads, %0d scrub rewrites, %0d other reads, %0d other writes",
+             frames, loop_reads, scrub_reads, scrub_rewrites, other_reads, other_writes);
+    $display("weight bank pins: %0d reads, %0d writes", weight_reads, weight_writes);
+    if (loop_reads != model.grants())
+      model.fail($sformatf("%0d frames with loop reads, %0d grants", loop_reads, model.grants()));
+    if (other_reads != commands)
+      model.fail($sformatf("%0d other reads of the tag banks for %0d events, %0d responses and %0d entry reads",
+                           other_reads, events_accepted, responses_accepted, entry_reads_accepted));
+    if (other_writes != model.grants() + writes)
+      model.fail($sformatf("%0d winner and update writes of the tag banks for %0d grants and %0d updates that write",
+                           other_writes, model.grants(), writes));
+    if (2 * scrub_reads > frames + 2 || 2 * scrub_reads < frames - 512)
+      model.fail($sformatf("%0d scrub reads in %0d frames, not one every second frame", scrub_reads, frames));
+    if (scrub_rewrites > TAG_BANKS * scrub_reads)
+      model.fail($sformatf("%0d scrub rewrites for %0d scrub reads", scrub_rewrites, scrub_reads));
+    if (weight_reads != commands + weight_reads_accepted + weight_writes_accepted ||
+        weight_writes != weight_writes_accepted)
+      model.fail($sformatf("%0d weight bank reads and %0d writes for %0d commands, %0d weight reads and %0d weight writes",
+                           weight_reads, weight_writes, commands, weight_reads_accepted, weight_writes_accepted));
+  endfunction
+
   function automatic void sample();
     bit busy = evt_ready || cfg_ready || deq_ready || gnt_valid || rpl_valid;
 
@@ -526,11 +693,13 @@ module wfq_slice_tb;
     // inbound, a response before an event
     if (deq_valid && deq_ready) begin
       deq_taken = 1;
+      responses_accepted++;
       if (first_accept[DEQ] < 0) first_accept[DEQ] = cycle;
       response_taken();
     end
     if (evt_valid && evt_ready) begin
       evt_taken = 1;
+      events_accepted++;
       if (first_accept[EVT] < 0) first_accept[EVT] = cycle;
       event_taken();
     end
@@ -541,6 +710,7 @@ module wfq_slice_tb;
     end
 
     model.resolve(model.horizon(gnt_valid, last_grant_seen));
+    check_bank_pins();
 
     // progress
     if (model.eligible.size() > 0 && gnt_ready) stall_cycles++;
@@ -620,6 +790,7 @@ module wfq_slice_tb;
       first_accept[i] = -1;
     end
     last_grant_seen = cycle;
+    clear_bank_pins();
     in_reset = 0;
   endtask
 
@@ -644,6 +815,10 @@ module wfq_slice_tb;
     in_reset = 1;
     fell = 0;
     repeat (10) @(posedge clk);
+    if (fakeram_256x64_pins::enable.size() != TAG_BANKS || fakeram_256x128_pins::enable.size() != WEIGHT_BANKS)
+      model.fail($sformatf("pins of %0d tag banks and %0d weight banks recorded, expected %0d and %0d",
+                           fakeram_256x64_pins::enable.size(), fakeram_256x128_pins::enable.size(), TAG_BANKS,
+                           WEIGHT_BANKS));
     release_reset();
     wait_ready();
   endtask
@@ -710,6 +885,7 @@ module wfq_slice_tb;
       if (model.state[f] != IDLE)
         model.fail($sformatf("flow %0d still %s at the end (queue manager phase %0d)", f,
                              model.state[f].name(), phase[f]));
+    check_bank_counts();
 
     // counters and times at rest
     for (int r = 0; r < 7; r++) read_status(r);
