@@ -297,3 +297,4 @@ include sim/sim.mk
 
 # B0 patch on a copy of the RTL, its bench and gate counts
 include eco/eco.mk
+include flow/views.mk

@@ -1,0 +1,344 @@
+Wallisite-WFQ integration
+=========================
+
+``wfq_slice`` is a hardened block of the switch traffic manager, one for each
+of the 256 egress ports. It is 217.998 by 167.670 um in ASAP7, runs at
+850 MHz, and talks to the queue manager of its port over five valid/ready
+interfaces on the west edge. The top level sees it through an abstract, a
+timing model for each corner and its supply straps on M8 and M9, and routes
+its descriptor bus over it on every third M7 track.
+
+Two revisions ship. A0 is signed off at run 13, built from commit b1f1673
+(RTL e000bd7). B0 is a metal-only respin of A0 with two changes, made from
+spare cells. Unless a line says otherwise, the figures here are from run 13's
+routed block, and the timing model figures are from ``make views`` run on
+that block.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of a routed revision into
+``build/views/REVISION/``. The abstract and the timing models of each
+revision are also kept in the repository under ``views/REVISION/``, and the
+sign-off run checks that they equal the ones just built.
+
+=============================  ===================================================  ==========
+file                           contents                                             size (A0)
+=============================  ===================================================  ==========
+``wfq_slice.gds``              the layout, as the flow streamed it                  95.6 MB
+``wfq_slice.lef``              abstract: pins, supply straps, obstructions          100 kB
+``wfq_slice_SS.lib``,          timing model in functional mode at SS (0.63 V,       199 kB each
+``_TT.lib``, ``_FF.lib``       100 C), TT and FF
+``wfq_slice.v``                gate netlist, with the scan chains                   8.5 MB
+``wfq_slice_SS.spef``,         parasitics of the routed block                       110 MB each
+``_TT.spef``, ``_FF.spef``
+``wfq_slice_MODE_CORNER.sdc``  standalone constraints for ``func`` and ``shift``    3 kB each
+                               at each corner
+=============================  ===================================================  ==========
+
+The kit has one set of extraction rules, so the three parasitics files are
+the same extraction. They equal the sign-off run's own extraction of run 13
+apart from the date line.
+
+Ports and budgets
+-----------------
+
+The interface document (Wallisite-WFQ interface, sections Ports to Grants)
+defines the ports, packets and handshakes. Every port is timed against
+``clk``, and the budgets count from the clock edge as the block's registers
+see it (the mean arrival of ``clk`` at them). An input budget is the latest
+time after that edge at which the input arrives at the pin. An output budget
+is the part of the cycle that the outside takes after the pin, so in
+``func`` an output is valid at most 586 ps (1,176 - 590) after the edge.
+Minimum budgets are 0, so an input must be held until that same edge, and an
+output changes no earlier than it. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every port carries 5 fF, as in the constraints.
+
+=====================  =================================  ===  =========  ==========
+interface              ports                              dir  func (ps)  shift (ps)
+=====================  =================================  ===  =========  ==========
+events                 ``evt_valid``, ``evt_data[63:0]``  in   470        4,000
+                       ``evt_ready``                      out  590        4,000
+configuration packets  ``cfg_valid``, ``cfg_data[63:0]``  in   470        4,000
+                       ``cfg_ready``                      out  590        4,000
+dequeue responses      ``deq_valid``, ``deq_data[31:0]``  in   520        4,000
+                       ``deq_ready``                      out  590        4,000
+grants                 ``gnt_valid``, ``gnt_data[63:0]``  out  590        4,000
+                       ``gnt_ready``                      in   520        4,000
+configuration replies  ``rpl_valid``, ``rpl_data[63:0]``  out  590        4,000
+                       ``rpl_ready``                      in   520        4,000
+scan                   ``scan_en``, ``scan_in[17:0]``     in   470        4,000
+                       ``scan_out[17:0]``                 out  590        4,000
+reset                  ``rst_n``                          in   see Reset  see Reset
+=====================  =================================  ===  =========  ==========
+
+Every path from an input to an output passes a register, and the timing
+models have no combinational arc. The grant bits 63 to 42 and the reply bits
+47 to 32, 51 and 50 are tied to 0. The event bits 63 to 26, the response
+bits 31 to 27 and the configuration bits 51 to 32 and 15 to 12 are not read.
+
+The committed constraints (``constraints/wfq_slice_func.sdc`` and
+``_shift.sdc``) compute the budgets from the clock tree of the layout they are
+read with, by naming a register clock pin near the mean arrival. The
+standalone constraints of the views give the same budgets as numbers against
+the clock at the ``clk`` pin, one file for each corner. An input's maximum
+delay there is its budget plus the late arrival at that register, its
+minimum is the early arrival, and an output's delays are its budget less the
+same arrivals. For example, at SS in ``func`` the events' 470 ps becomes
+797.66 ps and an output's 590 ps becomes 262.34 ps. In ``func`` at SS and
+FF and in ``shift`` at SS, the worst setup and hold slack of every port came
+out within 0.006 ps of those under the committed constraints.
+
+=====  ======  ==================  =================
+mode   corner  early arrival (ps)  late arrival (ps)
+=====  ======  ==================  =================
+func   SS      284.09              327.66
+func   TT      214.04              249.42
+func   FF      176.04              205.02
+shift  SS      288.97              333.74
+shift  TT      219.73              253.68
+shift  FF      181.24              208.95
+=====  ======  ==================  =================
+
+Functional pins are on M4 along the west edge, facing the queue manager, and
+the scan pins are on M5 along the south edge.
+
+=========================  ==========================
+ports                      west edge, y (um)
+=========================  ==========================
+events                     128.93 to 163.70
+configuration packets      93.70 to 128.42
+dequeue responses          75.55 to 93.19
+``clk``                    75.02
+``rst_n``                  74.50
+grants                     39.22 to 73.94
+configuration replies      3.98 to 38.71
+=========================  ==========================
+
+Clock
+-----
+
+``clk`` is the only clock. In ``func`` it is ``core_clk`` at 1,176 ps, in
+``shift`` it is ``shift_clk`` at 10 ns, both with 35 ps of setup and 8 ps of
+hold uncertainty. Inside, the clock tree runs on M5 and M6 to 7,328 flops
+and the ten SRAM clock pins (Wallisite-WFQ specification, section Clocks,
+scan and power).
+
+The timing models give the insertion delay of that tree from the ``clk``
+pin, which the top level's tree must balance against, and the port arcs
+from and to that pin. The table shows a few of their arcs at the
+constraints' 5 fF, as ``make views`` prints them.
+
+==========================  ======  ======  ======
+arc (ps)                    SS      TT      FF
+==========================  ======  ======  ======
+clock insertion, early      217.4   167.3   139.3
+clock insertion, late       331.8   266.5   229.3
+``clk`` to ``gnt_valid``    493.2   363.4   289.6
+``clk`` to ``rpl_valid``    511.0   379.6   304.2
+``evt_valid`` setup         177.4   92.7    46.2
+``evt_valid`` hold          138.1   121.0   112.6
+``rpl_ready`` hold          139.0   114.0   101.5
+``clk`` capacitance (fF)    3.04    3.13    3.28
+==========================  ======  ======  ======
+
+Each model was written in a session with only its own corner loaded, so
+each corner has its own clock-to-output. They were written without a driving
+cell on ``clk``, because the top level drives the pin with its own tree.
+With the constraints' ``BUFx2`` on ``clk`` every arc at SS came out 16.5 ps
+later. ``write_timing_model`` leaves out the block's 5% on-chip variation
+derates (the SS model came out the same with and without them), so the top
+level's own derates apply to the arcs as to a cell's.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the pin. It passes a two-flop
+synchronizer (``wfq_sync``), and every register behind it has a synchronous
+reset. Its path to the first stage is held to 1,176 ps without clock latency
+and has no hold check. The interface document (section Reset) gives the
+rules, and the table shows what the ports do.
+
+==========================================  ===================================================
+time                                        ports
+==========================================  ===================================================
+``rst_n`` falls                             reset takes effect 2 or 3 rising edges later, and
+                                            the clock must run for at least 3 cycles while
+                                            ``rst_n`` is low
+reset, then the 256-cycle sweep             every ready and valid output is low, and nothing
+                                            is accepted, whatever the inputs offer
+first cycle with a ready high               a transfer can happen on that interface in that
+                                            cycle
+first grant                                 ``gnt_valid`` stays low until an event has been
+                                            accepted and its flow selected
+==========================================  ===================================================
+
+In the four-state simulation of run 13's final netlist the readies rose 259
+cycles after the release of ``rst_n``, and no ready or valid output was
+unknown from the fifth cycle of reset on. Anything inside the block when
+reset arrives is lost, including grants and replies not yet transferred.
+
+Modes and scan
+--------------
+
+====================  =================  ======================  ================================
+mode                  ``scan_en``        clock                   use
+====================  =================  ======================  ================================
+``func``              0                  ``core_clk``, 1,176 ps  normal operation
+``shift``             1                  ``shift_clk``, 10 ns    loading and unloading the chains
+====================  =================  ======================  ================================
+
+``scan_en`` also holds every leaf clock gate open, so every flop shifts.
+There are 18 chains, from ``scan_in[i]`` to ``scan_out[i]``, with 7,328 scan
+flops (``SDFHx1``) in all. A scan flop passes its data on inverted (it has
+only QN), so a chain with an odd number of flops inverts.
+
+===========  ================  ========
+chains       flops each        inverts
+===========  ================  ========
+0, 1, 3-16   408               no
+2            409               yes
+17           391               yes
+===========  ================  ========
+
+A shift through every chain passed on run 13's final netlist. In ``func``
+the scan outputs follow the last flop of each chain and carry nothing of
+use.
+
+Power
+-----
+
+The supply pins are the block's own straps on M8 and M9, which run over the
+whole core. The top level joins them from its own grid.
+
+=====  =====  ==========  ==========  ======================  ==========  =====  ==================
+net    layer  direction   width (um)  first strap (um)        pitch (um)  count  extent (um)
+=====  =====  ==========  ==========  ======================  ==========  =====  ==================
+VSS    M9     vertical    1.6         x 6.36 to 7.96          21.6        10     y 2.151 to 165.519
+VDD    M9     vertical    1.6         x 17.16 to 18.76        21.6        10     y 2.151 to 165.519
+VSS    M8     horizontal  1.6         y 6.617 to 8.217        21.6        8      x 2.16 to 215.838
+VDD    M8     horizontal  1.6         y 17.417 to 19.017      21.6        7      x 2.16 to 215.838
+=====  =====  ==========  ==========  ======================  ==========  =====  ==================
+
+Below them the grid has M1 and M2 rails under the rows, straps on M5 and M6
+every 5.4 um, and a VDD and VSS pair of one-track M7 stripes every 3.84 um on
+tracks that are not reserved. The SRAMs' M4 supply pins are joined from the
+M5 straps.
+
+The block used 70.9 mW at TT on the workload test, about 101 mA at 0.7 V.
+Fed at its M9 straps, its static drop was 1.9274% of the supply on VDD
+(13.5 mV) and 1.2447% on VSS (8.7 mV), against its own limit of 2% on each
+rail. That 2% is the block's share alone. The drop of the top level's grid
+and bumps down to the block's straps adds to it, so the top level must keep
+its own drop to the block within the chip's limit less 2%.
+
+M7 tracks for the top level
+---------------------------
+
+Every third M7 track over the block is left to the top level for the
+descriptor bus. The block's M7 tracks are vertical, 0.032 um wide at a pitch
+of 0.064 um, and start 0.016 um from the block's left edge. The top level's
+tracks are at::
+
+    x = x0 + 0.016 + 0.192 k um,  k = 0 to 1,135
+
+where x0 is the block's left edge in the top level, over the block's full
+height of 167.670 um. A wire on them must keep the M7 spacing of 0.032 um to
+the abstract's M7 obstructions, which cover the other two tracks of each
+three and leave a channel 0.096 um wide centred on each reserved track.
+
+The block must be placed in R0 or MX for these tracks to lie on the usual
+0.064 um grid, with x0 a multiple of 0.064 um when the top level's tracks
+also start at 0.016 um. Mirrored in x (MY or R180), the tracks fall at
+x0 + 217.982 - 0.192 k um, which is off that grid.
+
+Inside the block no wire or via of ours is on these tracks (the layout check
+passed with 159 signal shapes and 112 supply shapes on M7 clear of them).
+``make check-lef`` holds the abstract to the same tracks. On run 13's
+abstract it passed, and the stock abstracts fail it, since
+``write_abstract_lef`` covers all of M7 with one obstruction with or without
+``-bloat_occupied_layers``.
+
+Figures from typical-only SRAM views
+------------------------------------
+
+The SRAMs (``fakeram_256x64`` and ``fakeram_256x128``) have a typical view
+only, which serves every corner with 10% derates instead of 5%. The figures
+that rest on it are estimates:
+
+* setup and hold slack of the paths that start or end at an SRAM, among
+  them the loop's row reads, so that run 13's worst slacks over the block
+  (+14.2 ps setup and +12.8 ps hold) are estimates too,
+* the power of 70.9 mW and the static drop, where the SRAMs count with
+  their budgets of 3 mW a tag bank and 5 mW a weight bank,
+* the SRAM clock arrivals of the clock tree check.
+
+The port budgets and the port arcs of the timing models do not rest on
+them. No path runs from an input to an SRAM pin or from an SRAM to an
+output (checked at SS on run 13's block).
+
+A0 and B0
+---------
+
+B0 keeps every layer below M1, the placement and the clock tree of A0, and
+builds its two changes from spare cells. It has the same ports, pins and
+budgets. The differences are in behaviour.
+
+==========================  ========================================  =================================================
+item                        A0                                        B0
+==========================  ========================================  =================================================
+equal tags at the root      flows 0 to 2047 (half 0) win              the halves take turns, half 0 first after
+                                                                      reset, and the turn passes after every grant
+                                                                      that a tie between the halves decided
+status register 0, bit 1    reserved, reads 0                         zero-length flag, set by a dequeue response
+                                                                      with length 0 (accepted or dropped), cleared by
+                                                                      reset only
+status register 0, bits     reserved, read 0                          reserved, read 0
+3 and 2
+added flops                 none                                      the turn and the flag, from spare scan flops
+==========================  ========================================  =================================================
+
+The turn and the flag reset like every other register, so in the first
+cycle after reset B0's ports behave as A0's. B0 has not been built or timed
+yet, and its views will be written as A0's are.
+
+Spare cells
+-----------
+
+A0 has 64 spare groups, one beside the root of the selection tree, and no
+point where cells can stand is more than 16.9 um from a group. The spares
+take 203.6 um2, 2.18% of the cell area. Their inputs are tied low by one
+``TIELOx1`` in each group, and the scan flops are on clock leaves and scan
+chains like any other flop.
+
+==========  =====  ==============  ===============
+cell        A0     used by B0      left after B0
+==========  =====  ==============  ===============
+INVx1       414    not built       not built
+BUFx2       414    not built       not built
+NAND2x1     414    not built       not built
+NOR2x1      414    not built       not built
+AO21x1      414    not built       not built
+SDFHx1      128    not built       not built
+==========  =====  ==============  ===============
+
+Rebuilding each revision
+------------------------
+
+==========  ======================================================  =====================================================
+revision    layout                                                  views
+==========  ======================================================  =====================================================
+A0          ``make signoff`` from a clean checkout of b1f1673       ``make views``, into ``build/views/a0``
+            (4 h 7 min on 8 threads in run 13), or ``make final``
+B0          the B0 ECO script on A0's routed database               ``make views VIEWS_REVISION=b0 VIEWS_DB=...
+                                                                    VIEWS_NETLIST=... VIEWS_GDS=...``, into
+                                                                    ``build/views/b0``
+==========  ======================================================  =====================================================
+
+``make views`` starts no build of the block. It reads the revision's routed
+database, netlist and GDS as they are, and redoes a view only when their
+content or a view script changes. On run 13's block it took about 8 minutes
+with ``make -j2``, and three runs gave the same files. ``make check-lef``
+checks the abstract against the database, and ``make test-check-lef`` shows
+that check failing on an abstract with an obstruction planted on a reserved
+track.
