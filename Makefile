@@ -244,23 +244,36 @@ test-check-sdc: $(PLACED)
 	  echo "check_sdc_log failed as it must"; \
 	fi
 
-# clock tree targets on a database with its tree built
+# clock tree targets on a database with its tree built, timed with the
+# sign-off SPEF of that database, so sign-off must have run on it first
 CLOCK_DB ?= $(BUILD)/final.odb
+CLOCK_SPEF ?= build/signoff/wfq_slice/parasitics/SS.spef
 check-clock: $(CLOCK_DB)
-	WFQ_DB=$(CLOCK_DB) WFQ_SDC=constraints/wfq_slice_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	WFQ_DB=$(CLOCK_DB) WFQ_SPEF=$(CLOCK_SPEF) WFQ_SDC=constraints/wfq_slice_func.sdc FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit -no_init scripts/check_clock.tcl
 
-# The clock check must fail on the block with one SRAM clock pin open.
+# The clock check must fail on the block with one SRAM clock pin open, and
+# on a SPEF that is not there. The open pin's copy takes the date of the
+# block, since the check refuses a SPEF older than its database.
 test-check-clock: $(CLOCK_DB)
 	WFQ_DB=$(CLOCK_DB) OUT=$(BUILD)/sram_clock_off.odb $(OPENROAD) -exit -no_init tests/cases/sram_clock_off.tcl \
 	  > $(BUILD)/sram_clock_off.log 2>&1 || { cat $(BUILD)/sram_clock_off.log; exit 1; }
-	@if WFQ_DB=$(BUILD)/sram_clock_off.odb WFQ_SDC=constraints/wfq_slice_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	touch -r $(CLOCK_DB) $(BUILD)/sram_clock_off.odb
+	@if WFQ_DB=$(BUILD)/sram_clock_off.odb WFQ_SPEF=$(CLOCK_SPEF) WFQ_SDC=constraints/wfq_slice_func.sdc FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -exit -no_init scripts/check_clock.tcl > $(BUILD)/sram_clock_off_check.log 2>&1; then \
 	  echo "check_clock passed a block with an SRAM clock pin open"; exit 1; \
 	elif grep -q '^FAIL SRAM clocks: 9 SRAM clock pins' $(BUILD)/sram_clock_off_check.log; then \
 	  grep '^FAIL' $(BUILD)/sram_clock_off_check.log; echo "check_clock failed as it must"; \
 	else \
 	  tail -20 $(BUILD)/sram_clock_off_check.log; echo "check_clock failed for another reason"; exit 1; \
+	fi
+	@if WFQ_DB=$(CLOCK_DB) WFQ_SPEF=$(BUILD)/no_such.spef WFQ_SDC=constraints/wfq_slice_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -exit -no_init scripts/check_clock.tcl > $(BUILD)/no_spef_check.log 2>&1; then \
+	  echo "check_clock passed without a SPEF"; exit 1; \
+	elif grep -q '^FAIL parasitics: no SPEF' $(BUILD)/no_spef_check.log; then \
+	  grep '^FAIL' $(BUILD)/no_spef_check.log; echo "check_clock failed as it must"; \
+	else \
+	  tail -20 $(BUILD)/no_spef_check.log; echo "check_clock failed for another reason"; exit 1; \
 	fi
 
 # the layout picture of a stage's database (STAGE=final for the routed block)

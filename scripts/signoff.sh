@@ -17,12 +17,16 @@ finish
 # the command, beside the own checks of the routed block
 start signoff signoff run signoff/wfq_slice.toml
 start layout make check-layout $final
-start clock make check-clock
-start test-clock make test-check-clock
+start test-floorplan make test-floorplan
 start test-layout make test-check-layout $final
 start test-m7 make test-check-m7 $final
 start gate-sims make -k scan-sim xcheck test-scan-sim test-xcheck NETLIST_DB=build/flow/final.odb
 start b0 make -k eco-gates eco-bench test-eco-gates test-eco-bench
+finish
+
+# the clock checks read the SPEF of the sign-off run above
+start clock make check-clock
+start test-clock make test-check-clock
 finish
 tail -3 "$out/signoff.log"
 
