@@ -30,7 +30,7 @@ SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.mk flow/synth.tcl
 FLOORPLAN_INPUTS = $(BUILD)/synth.inputs $(BUILD)/synth.v flow/floorplan.mk constraints/wfq_slice_func.sdc constraints/wfq_slice_flow.sdc \
 	flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/m7_reserve.tcl
-GPLACE_INPUTS = $(BUILD)/floorplan.inputs flow/place.mk flow/post_global_place.tcl flow/supplies.tcl flow/spares.tcl flow/scan_stitch.tcl
+GPLACE_INPUTS = $(BUILD)/floorplan.inputs flow/place.mk flow/post_global_place.tcl flow/supplies.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_procs.tcl
 PLACE_INPUTS = $(BUILD)/gplace.inputs flow/detail_place.tcl
 
 .PHONY: all synth floorplan gplace place cts grt route eco final test-floorplan check-clock test-check-clock test-check-m7 signoff check-layout test-check-layout test-check-sdc early ci picture clean FORCE
@@ -91,7 +91,7 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 	cp $(RESULTS)/3_place.odb $@
 
 # clock tree, SRAM clocks on the register tree, repair at both corners
-CTS_INPUTS = $(BUILD)/place.inputs flow/cts.mk flow/cts.tcl flow/cts_repair.tcl
+CTS_INPUTS = $(BUILD)/place.inputs flow/cts.mk flow/cts.tcl flow/cts_repair.tcl flow/scan_reorder.tcl
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE

@@ -10,3 +10,9 @@ unset_case_analysis [get_ports scan_en]
 # The selection root keeps 100 ps of slack for the metal-only tie-break, so
 # the flow times every path through its half select 100 ps short.
 set_max_delay 1076 -through [get_nets u_select.u_root.take_half0]
+
+# From the flow's hold slack at global route to sign-off's, SRAM inputs lost
+# up to 18 ps and flops up to 12 ps (run 13). The flow's hold margin covers
+# the flops, and the SRAM clock pins ask 10 ps more hold than the clock's
+# 8 ps.
+set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells *u_macro] -filter "name == clk"]

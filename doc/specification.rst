@@ -268,7 +268,18 @@ sends the entry to its group's leaf (the leaf merge). A dropped command
 ends after its read, without a write. Updates come from
 dequeue responses and events, one a cycle at most, after the increment has
 been computed. An entry read from configuration also goes through the bank
-queue and reads without writing. The rules below keep the leaves exact.
+queue and reads without writing.
+
+A tag bank is enabled only in a slot that carries one of these reads or
+writes, or the loop's reads. In a frame without a winner no tag bank is
+enabled in slots 3 and 4, and a free slot that serves nothing leaves the
+bank disabled, because the power figures and the IR drop budget count a
+bank's read and write power only for these accesses. A weight bank is
+enabled only for the weight read of a command and for the read, or the
+read and write, of a configuration weight access. The testbench checks
+these rules at the SRAM pins.
+
+The rules below keep the leaves exact.
 
 1. The winner's in-flight bit is written in slot 5 or 6 from the word that
    the loop has just read, and never waits. A read-modify-write of the same
@@ -353,8 +364,8 @@ Drops and counters
 ------------------
 
 An event for a flow that is not idle and a response for a flow that is not
-in flight are dropped in the bank's read-modify-write, which writes the word
-back unchanged and counts the drop. Refused configuration packets (weight 0,
+in flight are dropped in the bank's read-modify-write, which ends after its read
+without a write and counts the drop. Refused configuration packets (weight 0,
 unknown operation or register) are counted too. A dropped command counts when
 its read-modify-write ends, which is within the 128 cycles that bound a
 command's effect, and a refused packet counts when it is accepted. The counters saturate at
@@ -411,15 +422,54 @@ channel buffers can mend. The sign-off timing check also holds the
 registers on port paths close to the mean clock arrival.
 
 The flow swaps in scan flops (``SDFHx1``) after the floorplan and stitches
-18 chains of at most 420 flops by location after global placement. The
+18 chains of at most 420 flops after global placement. The
 first synthesis gave 7,193 flops, and the spare groups add 128 scan flops,
 so 16 chains would be 458 long; 18 chains hold up to 7,560 flops.
+
+Each chain takes the flops of one vertical strip and runs north through its
+west half and back south through its east half. Within that path it visits
+its flops group by group, because two consecutive flops on different clock
+branches put the skew between them on the ``SI`` hold check. Before the
+tree a group is the set of flops behind one clock gate, and once the tree
+is built the chain is regrouped by leaf net, keeping its flops, its ends
+and its pins. The groups follow the mean place of their flops along the
+path. On run 13's tree this took the links between flops of one leaf from
+2,776 to 5,976 of 7,310, and those whose capture clock comes more than
+5 ps after the launch clock from 681 to 342 (``scripts/scan_skew.tcl``).
 
 The power grid has M1 and M2 followpin rails, straps on M5 and M6, and
 straps on M8 and M9, which are the block's supply pins. Every third M7 track
 is kept free of our wires and vias for the traffic manager's descriptor bus.
 The static IR drop budget is 2% of the supply on each rail, with 3 mW for a
 tag bank and 5 mW for a weight bank.
+
+Hold margin
+~~~~~~~~~~~
+
+The flow repairs hold at FF to a margin above the clock's 8 ps of hold
+uncertainty, after the tree and again at global route. The margin has to
+cover what sign-off loses against the flow's estimate, so we compared the
+two endpoint by endpoint on run 13. The flow's slack was read with the
+global route's parasitics (``scripts/hold_slack.tcl``), sign-off's is the
+worst of both modes and three corners (``scripts/hold_correlation.py``).
+For the 8,779 endpoints that the flow had under 40 ps:
+
+=============  =========  ================  ===========  ======
+endpoints      count      worst loss (ps)   1% (ps)      median
+=============  =========  ================  ===========  ======
+flops          8,179      12.2              6.0          0.7
+scan inputs    7,074      10.0              6.1          0.8
+SRAM inputs    600        18.2              9.4          -1.0
+=============  =========  ================  ===========  ======
+
+A margin of 15 ps keeps every flop above the worst loss with 2.8 ps to
+spare. The SRAM inputs lose more, so the flow's own constraints give the
+SRAM clock pins 18 ps of hold uncertainty, 10 ps over the clock's, which
+leaves them 6.8 ps. Run 13 repaired to 20 ps and ended at +12.8 ps at
+sign-off. Its report at global route shows a scan input fed from a flop on
+the same leaf at 18.3 ps (32 ps of clock to output against 5.5 ps of hold
+time and 8 ps of uncertainty), so a 20 ps margin sends even such short
+links to repair.
 
 Floorplan
 ---------
@@ -431,6 +481,14 @@ the first synthesis, 50,000 cells take 6,000 um\ :sup:`2`, so the core is
 (6,000 + 8,427) / 0.46 = 31,360 um\ :sup:`2`, about 202 by 155 um. The
 synthesis of commit d5b12fd gave 7,610 um\ :sup:`2` of cells, so the core
 is 215.8 by 165.0 um (46.0%), and the die 218.0 by 167.7 um (runs 03 and 04).
+
+The outline was frozen with the RTL, from the synthesis of the frozen RTL
+(16,036.6 um\ :sup:`2` of cells and macros, run 13): the die is
+217.998 by 167.670 um (36,551.7 um\ :sup:`2`) and the core 213.678 by
+163.350 um inside a 2.16 um ring, 45.9% utilized. The floorplan now sets
+these figures and no longer follows synthesis, because the abstract handed
+to chip integration must not move. It stops if a synthesis run gives a
+utilization more than a point off 46% at that outline.
 
 ==========================  ==================================================
 region                      contents

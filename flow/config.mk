@@ -23,7 +23,9 @@ export LAYER_PARASITICS_FILE = $(WFQ_FLOW)/setup.tcl
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CORNERS = WC BC
-export HOLD_SLACK_MARGIN = 20
+# Sign-off's hold slack came out up to 12 ps below the flow's at a flop
+# (run 13), so the flow repairs hold to 15 ps. The specification derives it.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # stage settings, each hashed by make for its own stage

@@ -35,9 +35,9 @@ proc clock_tree_leaves {root} {
   return $leaves
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer, so that it is clocked with the flops
-# of that leaf and adds no load to it.
+# Each SRAM gets a buffer of its own, fed from the net that feeds the
+# nearest leaf buffer, so that it is clocked with the flops of that leaf
+# and adds no load to it.
 set leaves [clock_tree_leaves [[$block findBTerm clk] getNet]]
 set index 0
 foreach entry $::wfq_sram_clocks {
@@ -81,12 +81,17 @@ foreach entry $::wfq_sram_clocks {
     }
   }
   $pin connect $output
-  set macro [[$block findInst $name] getBBox]
-  if {$x < ([$macro xMin] + [$macro xMax]) / 2} {
-    $buffer setLocation [expr {[$macro xMin] - 3 * [$master getWidth]}] [$box yMin]
-  } else {
-    $buffer setLocation [expr {[$macro xMax] + 2 * [$master getWidth]}] [$box yMin]
+
+  # The buffer stands beside the branch buffer that feeds it, and the SRAM's
+  # own net carries the distance. Placed at the SRAM, it hung a 40 to 54 um
+  # stub on a branch net that also feeds leaf buffers. The global route of
+  # one such net then reached a leaf by a 140 um detour along the top edge
+  # (107.5 ps of skew extracted, run 13).
+  set branch [$feed getFirstOutput]
+  if {$branch eq "NULL"} {
+    utl::error FLW 974 "[$feed getName] has no driver cell to stand [$buffer getName] beside"
   }
+  $buffer setLocation {*}[[$branch getInst] getLocation]
   $buffer setPlacementStatus PLACED
   utl::info FLW 973 [format "%s clocked by %s from %s, beside leaf %s %.1f um away" $name \
     [$buffer getName] [$feed getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
@@ -99,6 +104,8 @@ detailed_placement
 # tree is built, so the SDC is read again here before repair.
 set ::clock_tree_built 1
 read_sdc $::env(WFQ_SDC)
+
+source $::env(WFQ_FLOW)/scan_reorder.tcl
 
 estimate_parasitics -placement
 repair_timing_helper

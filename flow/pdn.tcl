@@ -36,6 +36,16 @@ add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 3.84 -sta
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.257
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.0
 
+# The pairs above end 6 um (VSS) and 17 um (VDD) below the core's top edge,
+# and the top of the upper tag banks and the clock buffers at their pins were
+# fed through the thin M7 stripes alone (1.93% drop at sram_clkbuf_4, run
+# 13). One more VDD strap lies along the top edge. Its offset is to the
+# center line, so it ends 1.1 um below the edge.
+set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+add_pdn_stripe -grid core -layer M8 -nets VDD -width 1.6 -pitch 21.6 -number_of_straps 1 \
+  -offset [expr {$core_top - $core_bottom - 1.909}]
+
 # Vias from M6 up are spaced out, as pdngen's default arrays break the cut
 # spacing of V6 and the wire checks of V8.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -6,53 +6,13 @@ set longest 420
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# buffers and inverters between a port and a pin
-proc scan_follow {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend pins {*}[scan_follow [$out getNet]]
-        }
-      }
-    } else {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-# reset synchronizer
-set first_stage ""
-foreach iterm [scan_follow [[$block findBTerm rst_n] getNet]] {
-  if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
-    set first_stage [$iterm getInst]
-  }
-}
-if {$first_stage eq ""} {
-  utl::error FLW 951 "No flop takes rst_n at its D pin"
-}
-set second_stage ""
-foreach iterm [scan_follow [[$first_stage findITerm QN] getNet]] {
-  if {[[$iterm getMTerm] getName] eq "D"} {
-    set second_stage [$iterm getInst]
-  }
-}
-if {$second_stage eq ""} {
-  utl::error FLW 952 "No second synchronizer stage after [$first_stage getName]"
-}
-utl::info FLW 953 "Reset synchronizer: [$first_stage getName], [$second_stage getName]"
+source $::env(WFQ_FLOW)/scan_procs.tcl
+lassign [scan_synchronizer $block] first_stage second_stage
 
 # The flops are cut into vertical strips of equal count, one chain a strip.
 # A chain starts at its scan_in pin on the south edge, runs north through the
 # west half of its strip and back south through the east half to its
-# scan_out pin. The synchronizer's second stage follows its first stage
-# directly, so that the first stage feeds nothing but the second.
+# scan_out pin.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && $inst ne $second_stage} {
@@ -69,20 +29,12 @@ if {$per_chain > $longest} {
   utl::warn FLW 954 "$total flops need $per_chain a chain, over the limit of $longest"
 }
 
+# Before the tree a flop's group is its clock net, which tells the clock
+# gates apart. After the tree, scan_reorder.tcl regroups by leaf net.
 set orders {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set half [expr {[llength $strip] / 2}]
-  set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-  set order {}
-  foreach flop [concat $north $south] {
-    lappend order [lindex $flop 0]
-    if {[lindex $flop 0] eq $first_stage} {
-      lappend order $second_stage
-    }
-  }
-  lappend orders $order
+  lappend orders [scan_order $strip scan_clock_net $first_stage $second_stage]
 }
 
 # stitching

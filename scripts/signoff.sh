@@ -14,12 +14,17 @@ start final make final
 finish
 [ -s build/flow/final.gds ] || { echo "no GDS, nothing to sign off"; summary signoff; exit 1; }
 
+# hand-off views, which sign-off compares with the committed ones
+start views make views
+finish
+
 # the command, beside the own checks of the routed block
 start signoff signoff run signoff/wfq_slice.toml
 start layout make check-layout $final
 start test-floorplan make test-floorplan
 start test-layout make test-check-layout $final
 start test-m7 make test-check-m7 $final
+start lef make check-lef test-check-lef
 start gate-sims make -k scan-sim xcheck test-scan-sim test-xcheck NETLIST_DB=build/flow/final.odb
 start b0 make -k eco-gates eco-bench test-eco-gates test-eco-bench
 finish
