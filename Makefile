@@ -91,7 +91,7 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 	cp $(RESULTS)/3_place.odb $@
 
 # clock tree, SRAM clocks on the register tree, repair at both corners
-CTS_INPUTS = $(BUILD)/place.inputs flow/cts.mk flow/cts.tcl flow/cts_repair.tcl flow/scan_reorder.tcl
+CTS_INPUTS = $(BUILD)/place.inputs flow/cts.mk flow/cts.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/hold_cells.tcl
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE

@@ -107,6 +107,7 @@ read_sdc $::env(WFQ_SDC)
 
 source $::env(WFQ_FLOW)/scan_reorder.tcl
 
+source $::env(WFQ_FLOW)/hold_cells.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
