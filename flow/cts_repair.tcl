@@ -82,16 +82,16 @@ foreach entry $::wfq_sram_clocks {
   }
   $pin connect $output
 
-  # The buffer stands beside the branch buffer that feeds it, and the SRAM's
-  # own net carries the distance. Placed at the SRAM, it hung a 40 to 54 um
-  # stub on a branch net that also feeds leaf buffers. The global route of
-  # one such net then reached a leaf by a 140 um detour along the top edge
-  # (107.5 ps of skew extracted, run 13).
-  set branch [$feed getFirstOutput]
-  if {$branch eq "NULL"} {
-    utl::error FLW 974 "[$feed getName] has no driver cell to stand [$buffer getName] beside"
+  # The buffer stands beside the SRAM's clock pin. When it stood beside the
+  # branch buffer that feeds it, 6 to 50 um away, global route gave tag
+  # bank 3's clock net 49 fF and 171 ps of wire, and its hold repair
+  # failed at that bank's inputs (run 15).
+  set macro [[$block findInst $name] getBBox]
+  if {$x < ([$macro xMin] + [$macro xMax]) / 2} {
+    $buffer setLocation [expr {[$macro xMin] - 3 * [$master getWidth]}] [$box yMin]
+  } else {
+    $buffer setLocation [expr {[$macro xMax] + 2 * [$master getWidth]}] [$box yMin]
   }
-  $buffer setLocation {*}[[$branch getInst] getLocation]
   $buffer setPlacementStatus PLACED
   utl::info FLW 973 [format "%s clocked by %s from %s, beside leaf %s %.1f um away" $name \
     [$buffer getName] [$feed getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
