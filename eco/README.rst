@@ -49,33 +49,128 @@ read accepted earlier may read 0 or 1. Bits 3 and 2 stay reserved and read 0.
 ``deq_data[25:12]``. The tie cell that drove bit 1 stays placed with its
 output open.
 
+ECO on the routed block
+-----------------------
+
+``make eco-b0`` builds B0 from a copy of the routed A0 database
+(``ECO_START``, by default ``build/flow/final.odb``) into ``build/eco/b0``.
+It adds, removes, moves and resizes no cell, fill included, and it leaves the
+clock tree and every layer below M1 as A0 has them.
+
+Each change is first mapped by Yosys onto the masters of the spare cells
+alone (``spare_map.tcl``): NAND2x1, NOR2x1, INVx1, BUFx2 and AO21x1 in LVT,
+and DFFHQNx1 in the place of the spare SDFHx1, which has the same D, CLK and
+QN. The mapped netlist is then bound to spares on the database
+(``b0.tcl``). Every cell of a change takes the free spare of its master
+nearest to the change's place, which is the mean of its A0 ends, or the
+cells under ``u_select/u_root`` for the tie-break. A spare flop keeps its
+clock leaf and its place on the scan chain, so only its D pin and the loads
+of its QN change. Each module port is bound to A0 by a rule rather than by
+an instance name, so that a rebuilt A0 is bound the same way:
+
+==============================  ============================================
+port                            A0 signal
+==============================  ============================================
+``reset``                       the synchronizer's ``reset`` net or a
+                                buffered copy
+``win_take``                    the data input of the AND2 that clears
+                                ``u_select.win_strobe`` in reset
+``key_equal``                   the kept net ``u_select.u_root.key_equal``
+root select terms               found from the kept net ``take_half0``, see
+                                below
+``deq_valid``, ``deq_data``     the nets behind the input ports' buffers,
+                                the hold buffers included
+``deq_ready``                   the net that the output port's buffer
+                                repeats
+``seen``                        takes over the load of
+                                ``status_reserved[0]``, whose tie cell stays
+                                placed with its output open
+==============================  ============================================
+
+The A0 netlist does not pass the half select through ``take_half0``.
+Synthesis folded the root mux and the bypass merge into one three-way mux per
+flow bit, with one term for each source (tree 0, tree 1 and the bypass) that
+is high when that source is not taken, and ``take_half0`` feeds only the
+tree 1 term, through an OR2 with the bypass taking half 1. Gating
+``take_half0`` alone was tried first and failed the equivalence check on the
+12 winner flow registers and the 56 tag bank address pins. The tie-break is
+therefore ``wfq_tie_turn`` inside ``tie_turn_select.v``, which forces the three
+terms on a tie that half 1 takes. Winner tags need no change, since equal
+keys mean equal tags.
+
+The changed nets are routed alone. Global routing runs incrementally around
+the edits, and while the detailed router runs every other net is held, with
+its wire detached and its shapes, patches included, standing in as special
+wiring. A plain ``detailed_route`` on the edited block walked every worker of
+the die and had taken 12 GB without reaching 10% of its first pass, so it was
+stopped. The held nets get their own wires back afterwards, and their global
+route guides are not kept. The final report, netlist and GDS come from the
+flow's ``do-6_report`` and ``do-gds`` in a flow variant of its own, ``b0``,
+with ``constraints/wfq_slice_func.sdc``.
+
+``scripts/spare_count.tcl`` counts the spare cells that each change uses on
+the B0 database, a used spare being one whose pins have left their tie-off,
+and the change being the one whose ``eco.<change>.*`` nets reach it.
+``scripts/spare_list.tcl`` writes the used spares (instance, master, place,
+change and the length of the wire that each drives) and those left by group,
+from both databases, and fails when a spare of A0 is missing, moved or
+resized in B0, or was in use in A0 already.
+
 Patches and make
 ----------------
 
-========================  ==================================================
-file                      contents
-========================  ==================================================
-``b0_rtl.patch``          both changes, against ``rtl/`` and ``design.json``
-``b0_tb.patch``           reference model and directed checks, against
-                          ``tb/``
-``gates.tcl``             Yosys script that counts cells per module
-``gate_budget.py``        compares the counts of A0 and B0 per change
-``eco.mk``                the targets below
-========================  ==================================================
+=============================  =============================================
+file                           contents
+=============================  =============================================
+``b0_rtl.patch``               both changes, against ``rtl/`` and
+                               ``design.json``
+``b0_tb.patch``                reference model and directed checks, against
+                               ``tb/``
+``gates.tcl``                  Yosys script that counts cells per module
+``gate_budget.py``             compares the counts of A0 and B0 per change
+``spare_map.tcl``              Yosys script that maps one change onto the
+                               spares' masters
+``tie_turn_select.v``          the tie-break as it meets the A0 root's
+                               select terms
+``b0.tcl``                     the ECO session: binding, rewiring and routing
+``eco.mk``                     the targets below
+=============================  =============================================
 
-==================  ===========================================================
-target              action
-==================  ===========================================================
-``eco-rtl``         copies the sources into ``build/eco/tree`` and applies both
-                    patches with ``patch -p1``, again only when the hash of a
-                    source, a patch or ``eco.mk`` changes
-``eco-bench``       ``signoff run --only design,bench`` inside the copy
-``eco-gates``       synthesises A0 and B0 and checks each change against 30
-                    cells
-``test-eco-gates``  must fail, on ``tests/cases/oversized_flag.patch`` (a
-                    flag built as a 16-bit counter)
-``test-eco-bench``  must fail, with the B0 testbench on the A0 RTL
-==================  ===========================================================
+==========================  ====================================================
+target                      action
+==========================  ====================================================
+``eco-rtl``                 copies the sources into ``build/eco/tree`` and
+                            applies both patches with ``patch -p1``, again only
+                            when the hash of a source, a patch or ``eco.mk``
+                            changes
+``eco-bench``               ``signoff run --only design,bench`` inside the copy
+``eco-gates``               synthesises A0 and B0 and checks each change
+                            against 30 cells
+``test-eco-gates``          must fail, on ``tests/cases/oversized_flag.patch``
+                            (a flag built as a 16-bit counter)
+``test-eco-bench``          must fail, with the B0 testbench on the A0 RTL
+``eco-b0``                  the ECO on ``ECO_START``, giving ``final.odb``,
+                            ``final.gds`` and ``final.v`` in ``build/eco/b0``,
+                            the list ``spares.txt``, and the spare count of
+                            each change against 30
+``eco-b0-synth``            the B0 sources through the flow's synthesis, in
+                            ``build/eco/b0_synth``, with its netlist copied to
+                            ``build/eco/b0/synth.v`` for the equivalence checks
+``eco-b0-timing``           SS setup with extracted parasitics of A0
+                            (``ECO_START_SPEF``) and B0, functional mode
+``test-eco-spare-count``    the count must fail with 12 more spare buffers on
+                            the flag (``tests/cases/spare_overuse.tcl``)
+``test-eco-spare-list``     the list must fail with one root spare moved by a
+                            site (``tests/cases/spare_moved.tcl``)
+``eco-design``              the copy's design JSON with its paths named from
+                            the project's root, for ``signoff/wfq_slice_b0.toml``
+``eco-xor``                 layer XOR of B0's GDS against A0's
+                            (``scripts/gds_xor.py``): every layer below M1 must
+                            be equal, and each layer from M1 up is listed
+``test-eco-xor``            must fail on copies of A0 with a scan flop moved by
+                            a site, with a square of active added, and cut
+                            short, and pass a square of M2 while counting it
+==========================  ====================================================
 
 The lock check is left out of ``eco-bench``. Inside the copy it finds no
 locked files and reports N/A, and the copy's limits file is the project's own.
@@ -124,6 +219,13 @@ change.
 Results
 -------
 
+The B0 figures below come from ``make eco-b0`` with ``THREADS=4`` on run 13's
+routed block (b1f1673), with the scripts of this folder on top of 48b8ce7.
+Timing is ``flow/report_place.tcl`` at SS in the functional mode, on the
+extracted parasitics that each final report wrote. ``equiv`` and ``rtl`` are
+the sign-off command's checks, run alone on a copy of the B0 sources with
+``files.synth`` from ``make eco-b0-synth``.
+
 ==========================  ==================================================
 run                         result
 ==========================  ==================================================
@@ -134,16 +236,62 @@ run                         result
 ``make test-eco-bench``     fails as it must, in 6 of 12 runs: ties in
                             workload, backpressure, same_group, small_weights
                             and reply_stall, and the flag in event_rules
+``make eco-b0``             15 spare cells for the tie-break and 20 for the
+                            flag, no routing violation
+``equiv``, ``rtl``          PASS, 6 of 6 items each (94 s and 255 s)
+``make test-eco-spare-*``   both fail as they must
 ==========================  ==================================================
+
+==================  ==================================  =====================
+change              spares used                         driven wire
+==================  ==================================  =====================
+root tie-break      1 SDFHx1, 4 AO21x1, 4 NOR2x1,       62.7 um, 3 nets of
+                    4 INVx1, 2 NAND2x1, all in the      13 to 16 um to the
+                    root group                          flow muxes
+zero-length flag    1 SDFHx1, 9 NOR2x1, 6 NAND2x1,      215.2 um, 80.4 um of
+                    3 INVx1, 1 AO21x1, in groups 3      it to the reply mux
+                    and 4 beside the response pins
+==================  ==================================  =====================
+
+==================================  ==========  =========================
+figure                              A0          B0
+==================================  ==========  =========================
+root setup slack                    116.0 ps    -179.2 ps
+setup WNS                           14.2 ps     -179.2 ps
+failing setup endpoints             0           51
+worst hold at SS                    33.5 ps     33.6 ps
+ECO session                                     8 min 40 s, 6.1 GB peak
+detailed route within it                        4 min 45 s, 739 um of wire
+final report and GDS                            9 min, 3.3 GB peak
+==================================  ==========  =========================
+
+The detailed router ended at 0 violations after its fourth pass (36, 6, 9,
+0). The flag's own paths have 210 ps of setup slack at SS and 36 ps of hold
+at FF, on the SS parasitics.
+
+The root misses setup by 179 ps. Nothing loads ``key_equal`` in A0, so it is
+not timed there, and it arrives at 1,011 ps, 78 ps after ``take_half0``. The
+three select terms settle at 894 to 1,002 ps with 66 to 100 ps of slack, so
+the bypass term must settle by 1,068 ps, which leaves 57 ps after
+``key_equal`` for the tie gates and a net that drives 11 mux inputs. On the
+worst B0 path that stretch takes 207 ps, because the new tree 0 term also
+feeds the A0 gates that form the bypass term, and each term's spare gate
+drives 11 to 13 mux inputs over 14 to 16 um. The first form, with
+``take_half0`` gated alone, missed by 37.7 ps and was not equivalent.
 
 Open
 ----
 
-* B0 has not been timed. The gate on the half select uses the root's slack,
-  and no static timing run has checked it.
+* The root misses setup by 179 ps in B0, so B0 is not signed off. Keeping
+  the new tree 0 term off the gates that form the bypass term and buffering
+  the three terms with spare BUFx2 would shorten the path, but 57 ps after
+  ``key_equal`` is less than two gates and a fanout of 11 take here. A0's
+  flow constrains only the paths through ``take_half0``. Without a
+  constraint on ``key_equal`` and a select that synthesis keeps as one net,
+  this A0 leaves no room for the tie-break in spare cells.
+* The ``wfq_slice_b0`` sign-off configuration with its ``[frozen]`` table
+  does not exist yet, so only ``equiv`` and ``rtl`` have been run on B0.
+  DRC, LVS, the layer XOR against A0 and timing at every corner have not.
 * Coverage, mutants and gate-level simulation have not been run on B0.
-* The ECO script on the routed A0 database, its equivalence with the B0 RTL
-  and the ``wfq_slice_b0`` sign-off configuration with its ``[frozen]`` table
-  do not exist yet.
 * The interface and specification documents still give the A0 tie rule and
   status bits. The rules above are the B0 text for them.
