@@ -119,6 +119,28 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 17,909 (51%)
      - 72,584
      - 13.7%
+   * - 14 chains by clock group, 15 ps hold margin (scratch)
+     - 8cd3f0f without the strap and buffer move
+     - global route
+     - -1.3
+     - -4.1
+     - no hold miss
+     - 0
+     - not routed
+     - 17,554 (50%)
+     - not counted
+     - not counted
+   * - 15 SRAM clock buffers at their branch buffer
+     - 183602d
+     - global route, stopped
+     - -31.1
+     - -55.0
+     - -84.2 at tag bank 3 (flow's view)
+     - 0
+     - not routed
+     - not recorded
+     - not counted
+     - not counted
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 13's

@@ -2,18 +2,7 @@
 # with scan_en free, propagated clocks, global-route parasitics if the
 # database holds a global route, else placement's
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-set ::env(PLATFORM_DIR) $platform
-foreach group {AO INVBUF OA SIMPLE} {
-  foreach vt {LVT RVT SLVT} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib.gz]] 0]
-  }
-}
-foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+source [file dirname [info script]]/ff_corner.tcl
 read_db $::env(WFQ_DB)
 
 set ::clock_tree_built 1

@@ -62,11 +62,14 @@ beside a detailed routing run on 8 threads). It runs:
 |---|---|
 | `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage to GDS; each stage is redone only when the content of its inputs changes |
 | `eco` | threshold swaps on the routed block, which need no new wires; beside the path to GDS until a sign-off run has checked it (run 12) |
-| `check-clock`, `test-check-clock` | clock tree targets on a built tree, and the check failing on an SRAM clock pin taken off the tree |
+| `check-clock`, `test-check-clock` | clock tree targets on the routed tree, timed with sign-off's SS SPEF of that database (the placement estimate is printed beside them), and the check failing on an SRAM clock pin taken off the tree and on a missing SPEF |
+| `test-floorplan` | the floorplan stopping on a synthesis that misses 46% utilization at the frozen outline |
 | `test-check-m7` | the layout check failing on a signal wire planted on a reserved M7 track of a routed database |
 | `scan-sim`, `xcheck` and their `test-` forms | scan shift through every chain and a four-state reset simulation of a netlist (`NETLIST_DB`) |
+| `views`, `check-lef`, `test-check-lef` | hand-off views of a revision into `build/views/REVISION` (GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, standalone SDC), and the abstract's check of the reserved M7 tracks with its failing form |
 | `eco-rtl`, `eco-bench`, `eco-gates` | the B0 patch applied to a copy, its bench, and its gate count per change |
-| `signoff` | the block rebuilt to GDS, `signoff run` in every mode and corner, and every own check; 4 h 7 min from a clean checkout on 8 threads (run 13), outside CI |
+| `eco-b0`, `eco-b0-synth`, `eco-b0-timing`, `eco-xor`, `eco-design` and the `test-` forms | the B0 metal-only ECO on the routed A0 database, its resynthesized netlist, its timing, the layer XOR against A0 and its sign-off design file (see eco/README.rst) |
+| `signoff` | the block rebuilt to GDS, its views, `signoff run` in every mode and corner, and every own check; 4 h 7 min from a clean checkout on 8 threads (run 13), outside CI |
 | `picture` | the layout picture of a stage's database (`STAGE=place` or `final`) |
 
 ## Targets and measured results
