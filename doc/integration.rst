@@ -299,8 +299,11 @@ added flops                 none                                      the turn a
 ==========================  ========================================  =================================================
 
 The turn and the flag reset like every other register, so in the first
-cycle after reset B0's ports behave as A0's. B0 has not been built or timed
-yet, and its views will be written as A0's are.
+cycle after reset B0's ports behave as A0's. B0 has been built once, on run
+13's block (record 17). Its netlist passed both equivalence checks there,
+but the tie-break missed setup at the root by 179 ps, so B0 is not signed
+off and its views have not been written. It waits for an A0 whose flow
+keeps the root's half select as one net and times ``key_equal``.
 
 Spare cells
 -----------
@@ -311,16 +314,20 @@ take 203.6 um2, 2.18% of the cell area. Their inputs are tied low by one
 ``TIELOx1`` in each group, and the scan flops are on clock leaves and scan
 chains like any other flop.
 
-==========  =====  ==============  ===============
-cell        A0     used by B0      left after B0
-==========  =====  ==============  ===============
-INVx1       414    not built       not built
-BUFx2       414    not built       not built
-NAND2x1     414    not built       not built
-NOR2x1      414    not built       not built
-AO21x1      414    not built       not built
-SDFHx1      128    not built       not built
-==========  =====  ==============  ===============
+==========  =====  ==================  ===============
+cell        A0     used by B0 (trial)  left after B0
+==========  =====  ==================  ===============
+INVx1       414    7                   407
+BUFx2       414    0                   414
+NAND2x1     414    8                   406
+NOR2x1      414    13                  401
+AO21x1      414    5                   409
+SDFHx1      128    2                   126
+==========  =====  ==================  ===============
+
+The B0 column is the trial on run 13's block (record 17): the tie-break
+took 15 cells from the root group and the flag 20 from groups 3 and 4.
+``make eco-b0`` writes the list of each build to ``build/eco/b0/spares.txt``.
 
 Rebuilding each revision
 ------------------------
@@ -328,9 +335,11 @@ Rebuilding each revision
 ==========  ======================================================  =====================================================
 revision    layout                                                  views
 ==========  ======================================================  =====================================================
-A0          ``make signoff`` from a clean checkout of b1f1673       ``make views``, into ``build/views/a0``
-            (4 h 7 min on 8 threads in run 13), or ``make final``
-B0          the B0 ECO script on A0's routed database               ``make views VIEWS_REVISION=b0 VIEWS_DB=...
+A0          ``make signoff`` from a clean checkout: of b1f1673 for  ``make views``, into ``build/views/a0``
+            the signed-off layout of run 13 (4 h 7 min on 8
+            threads), of a later commit for the flow's newer
+            layout, which is not signed off yet
+B0          ``make eco-b0`` on A0's routed database                 ``make views VIEWS_REVISION=b0 VIEWS_DB=...
                                                                     VIEWS_NETLIST=... VIEWS_GDS=...``, into
                                                                     ``build/views/b0``
 ==========  ======================================================  =====================================================

@@ -35,13 +35,13 @@ KLayout DRC, LVS and the layer XOR were not run on this B0.
 Root timing
 -----------
 
-=====================================  =========  ==========
-SS, extracted, functional mode          A0         B0
-=====================================  =========  ==========
-root setup slack                        +116.0 ps  -179.2 ps
-setup WNS, failing endpoints            +14.2, 0   -179.2, 51
-worst hold at SS                        +33.5 ps   +33.6 ps
-=====================================  =========  ==========
+=====================================  =========  ===========
+SS, extracted, functional mode         A0         B0
+=====================================  =========  ===========
+root setup slack                       +116.0 ps  -179.2 ps
+setup WNS, failing endpoints           +14.2, 0   -179.2, 51
+worst hold at SS                       +33.5 ps   +33.6 ps
+=====================================  =========  ===========
 
 The plan was to gate the kept net ``take_half0`` into the winner mux's
 select. Synthesis had folded the root mux and the bypass merge into one
