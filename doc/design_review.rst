@@ -194,3 +194,14 @@ gave, and the runs record (``runs/``) names that run.
      - 0.48 um between the banks of a stack.
      - Detailed routing of the first full pass. Result: no marker in the
        sign-off build (run 13).
+   * - R21
+     - The 100 ps that the flow keeps through ``take_half0`` does not hold
+       the B0 tie-break. Flat synthesis folded the root mux and the bypass
+       merge into one three-way mux per flow bit, so gating ``take_half0``
+       alone is not the tie-break, and ``key_equal`` has no load in A0, so
+       nothing times it. The ECO on run 13's block missed setup at the root
+       by 179 ps.
+     - serious
+     - Open. The next A0 build's flow must keep the half select as one net
+       and time ``key_equal`` inside the reserve; the RTL stays frozen.
+     - Record 17. Result: B0 equivalent to its RTL, root setup -179.2 ps.
