@@ -61,3 +61,37 @@ The fix belongs to A0's flow, not to the spares: the flow's constraints
 must hold ``key_equal`` to the same 100 ps reserve as ``take_half0``, and
 synthesis must keep the half select as one net. Neither is done yet, and B0
 waits for an A0 built with them.
+
+Toward a fix in A0's flow
+-------------------------
+
+Two flow-only forms were carried through synthesis and placement in scratch
+builds of run 16's flow (SS, ideal clocks, placement parasitics). In the
+first, synthesis puts a kit buffer on ``take_half0`` inside the root
+module, so that ABC sees the half select only as that cell's input, and the
+flow's constraints time the driver of ``key_equal`` (640 ps). In the
+second, the root module is kept as a module of its own, with and without
+that buffer.
+
+=================================  =============  ===============  ================
+                                   run 16 flow    buffer on the    own module and
+                                                  select, flat     buffer
+=================================  =============  ===============  ================
+synthesized area, utilization      16,036.6 um2,  16,595.8 um2,    16,346.9 um2,
+                                   45.9%          47.5%            46.8%
+``take_half0`` the only select     no             yes              yes
+``take_half0`` slack               +8.9 ps        +30.5 ps         -24.6 ps
+``key_equal`` slack at 640 ps      not timed      +33.3 ps         +3.6 ps
+placed WNS, TNS                    -17.1, -194.2  +28.5, 0         -39.9, -261.5
+=================================  =============  ===============  ================
+
+The flat form gives the one select net and better timing, but ABC's area
+moves by about 3% with any change to its input (a buffer on the load-less
+``key_equal`` alone added 420 um2), and 47.5% is beyond the point that the
+frozen outline allows, so the floorplan stops it. The module form passes
+the area check and misses timing, and its names break the flow's
+constraints and the ECO's rules. Neither is in the flow yet. With one select
+net, the tie-break would shrink to the planned single gate on
+``take_half0``, leaving about 64 ps after ``key_equal`` for a NAND2, the gate
+and their wires. None of this was routed, timed after the tree, or checked
+for equivalence.

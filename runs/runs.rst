@@ -141,6 +141,17 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - not recorded
      - not counted
      - not counted
+   * - 16 hold repair at its causes
+     - 24f3d7c (RTL e000bd7)
+     - detailed route (stopped at landing)
+     - -1.5 at global route
+     - -5.1 at global route
+     - no hold miss at global route
+     - 0
+     - 2,285 after the second pass
+     - 17,490 (50%)
+     - 66,042
+     - 15.0%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 13's

@@ -41,9 +41,9 @@ counts as signed off.
 ## Test command
 
 `.ci/run` calls `make ci` (scripts/ci.sh). It passed 7 of 7 steps in
-18 min 47 s from a clean clone of commit 9753860, with an empty HOME, on an
-otherwise idle machine (16 min 14 s at fbc9999; 24 min 12 s at f1b95ca
-beside a detailed routing run on 8 threads). It runs:
+19 min 43 s from a clean clone of commit 3890333, with an empty HOME,
+beside a detailed routing run on 8 threads (18 min 47 s at 9753860 on an
+otherwise idle machine). It runs:
 
 - `signoff lock`, and `signoff run signoff/wfq_slice.toml --only
   lock,design,bench,mutants,coverage` beside the flow;
@@ -81,14 +81,14 @@ from `signoff run` on that layout unless the row says otherwise.
 |---|---|---|
 | sustained grants, at least 141 per us | 141.72 per us | CI bench (0e1a020); sign-off run 13 |
 | all tag flows in one bank | 121.85 per us | CI bench `test=one_bank` (0e1a020); sign-off run 13 |
-| mutants, at least 26/30 and 14/20 | 30/30 and 19/20 | CI mutants (0e1a020); sign-off run 13 |
+| mutants, at least 26/30 and 14/20 | 30/30 and 20/20 | CI mutants (afd2ff8; run 13 had 19/20) |
 | coverage, at least 90% | 100% of lines, 100% of branches | CI coverage (0e1a020) |
 | placed WNS at SS no worse than -59 ps | +17.0 ps after detailed placement; +15.1 ps after global placement | run 07 (f0c856f); CI gplace (0e1a020) |
 | setup and hold in both modes, SS/TT/FF, extracted | setup +14.2 ps, hold +12.8 ps (SRAM paths are estimates) | run 13 (b1f1673) |
 | root node slack at least 100 ps | 116.0 ps on the routed block with sign-off's SS parasitics | run 13 (b1f1673), `flow/report_place.tcl` |
-| clock insertion at most 550 ps | 427.2 ps at the latest flop | run 13, `make check-clock` (wire parasitics estimated) |
-| clock skew at most 100 ps | 82.6 ps | run 13, `make check-clock` |
-| SRAM clocks within 60 ps of the flop mean | 42.5 ps | run 13, `make check-clock` |
+| clock insertion at most 550 ps | 387.6 ps at the latest flop (427.2 ps estimated from placement) | run 13 layout, `make check-clock` with sign-off's SS SPEF (91ab69d) |
+| clock skew at most 100 ps | **107.5 ps, missed** (82.6 ps estimated) | run 13 layout, `make check-clock` (91ab69d) |
+| SRAM clocks within 60 ps of the flop mean | 45.6 ps (42.5 ps estimated) | run 13 layout, `make check-clock` (91ab69d) |
 | global route without overflow | 0 overflow | run 13 (b1f1673) |
 | routing without DRC marker | 0 markers; the router ended at 0 after 7 passes | run 13 |
 | static IR drop at most 2% | VDD 1.9274%, VSS 1.2447% | run 13 |
@@ -96,7 +96,9 @@ from `signoff run` on that layout unless the row says otherwise.
 | power | 70.9 mW at TT (SRAMs from typical-only views) | run 13 |
 | cells, ceiling 100,000 (estimate 50,000) | 62,487 placed, 72,584 routed | CI gplace (1420dec); run 13 |
 | SLVT share at most 35% | 13.7% routed | run 13 |
-| utilisation 46% at the floorplan | 45.9% | CI gplace (1420dec) |
+| utilisation 46% at the floorplan | 45.9% | CI gplace (1420dec); the floorplan stops beyond 46 ± 1% (e1b8a7b) |
+| die area at most 36,600 um2 | 36,551.7 um2, frozen | run 13; fixed in the floorplan since e1b8a7b |
+| hold cells (aim under 2,000) | 1,596 after global route | run 16 (24f3d7c); 8,309 in run 13 |
 | scan chains of at most 420 flops | 18 chains, longest 409; all shift in simulation | run 13, `make scan-sim` |
 | spare cells 2 to 3%, a group within 20 um | 2.18% of routed cell area, 16.9 um | run 13, `make check-layout` |
 | B0 changes at most 30 gates each | 8 and 8 cells | `make eco-gates`, c045e78; run 13 |
@@ -105,34 +107,45 @@ from `signoff run` on that layout unless the row says otherwise.
 
 Closed: full-size RTL and reference model, the self-checking bench (12 runs,
 all passing), mutants and coverage in CI, constraints for both modes, the
-flow to GDS, the B0 patch within its gate budget, and the project's own checks, each shown to fail on a bad
-input. The RTL is frozen at e000bd7 (see the specification). `make signoff`
-from a clean checkout (run 13) built the block to GDS, and every design
-check of `signoff run` passed in both modes at all three corners; the run
-failed only on four rows of `signoff/pending` that had no fault left under
-them, and those rows are gone. The clock, root, scan, four-state, layout
-and B0 checks passed on the same layout.
+flow to GDS, the B0 patch within its gate budget, and the project's own
+checks, each shown to fail on a bad input. The RTL is frozen at e000bd7
+(see the specification), and the outline with it. `make signoff` from a
+clean checkout of b1f1673 (run 13) built the block to GDS, and
+`signoff run signoff/wfq_slice.toml --record` on that layout gave SIGNOFF
+PASS (28 checks passed) and wrote `runs/signoff.csv`. The signed-off A0 is
+that layout.
 
-With those rows gone, `signoff run signoff/wfq_slice.toml --record` on the
-run 13 layout gave SIGNOFF PASS (28 checks passed), and wrote
-`runs/signoff.csv`. The block is signed off at that layout, built from
-commit b1f1673 (RTL e000bd7).
+Since then the flow has changed, so a checkout of the present commit builds
+a new A0 that is not signed off yet:
+
+- Hold repair was fixed at its causes (records 14 to 16): chains grouped by
+  clock gate and leaf, a 15 ps margin derived from the flow-to-sign-off
+  correlation, and the kit's delay cells for hold alone. Hold cells fell
+  from 8,309 to 1,596 at global route (run 16).
+- A VDD strap on M8 along the top edge, for the drop at the SRAM clock
+  buffers (1.9274% in run 13).
+- The bench checks the bank schedule at the SRAM pins, which kills the last
+  surviving control mutant (20 of 20, CI).
+- `make check-clock` judges the routed tree with sign-off's SPEF. On run
+  13's layout that gives a skew of 107.5 ps against the limit of 100 (82.6 ps
+  estimated from placement), so run 13 misses its own clock target on the
+  routed tree; the cause was a branch net's detour to a leaf (record 15).
 
 Open and weak points:
 
+- Run 16, the build with these changes, was still in detailed routing when
+  this commit was made. It has no sign-off result, so its routed tree and
+  SRAM clocks (tag bank 3 arrived 65 ps after the flop mean at global
+  route, FF) are unchecked.
+- The `record` check compares a run with `runs/signoff.csv`, which holds
+  run 13's figures. A clean `make signoff` of a commit whose layout moved
+  fails that check until the new layout is recorded and committed, so a
+  direct SIGNOFF PASS takes a second clean run of the recorded commit.
+- B0 is built by `make eco-b0` and passed both equivalence checks on run
+  13's block, but its root tie-break misses setup by 179.2 ps (record 17).
+  The A0 flow has to keep the root's half select as one net and time
+  `key_equal` inside the 100 ps reserve; the RTL stays frozen.
 - Paths that touch the SRAMs are timed from typical-only views, and their
   power comes from the views and the budget.
-- The VDD drop (1.9274%) and the worst slew (0.3188 ns against 0.32) pass
-  by small margins.
-- The clock check times the tree with wire parasitics estimated from
-  placement, not extracted.
-- The flow's 20 ps hold margin puts about 8,200 hold buffers on scan
-  paths. A 10 ps margin needed 3,249 up to global route (run 11) but has
-  not been routed or signed off.
-- The ECO stage repairs only by threshold swaps. Buffering or sizing on the
-  routed database stopped in the tools, and its first form dropped the
-  wires' patches by writing the database after extraction (run 12). The
-  fixed form made no swap on run 13's block but has not been signed off,
-  so `make final` does not use it yet.
-- One control mutant survives (bank enable of idle slots stuck at 1): it only
-  adds SRAM reads that no output uses, which no port-level test can see.
+- The ECO stage for A0 repairs only by threshold swaps and is beside the
+  path to GDS (run 12).
