@@ -49,3 +49,11 @@ took as long and met as many faults as run 13's.
 
 What did not run
 ----------------
+
+Detailed routing had finished two passes (2,285 faults after the second)
+when the work was landed, and the stop ended the run. Nothing after that
+ran: fill, the final report, GDS, views, ``signoff run`` and the own
+checks. The routed tree's skew, the SRAM clocks, the VDD drop with the new
+strap and the hold cells' behaviour in detailed routing past the second
+pass are unchecked on this layout. The worst paths of the signed-off layout
+are kept from run 13 (``runs/13_worst_paths.txt``).
