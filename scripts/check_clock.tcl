@@ -43,16 +43,7 @@ set skew_limit 100.0
 set sram_limit 60.0
 set gate_fanout_limit 30
 
-set failures 0
-proc result {item ok detail} {
-  global failures
-  if {$ok} {
-    puts "PASS $item: $detail"
-  } else {
-    puts "FAIL $item: $detail"
-    incr failures
-  }
-}
+source [file dirname [info script]]/check_procs.tcl
 
 # Clock arrival at every register clock pin, split into flops and SRAMs.
 # Returns the flops' earliest and latest {pin arrival}, their mean and

@@ -1,24 +1,7 @@
 # Floorplan and scan targets of the placed block
 # usage: PLACED=x.odb SYNTH=y.odb CONFIG=flow/config.mk openroad -exit -no_init scripts/check_layout.tcl
 
-set failures 0
-proc result {item ok detail} {
-  global failures
-  if {$ok} {
-    puts "PASS $item: $detail"
-  } else {
-    puts "FAIL $item: $detail"
-    incr failures
-  }
-}
-
-# Every item runs in a catch, so that one that can't be read fails and the
-# others still report.
-proc item {name body} {
-  if {[catch {uplevel #0 $body} message]} {
-    result $name 0 "could not be checked ($message)"
-  }
-}
+source [file dirname [info script]]/check_procs.tcl
 
 proc um {value} {
   return [expr {double($value) / $::dbu}]

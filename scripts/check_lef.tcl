@@ -1,24 +1,7 @@
 # The abstract of the routed block against its database
 # usage: LEF=x.lef PLACED=y.odb openroad -exit -no_init scripts/check_lef.tcl
 
-set failures 0
-proc result {item ok detail} {
-  global failures
-  if {$ok} {
-    puts "PASS $item: $detail"
-  } else {
-    puts "FAIL $item: $detail"
-    incr failures
-  }
-}
-
-# Every item runs in a catch, so that one that can't be read fails and the
-# others still report.
-proc item {name body} {
-  if {[catch {uplevel #0 $body} message]} {
-    result $name 0 "could not be checked ($message)"
-  }
-}
+source [file dirname [info script]]/check_procs.tcl
 
 proc um {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
