@@ -41,9 +41,9 @@ counts as signed off.
 ## Test command
 
 `.ci/run` calls `make ci` (scripts/ci.sh). It passed 7 of 7 steps in
-19 min 43 s from a clean clone of commit 3890333, with an empty HOME,
+19 min 57 s from a clean clone of commit 5c0061f, with an empty HOME,
 beside a detailed routing run on 8 threads (18 min 47 s at 9753860 on an
-otherwise idle machine). It runs:
+otherwise idle machine, so the 20 minutes are nearly used up). It runs:
 
 - `signoff lock`, and `signoff run signoff/wfq_slice.toml --only
   lock,design,bench,mutants,coverage` beside the flow;
