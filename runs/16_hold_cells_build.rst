@@ -32,6 +32,10 @@ global route stage                          26 min           21.5 min
 detailed route, first pass                  43 min, 20,870   41.7 min,
                                             faults           20,975 faults
 detailed route memory, first pass           24.1 GB peak     23.6 GB peak
+detailed route faults after passes 1 to 4   20,870, 2,336,   20,975, 2,285,
+                                            1,368, 28        1,390, 39
+detailed route time of passes 1 to 4       2 h 25 min       2 h 25 min
+detailed route peak memory                  26.6 GB          26.0 GB
 ==========================================  ===============  ===============
 
 The scan links on run 16's own tree (``scripts/scan_skew.tcl``, FF,
@@ -44,14 +48,14 @@ The SRAM clocks at global route (FF, the flow's constraints) arrived 233 to
 the mean at FF, which is close to the 60 ps that the clock check allows at
 SS on the routed tree.
 
-Fewer hold cells did not shorten the first pass of detailed routing, which
+Fewer hold cells did not shorten detailed routing: its first four passes
 took as long and met as many faults as run 13's.
 
 What did not run
 ----------------
 
-Detailed routing had finished two passes (2,285 faults after the second)
-when the work was landed, and the stop ended the run. Nothing after that
+Detailed routing had finished four passes (39 faults after the fourth,
+where run 13 had 28) when the work was landed, and the stop ended the run. Nothing after that
 ran: fill, the final report, GDS, views, ``signoff run`` and the own
 checks. The routed tree's skew, the SRAM clocks, the VDD drop with the new
 strap and the hold cells' behaviour in detailed routing past the second

@@ -148,7 +148,7 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - -5.1 at global route
      - no hold miss at global route
      - 0
-     - 2,285 after the second pass
+     - 39 after the fourth pass
      - 17,490 (50%)
      - 66,042
      - 15.0%

@@ -133,8 +133,8 @@ a new A0 that is not signed off yet:
 
 Open and weak points:
 
-- Run 16, the build with these changes, was still in detailed routing when
-  this commit was made. It has no sign-off result, so its routed tree and
+- Run 16, the build with these changes, was in the fifth pass of detailed
+  routing (39 faults left) when this commit was made. It has no sign-off result, so its routed tree and
   SRAM clocks (tag bank 3 arrived 65 ps after the flop mean at global
   route, FF) are unchecked.
 - The `record` check compares a run with `runs/signoff.csv`, which holds
