@@ -34,7 +34,7 @@ detailed route, first pass                  43 min, 20,870   41.7 min,
 detailed route memory, first pass           24.1 GB peak     23.6 GB peak
 detailed route faults after passes 1 to 4   20,870, 2,336,   20,975, 2,285,
                                             1,368, 28        1,390, 39
-detailed route time of passes 1 to 4       2 h 25 min       2 h 25 min
+detailed route time of passes 1 to 4        2 h 24 min       2 h 25 min
 detailed route peak memory                  26.6 GB          26.0 GB
 ==========================================  ===============  ===============
 
