@@ -1,4 +1,4 @@
-# Scan chain helpers for the stitching after global placement and the
+# Scan chain procedures for the stitching after global placement and the
 # regrouping after the clock tree
 
 # pins behind buffers and inverters
