@@ -403,8 +403,14 @@ falls on a tag bank is legalized at the nearest free site, close to its
 sinks, and not on the far side of the bank pair. The tree wires cross the
 banks on M5 and M6, which the banks leave free (run 11).
 
-The tree is routed on M5 and M6 and built for these targets at SS, which
-``make check-clock`` measures on the built tree:
+The tree is routed on M4 to M6 and built for these targets at SS, which
+``make check-clock`` measures on the built tree. Over the tag banks M6 is
+the only horizontal layer. Held to M5 and M6, the tree put every horizontal
+run on M6, and global route took the tree nets that cross banks 2 to 5
+around the bank stack: 107.5 ps of skew on run 13's routed tree, and
+122.9 ps at global route in run 16 (GR parasitics). With M4 allowed the
+runs outside the banks go on M4, and run 16's tree rerouted from its clock
+tree database gave 72.0 ps at global route (run 19).
 
 =====================================  ==========================
 item                                   target

@@ -1,7 +1,8 @@
 # Clock tree settings
 
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
-# and M6, and M5 has 19 ohm/um, so the tree builder sizes for that.
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# to M6, and M4 and M5 have 19 to 20 ohm/um, so the tree builder sizes for
+# that.
 set_wire_rc -clock -layer M5
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked
