@@ -11,6 +11,16 @@ unset_case_analysis [get_ports scan_en]
 # the flow times every path through its half select 100 ps short.
 set_max_delay 1076 -through [get_nets u_select.u_root.take_half0]
 
+# In B0 the tie-break gates take_half0 with key_equal and the turn flop,
+# two gate levels inside that reserve. key_equal has no load in A0, so its
+# driver gets a limit of its own: the time by which take_half0 must arrive,
+# plus the part of the reserve that the gates and their wires leave over.
+# The limit ends on an unclocked pin, so the launch clock's latency is left
+# out, as it cancels on the clocked paths. OpenSTA warns that the pin is not
+# a valid endpoint, and times it all the same.
+set_max_delay 640 -ignore_clock_latency \
+  -to [get_pins -of_objects [get_nets u_select.u_root.key_equal] -filter "direction == output"]
+
 # From the flow's hold slack at global route to sign-off's, SRAM inputs lost
 # up to 18 ps and flops up to 12 ps (run 13). The flow's hold margin covers
 # the flops, and the SRAM clock pins ask 10 ps more hold than the clock's

@@ -202,6 +202,8 @@ gave, and the runs record (``runs/``) names that run.
        nothing times it. The ECO on run 13's block missed setup at the root
        by 179 ps.
      - serious
-     - Open. The next A0 build's flow must keep the half select as one net
-       and time ``key_equal`` inside the reserve; the RTL stays frozen.
-     - Record 17. Result: B0 equivalent to its RTL, root setup -179.2 ps.
+     - The floorplan stage rebuilds the root's select terms from
+       ``take_half0`` after synthesis, and the flow's constraints hold
+       ``key_equal`` to 640 ps. The RTL stays frozen.
+     - Records 17 and 20. Result: one select net at placement; the single
+       gate is equivalent on a grafted block. Not yet routed.

@@ -299,11 +299,12 @@ added flops                 none                                      the turn a
 ==========================  ========================================  =================================================
 
 The turn and the flag reset like every other register, so in the first
-cycle after reset B0's ports behave as A0's. B0 has been built once, on run
-13's block (record 17). Its netlist passed both equivalence checks there,
-but the tie-break missed setup at the root by 179 ps, so B0 is not signed
-off and its views have not been written. It waits for an A0 whose flow
-keeps the root's half select as one net and times ``key_equal``.
+cycle after reset B0's ports behave as A0's. B0 was built on run 13's block
+(record 17), where its netlist passed both equivalence checks but the
+tie-break missed setup at the root by 179 ps. The A0 flow now keeps the
+root's half select as one net and times ``key_equal`` (record 20), and B0
+waits for an A0 routed by that flow. It is not signed off and its views
+are not committed.
 
 Spare cells
 -----------

@@ -76,8 +76,9 @@ port                            A0 signal
 ``win_take``                    the data input of the AND2 that clears
                                 ``u_select.win_strobe`` in reset
 ``key_equal``                   the kept net ``u_select.u_root.key_equal``
-root select terms               found from the kept net ``take_half0``, see
-                                below
+``take_half0``                  the kept net ``u_select.u_root.take_half0``
+                                itself, never a buffered copy
+``pick_half0``                  takes over every load of ``take_half0``
 ``deq_valid``, ``deq_data``     the nets behind the input ports' buffers,
                                 the hold buffers included
 ``deq_ready``                   the net that the output port's buffer
@@ -87,16 +88,22 @@ root select terms               found from the kept net ``take_half0``, see
                                 placed with its output open
 ==============================  ============================================
 
-The A0 netlist does not pass the half select through ``take_half0``.
-Synthesis folded the root mux and the bypass merge into one three-way mux per
-flow bit, with one term for each source (tree 0, tree 1 and the bypass) that
-is high when that source is not taken, and ``take_half0`` feeds only the
-tree 1 term, through an OR2 with the bypass taking half 1. Gating
-``take_half0`` alone was tried first and failed the equivalence check on the
-12 winner flow registers and the 56 tag bank address pins. The tie-break is
-therefore ``wfq_tie_turn`` inside ``tie_turn_select.v``, which forces the three
-terms on a tie that half 1 takes. Winner tags need no change, since equal
-keys mean equal tags.
+Flat synthesis does not leave ``take_half0`` as the half select. It folds
+the root mux and the bypass merge into one three-way mux per winner flow bit,
+with one term for each source (tree 0, tree 1 and the bypass) that is high
+when that source is not taken, and only the tree 1 term is built from
+``take_half0``. The A0 floorplan stage therefore rebuilds the tree 0 and
+bypass terms from ``take_half0`` and the two half merge signals, with five
+kit cells, and sets the net dont_touch, so that ``take_half0`` is the one
+select of the root from then on (``flow/floorplan.tcl``). It stops the
+floorplan when synthesis gives another structure. Changing synthesis itself
+was tried and moved ABC's area by 3%, beyond the frozen outline's point
+(record 17). The flow's constraints also hold the driver of ``key_equal`` to
+640 ps, so that the two tie gates fit in the 100 ps that the root keeps.
+
+The first form of this ECO, on run 13's block, forced all three terms on a
+tie that half 1 takes. It was equivalent but missed setup by 179 ps (record
+17), and it is replaced by the single gate on ``take_half0``.
 
 The changed nets are routed alone. Global routing runs incrementally around
 the edits, and while the detailed router runs every other net is held, with
@@ -130,8 +137,6 @@ file                           contents
 ``gate_budget.py``             compares the counts of A0 and B0 per change
 ``spare_map.tcl``              Yosys script that maps one change onto the
                                spares' masters
-``tie_turn_select.v``          the tie-break as it meets the A0 root's
-                               select terms
 ``b0.tcl``                     the ECO session: binding, rewiring and routing
 ``eco.mk``                     the targets below
 =============================  =============================================
@@ -219,7 +224,38 @@ change.
 Results
 -------
 
-The B0 figures below come from ``make eco-b0`` with ``THREADS=4`` on run 13's
+Single select
+~~~~~~~~~~~~~
+
+No A0 has been built with the floorplan's rewrite of the root yet. To try
+the single gate, the rewrite was grafted onto a scratch copy of run 13's
+routed block (five cells placed by detailed placement, fill placed again,
+pin access found again), and ``make eco-b0 THREADS=4`` ran on that copy.
+``equiv`` and ``rtl`` were the sign-off command's checks, run alone with
+``files.synth`` from ``make eco-b0-synth``.
+
+==========================  ==================================================
+run                         result
+==========================  ==================================================
+``make eco-b0``             11 spare cells for the tie-break (1 SDFHx1,
+                            3 AO21x1, 5 INVx1, 1 NAND2x1, 1 NOR2x1, all in
+                            the root group, 20.6 um of driven wire) and 20
+                            for the flag, 0 routing violations
+``equiv``, ``rtl``          PASS, 6 of 6 items each (73 s and 201 s)
+setup WNS, final report     -82.1 ps, on the path from ``key_equal``
+==========================  ==================================================
+
+The graft's ``key_equal`` was never constrained, since run 13's flow did not
+time it. It arrives 686 ps after its clock edge, against the 640 ps that the
+flow now holds it to, and the five grafted cells were not sized by any
+repair. The B0 root slack of an A0 built by the present flow is not known
+yet.
+
+First form, on run 13's block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+
+The figures of the first form below come from ``make eco-b0`` with ``THREADS=4`` on run 13's
 routed block (b1f1673), with the scripts of this folder on top of 48b8ce7.
 Timing is ``flow/report_place.tcl`` at SS in the functional mode, on the
 extracted parasitics that each final report wrote. ``equiv`` and ``rtl`` are
@@ -282,16 +318,9 @@ drives 11 to 13 mux inputs over 14 to 16 um. The first form, with
 Open
 ----
 
-* The root misses setup by 179 ps in B0, so B0 is not signed off. Keeping
-  the new tree 0 term off the gates that form the bypass term and buffering
-  the three terms with spare BUFx2 would shorten the path, but 57 ps after
-  ``key_equal`` is less than two gates and a fanout of 11 take here. A0's
-  flow constrains only the paths through ``take_half0``. Without a
-  constraint on ``key_equal`` and a select that synthesis keeps as one net,
-  this A0 leaves no room for the tie-break in spare cells.
-* The ``wfq_slice_b0`` sign-off configuration with its ``[frozen]`` table
-  does not exist yet, so only ``equiv`` and ``rtl`` have been run on B0.
-  DRC, LVS, the layer XOR against A0 and timing at every corner have not.
+* No A0 has been routed with the rewrite of the root and the limit on
+  ``key_equal``, so B0's root slack, and B0's sign-off as a whole, wait for
+  that build.
 * Coverage, mutants and gate-level simulation have not been run on B0.
 * The interface and specification documents still give the A0 tie rule and
   status bits. The rules above are the B0 text for them.

@@ -9,17 +9,19 @@ set dbu [$block getDbUnitsPerMicron]
 # Where each port of a change's module meets A0. Bit i of a bus port takes
 # bit i + offset of the A0 port. The kinds are:
 #   net       the named net, or a copy of it behind buffers
+#   source    the named net alone, for a net whose loads the change takes
 #   register  what the register takes while reset is low, which is the
 #             other input of the AND gate that clears its D pin
 #   input     the input port's net behind its buffers
 #   output    the net that the output port's buffers repeat
 #   loads     the module output takes over every load of the named net
-# The clock is not bound, since each flop is a spare on the clock tree. The
-# root's select terms are added below, once they are found.
+# The clock is not bound, since each flop is a spare on the clock tree.
 set bindings {
-  tie_turn_select  reset       net       reset                       0
-  tie_turn_select  win_take    register  u_select.win_strobe*        0
-  tie_turn_select  key_equal   net       u_select.u_root.key_equal   0
+  wfq_tie_turn     reset       net       reset                       0
+  wfq_tie_turn     win_take    register  u_select.win_strobe*        0
+  wfq_tie_turn     key_equal   net       u_select.u_root.key_equal   0
+  wfq_tie_turn     take_half0  source    u_select.u_root.take_half0  0
+  wfq_tie_turn     pick_half0  loads     u_select.u_root.take_half0  0
   wfq_zero_length  reset       net       reset                       0
   wfq_zero_length  deq_valid   input     deq_valid                   0
   wfq_zero_length  deq_ready   output    deq_ready                   0
@@ -186,64 +188,6 @@ proc register_data {pattern} {
   return [lindex $data 0]
 }
 
-# The A0 root reaches the winner flow through three terms, one for each
-# source of the flow bit muxes (tree 0, tree 1 and the bypass), each high
-# when its source is not taken. They are found from the kept take_half0.
-# Its one load, an OR2, gives the tree 1 term, and its other input is the
-# bypass taking half 1. The OA222 muxes that the tree 1 term drives carry
-# the other two terms, and the tree 0 term is a copy of an input of
-# take_half0's own gate.
-proc root_terms {kept} {
-  set net [$::block findNet $kept]
-  if {$net eq "NULL" || [driver $net] eq ""} {
-    utl::error FLW 1030 "A0 has no driven net $kept"
-  }
-  set sinks [loads $net]
-  if {[llength $sinks] != 1 || ![regexp {^OR2} [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
-    utl::error FLW 1031 "$kept does not drive exactly one OR2"
-  }
-  set gate [[lindex $sinks 0] getInst]
-  set terms [dict create tree1_off [pin_net $gate 1]]
-  foreach iterm [$gate getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne $net} {
-      dict set terms bypass_takes1 [$iterm getNet]
-    }
-  }
-
-  set others [dict create]
-  foreach iterm [loads [dict get $terms tree1_off]] {
-    set mux [$iterm getInst]
-    if {![regexp {^OA222} [[$mux getMaster] getName]]} {
-      continue
-    }
-    foreach input [$mux getITerms] {
-      set other [$input getNet]
-      if {[$input isInputSignal] && $other ne "NULL" && $other ne [dict get $terms tree1_off]
-          && [driver $other] ne "" && ![[[[driver $other] getInst] getMaster] isSequential]} {
-        dict set others [$other getName] $other
-      }
-    }
-  }
-  set take_inputs {}
-  foreach iterm [[[driver $net] getInst] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend take_inputs [$iterm getNet]
-    }
-  }
-  dict for {name other} $others {
-    lassign [source_of $other] source inversions
-    if {$source in $take_inputs && $inversions == 0} {
-      dict set terms tree0_off $other
-    } else {
-      dict set terms bypass_off $other
-    }
-  }
-  if {[dict size $others] != 2 || [dict size $terms] != 4} {
-    utl::error FLW 1032 "the muxes of [[dict get $terms tree1_off] getName] do not carry a tree 0 and a bypass term"
-  }
-  return $terms
-}
-
 # the A0 nets that can carry a module input
 proc input_nets {kind name} {
   set block $::block
@@ -254,6 +198,13 @@ proc input_nets {kind name} {
         utl::error FLW 1004 "A0 has no net $name"
       }
       return [copies $net]
+    }
+    source {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [driver $net] eq ""} {
+        utl::error FLW 1004 "A0 has no driven net $name"
+      }
+      return [list $net]
     }
     register {
       return [copies [register_data $name]]
@@ -372,16 +323,6 @@ foreach master [lsort [dict keys $free]] {
   utl::info FLW 1010 [format "%4d free %s" [llength [dict get $free $master]] $master]
 }
 
-# root select terms, each taken as an input and handed its loads
-set terms [root_terms u_select.u_root.take_half0]
-dict for {role net} $terms {
-  utl::info FLW 1033 "root term $role: [$net getName]"
-  lappend bindings tie_turn_select $role net [$net getName] 0
-  if {$role ne "bypass_takes1"} {
-    lappend bindings tie_turn_select ${role}_b0 loads [$net getName] 0
-  }
-}
-
 # Kept nets and spare cells are dont_touch, which bars any new connection,
 # so the flag is cleared for each edit and set again after it.
 set touched [dict create]
@@ -410,7 +351,7 @@ proc reconnect {iterm net} {
 # Each change is built around the mean of its ends in A0, or of the cells
 # and nets named here.
 set homes {
-  tie_turn_select  u_select.u_root.*
+  wfq_tie_turn  u_select.u_root.*
 }
 
 # Every edit below is seen by the global router, which then routes the

@@ -124,12 +124,10 @@ ECO_START_SPEF ?= $(RESULTS)/6_final.spef
 B0 = $(ECO)/b0
 B0_ORFS = $(ORFS) WORK_HOME=$(abspath $(B0))/orfs FLOW_VARIANT=b0
 B0_RESULTS = $(B0)/orfs/results/asap7/wfq_slice/b0
-B0_MODULES = tie_turn_select wfq_zero_length
+B0_MODULES = wfq_tie_turn wfq_zero_length
 B0_MAPPED = $(addprefix $(B0)/,$(addsuffix .blif,$(B0_MODULES)))
 
-# The tie-break is wfq_tie_turn inside the module that ties it to the A0
-# root's select terms; the flag is wfq_zero_length as it stands.
-B0_SOURCES_tie_turn_select = eco/tie_turn_select.v $(ECO_TREE)/rtl/wfq_tie_turn.v
+B0_SOURCES_wfq_tie_turn = $(ECO_TREE)/rtl/wfq_tie_turn.v
 B0_SOURCES_wfq_zero_length = $(ECO_TREE)/rtl/wfq_zero_length.v
 
 # The spares' masters as synthesis knows them: DFFHQNx1 stands for the
@@ -140,7 +138,7 @@ ECO_GATE_LIBERTY = $(ECO)/lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib \
 	$(ECO)/lib/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib
 ECO_FLOP_LIBERTY = $(ECO_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
-$(B0)/%.blif: $(ECO_TREE)/patched eco/spare_map.tcl eco/tie_turn_select.v | $(ECO_GATE_LIBERTY)
+$(B0)/%.blif: $(ECO_TREE)/patched eco/spare_map.tcl | $(ECO_GATE_LIBERTY)
 	@mkdir -p $(@D)
 	ECO_MODULE=$* ECO_SOURCE="$(B0_SOURCES_$*)" ECO_SPARE_CELLS="$(ECO_SPARE_CELLS)" \
 	  ECO_GATE_LIBERTY="$(ECO_GATE_LIBERTY)" ECO_FLOP_LIBERTY=$(ECO_FLOP_LIBERTY) ECO_OUT=$@ \
