@@ -152,6 +152,39 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 17,490 (50%)
      - 66,042
      - 15.0%
+   * - 19 clock tree on M4 to M6, from run 16's tree
+     - f74df9d and one line (7d28373)
+     - global route
+     - +0.4 after repair
+     - not recorded
+     - no hold miss after repair
+     - 0
+     - not routed
+     - 17,464 (50%)
+     - not counted
+     - not counted
+   * - 20 root select rebuilt at the floorplan
+     - c3139cb (work in hand)
+     - placement
+     - -16.9
+     - -126.6
+     - not timed
+     - not routed
+     - not routed
+     - 16,037 synthesized (45.9%)
+     - not counted
+     - not counted
+   * - 21 root select and clock layers
+     - 7d28373 and c3139cb
+     - global route
+     - -9.3 (stage report -2.8)
+     - not recorded
+     - +32.9
+     - 0
+     - not routed
+     - 17,489 (50%)
+     - 66,262
+     - not counted
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 13's
