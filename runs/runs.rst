@@ -152,6 +152,17 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 17,490 (50%)
      - 66,042
      - 15.0%
+   * - 18 clean sign-off build of the hold repair flow
+     - f74df9d
+     - GDS, sign-off (SIGNOFF PASS with --record)
+     - +5.2 at sign-off
+     - 0
+     - +6.4 at sign-off (FF)
+     - 0
+     - 0 after 7 passes
+     - 17,490 (50%)
+     - 66,042
+     - 15.0%
    * - 19 clock tree on M4 to M6, from run 16's tree
      - f74df9d and one line (7d28373)
      - global route
@@ -187,5 +198,5 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - not counted
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
-run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 13's
+run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 18's
 layout), not by hand.

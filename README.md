@@ -12,7 +12,7 @@ clock, power grid and closure scripts.
 
 ![Routed block](runs/final.png)
 
-The routed block (run 13, `make picture STAGE=final`). The ten SRAMs are
+The routed block (run 18, `make picture STAGE=final`). The ten SRAMs are
 dark grey. Flip-flops, which keep their unit's name through flat synthesis,
 are coloured by unit: the selection tree blue, the rescan green, the bank
 sequencer orange, the tag update purple, the weight store red, the intake
@@ -69,82 +69,82 @@ otherwise idle machine, so the 20 minutes are nearly used up). It runs:
 | `views`, `check-lef`, `test-check-lef` | hand-off views of a revision into `build/views/REVISION` (GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, standalone SDC), and the abstract's check of the reserved M7 tracks with its failing form |
 | `eco-rtl`, `eco-bench`, `eco-gates` | the B0 patch applied to a copy, its bench, and its gate count per change |
 | `eco-b0`, `eco-b0-synth`, `eco-b0-timing`, `eco-xor`, `eco-design` and the `test-` forms | the B0 metal-only ECO on the routed A0 database, its resynthesized netlist, its timing, the layer XOR against A0 and its sign-off design file (see eco/README.rst) |
-| `signoff` | the block rebuilt to GDS, its views, `signoff run` in every mode and corner, and every own check; 4 h 7 min from a clean checkout on 8 threads (run 13), outside CI |
+| `signoff` | the block rebuilt to GDS, its views, `signoff run` in every mode and corner, every own check, then the B0 ECO and its checks; 4 h 0 min to GDS from a clean checkout on 8 threads (run 18), outside CI |
 | `picture` | the layout picture of a stage's database (`STAGE=place` or `final`) |
 
 ## Targets and measured results
 
-Run 13 is `make signoff` from a clean checkout of b1f1673; its figures come
-from `signoff run` on that layout unless the row says otherwise.
+Run 18 is `make signoff` from a clean checkout of f74df9d; its figures come
+from `signoff run --record` on that layout unless the row says otherwise.
+The present commit's flow differs from f74df9d in the clock layers and the
+root select (records 19 to 21), and its layout has not been routed.
 
 | target | measured | run, commit |
 |---|---|---|
-| sustained grants, at least 141 per us | 141.72 per us | CI bench (0e1a020); sign-off run 13 |
-| all tag flows in one bank | 121.85 per us | CI bench `test=one_bank` (0e1a020); sign-off run 13 |
-| mutants, at least 26/30 and 14/20 | 30/30 and 20/20 | CI mutants (afd2ff8; run 13 had 19/20) |
-| coverage, at least 90% | 100% of lines, 100% of branches | CI coverage (0e1a020) |
-| placed WNS at SS no worse than -59 ps | +17.0 ps after detailed placement; +15.1 ps after global placement | run 07 (f0c856f); CI gplace (0e1a020) |
-| setup and hold in both modes, SS/TT/FF, extracted | setup +14.2 ps, hold +12.8 ps (SRAM paths are estimates) | run 13 (b1f1673) |
-| root node slack at least 100 ps | 116.0 ps on the routed block with sign-off's SS parasitics | run 13 (b1f1673), `flow/report_place.tcl` |
-| clock insertion at most 550 ps | 387.6 ps at the latest flop (427.2 ps estimated from placement) | run 13 layout, `make check-clock` with sign-off's SS SPEF (91ab69d) |
-| clock skew at most 100 ps | **107.5 ps, missed** (82.6 ps estimated) | run 13 layout, `make check-clock` (91ab69d) |
-| SRAM clocks within 60 ps of the flop mean | 45.6 ps (42.5 ps estimated) | run 13 layout, `make check-clock` (91ab69d) |
-| global route without overflow | 0 overflow | run 13 (b1f1673) |
-| routing without DRC marker | 0 markers; the router ended at 0 after 7 passes | run 13 |
-| static IR drop at most 2% | VDD 1.9274%, VSS 1.2447% | run 13 |
-| slew at most 0.32 ns | worst 0.3188 ns at SS | run 13 |
-| power | 70.9 mW at TT (SRAMs from typical-only views) | run 13 |
-| cells, ceiling 100,000 (estimate 50,000) | 62,487 placed, 72,584 routed | CI gplace (1420dec); run 13 |
-| SLVT share at most 35% | 13.7% routed | run 13 |
-| utilisation 46% at the floorplan | 45.9% | CI gplace (1420dec); the floorplan stops beyond 46 ± 1% (e1b8a7b) |
-| die area at most 36,600 um2 | 36,551.7 um2, frozen | run 13; fixed in the floorplan since e1b8a7b |
-| hold cells (aim under 2,000) | 1,596 after global route | run 16 (24f3d7c); 8,309 in run 13 |
-| scan chains of at most 420 flops | 18 chains, longest 409; all shift in simulation | run 13, `make scan-sim` |
-| spare cells 2 to 3%, a group within 20 um | 2.18% of routed cell area, 16.9 um | run 13, `make check-layout` |
-| B0 changes at most 30 gates each | 8 and 8 cells | `make eco-gates`, c045e78; run 13 |
+| sustained grants, at least 141 per us | 141.72 per us | sign-off run 18 (f74df9d) |
+| all tag flows in one bank | 121.85 per us | sign-off run 18 |
+| mutants, at least 26/30 and 14/20 | 30/30 and 20/20 | sign-off run 18 |
+| coverage, at least 90% | 100% of lines, 100% of branches | sign-off run 18 |
+| placed WNS at SS no worse than -59 ps | -16.9 ps (root select rewritten) | run 20, placement (c3139cb) |
+| setup and hold in both modes, SS/TT/FF, extracted | setup +5.2 ps, hold +6.4 ps (SRAM paths are estimates) | run 18 (f74df9d) |
+| root node slack at least 100 ps | +2.9 ps beyond the 100 ps kept, global route parasitics | run 21 (7d28373, c3139cb); run 13 had 116.0 ps routed |
+| clock insertion at most 550 ps | 405.0 ps at the latest flop | run 18, `make check-clock` with sign-off's SS SPEF |
+| clock skew at most 100 ps | **113.0 ps, missed** (68.1 ps estimated from placement); 80.0 ps at global route with the tree on M4 to M6 | run 18; run 21 |
+| SRAM clocks within 60 ps of the flop mean | **70.8 ps, missed**, tag bank 3; 43.4 ps at global route with the fix | run 18; run 21 |
+| global route without overflow | 0 overflow | runs 18 and 21 |
+| routing without DRC marker | 0 markers after 7 passes | run 18 |
+| static IR drop at most 2% | VDD 1.5051%, VSS 1.3281% | run 18 |
+| slew at most 0.32 ns | worst 0.3198 ns at SS | run 18 |
+| power | 71.1 mW at TT (SRAMs from typical-only views) | run 18 |
+| cells, ceiling 100,000 (estimate 50,000) | 66,042 routed | run 18 |
+| SLVT share at most 35% | 15.0% routed | run 18 |
+| utilisation 46% at the floorplan | 45.9% | run 18; the floorplan stops beyond 46 ± 1% |
+| die area at most 36,600 um2 | 36,551.7 um2, frozen | run 18; fixed in the floorplan since e1b8a7b |
+| hold cells (aim under 2,000) | 1,596 | run 18 (8,309 in run 13) |
+| scan chains of at most 420 flops | 18 chains, longest 409; all shift in simulation | run 18, `make scan-sim` |
+| spare cells 2 to 3%, a group within 20 um | 2.28% of routed cell area, 17.0 um | run 18, `make check-layout` |
+| B0 changes at most 30 spare cells each | 11 (tie-break) and 20 (flag) on a grafted block | run 20, `make eco-b0` |
 
 ## Closed and open
 
 Closed: full-size RTL and reference model, the self-checking bench (12 runs,
-all passing), mutants and coverage in CI, constraints for both modes, the
-flow to GDS, the B0 patch within its gate budget, and the project's own
-checks, each shown to fail on a bad input. The RTL is frozen at e000bd7
-(see the specification), and the outline with it. `make signoff` from a
-clean checkout of b1f1673 (run 13) built the block to GDS, and
-`signoff run signoff/wfq_slice.toml --record` on that layout gave SIGNOFF
-PASS (28 checks passed) and wrote `runs/signoff.csv`. The signed-off A0 is
-that layout.
+all passing), mutants and coverage, constraints for both modes, the flow to
+GDS, the B0 patch within its gate budget, and the project's own checks,
+each shown to fail on a bad input. The RTL is frozen at e000bd7 (see the
+specification), and the outline with it.
 
-Since then the flow has changed, so a checkout of the present commit builds
-a new A0 that is not signed off yet:
-
-- Hold repair was fixed at its causes (records 14 to 16): chains grouped by
-  clock gate and leaf, a 15 ps margin derived from the flow-to-sign-off
-  correlation, and the kit's delay cells for hold alone. Hold cells fell
-  from 8,309 to 1,596 at global route (run 16).
-- A VDD strap on M8 along the top edge, for the drop at the SRAM clock
-  buffers (1.9274% in run 13).
-- The bench checks the bank schedule at the SRAM pins, which kills the last
-  surviving control mutant (20 of 20, CI).
-- `make check-clock` judges the routed tree with sign-off's SPEF. On run
-  13's layout that gives a skew of 107.5 ps against the limit of 100 (82.6 ps
-  estimated from placement), so run 13 misses its own clock target on the
-  routed tree; the cause was a branch net's detour to a leaf (record 15).
+`make signoff` from a clean checkout of f74df9d (run 18) built the block to
+GDS with the hold repair at its causes (1,596 hold cells against run 13's
+8,309), and `signoff run signoff/wfq_slice.toml --record` on that layout
+gave SIGNOFF PASS (27 checks passed) and wrote `runs/signoff.csv`. Every
+own check of the routed block passed except `make check-clock`. The build's
+own sign-off run passed the record check only because the recorded run,
+beside it in the same clone, had rewritten the file first, so it is not a
+direct pass. The signed-off A0 is run 18's layout, with its clock targets
+missed.
 
 Open and weak points:
 
-- Run 16, the build with these changes, was in the fifth pass of detailed
-  routing (39 faults left) when this commit was made. It has no sign-off result, so its routed tree and
-  SRAM clocks (tag bank 3 arrived 65 ps after the flop mean at global
-  route, FF) are unchecked.
-- The `record` check compares a run with `runs/signoff.csv`, which holds
-  run 13's figures. A clean `make signoff` of a commit whose layout moved
-  fails that check until the new layout is recorded and committed, so a
-  direct SIGNOFF PASS takes a second clean run of the recorded commit.
-- B0 is built by `make eco-b0` and passed both equivalence checks on run
-  13's block, but its root tie-break misses setup by 179.2 ps (record 17).
-  The A0 flow has to keep the root's half select as one net and time
-  `key_equal` inside the 100 ps reserve; the RTL stays frozen.
+- Run 18's routed tree misses two clock targets of the specification: skew
+  113.0 ps against 100, and tag bank 3's clock 70.8 ps from the flop mean
+  against 60. Two tree nets were routed round the tag banks (record 19).
+  The tree now routes on M4 to M6, which gave 80.0 and 43.4 ps at global
+  route (run 21), but it has not been routed in detail.
+- The present commit also rebuilds the root's half select from
+  `take_half0` in the floorplan and holds `key_equal` to 640 ps, so that B0's
+  tie-break is one gate (record 20). Neither change has been routed, so the
+  present commit's layout is not signed off, and its record figures are
+  unknown. In run 21 the clock root's long input wire lost its two repair
+  buffers, which put about 100 ps on every flop's insertion delay (499.8 ps
+  at the latest flop at global route, inside 550); the cause is not found.
+- A direct SIGNOFF PASS from one clean `make signoff` needs a layout whose
+  figures lie within 2% of the committed `runs/signoff.csv`.
+- B0 has passed both equivalence checks with the single gate, but only on a
+  grafted copy of run 13's block (record 20). No B0 of a present A0 exists,
+  and B0 is not signed off. Its views and A0's are built by `make views` and
+  not committed.
+- Run 18's worst hold is 6.4 ps at FF, on a scan input, and its worst slew
+  is 0.3198 ns against 0.32.
 - Paths that touch the SRAMs are timed from typical-only views, and their
   power comes from the views and the budget.
 - The ECO stage for A0 repairs only by threshold swaps and is beside the
