@@ -54,7 +54,8 @@ routing faults                       0                   0
 ===================================  ==================  ===================
 
 The worst setup path runs from ``u_select.win_flow[2]`` to
-``u_bank_seq.merge_tag[12]``. The worst hold at FF is on a scan input,
+``u_bank_seq.merge_tag[12]``. ``runs/18_worst_paths.txt`` holds it and the
+worst hold paths of both modes at FF, as sign-off reported them. The worst hold at FF is on a scan input,
 ``spare_57_sdfh_2/QN`` to ``u_bank_seq.g_bank[4].word[9]/SI``, 6.4 ps where
 the flow kept 15 ps; the correlation of record 14 had predicted losses of
 up to 12.2 ps at a flop. The strap along the top edge took the VDD drop
