@@ -91,7 +91,16 @@ The build's own ``signoff run`` gave SIGNOFF PASS with 28 checks, its record
 check among them, but that is no direct pass. The recorded run ran beside
 it in the same clone and had rewritten ``runs/signoff.csv`` before the
 build's run read it. Against run 13's file the cell area and the wire
-length moved by more than 2%. The B0 part of the build used the first form
-of the ECO, which record 20 replaces, and its sign-off configuration
-stopped with SIGNOFF ERROR on the pending row ``wfq_slice_b0:timing``,
-which names no check of the command. Views were built but not committed.
+length moved by more than 2%. The B0 part of the build ran the first form of
+the ECO, which record 20 replaces, and it stopped before binding any spare:
+
+::
+
+    [ERROR FLW-1032] the muxes of _037612_ do not carry a tree 0 and a bypass term
+
+The first form looked for the three select terms by the shape that run
+13's netlist had, and run 18's muxes differ. No B0 was built, so nothing of
+B0 was signed off or checked. The B0 configuration would also have stopped
+with SIGNOFF ERROR on the pending row ``wfq_slice_b0:timing``, which names
+no check of the command; the row now names ``slack``. The whole build took
+4 h 49 min. A0's views were built but not committed.
