@@ -8,11 +8,14 @@ interfaces on the west edge. The top level sees it through an abstract, a
 timing model for each corner and its supply straps on M8 and M9, and routes
 its descriptor bus over it on every third M7 track.
 
-Two revisions ship. A0 is signed off at run 13, built from commit b1f1673
-(RTL e000bd7). B0 is a metal-only respin of A0 with two changes, made from
-spare cells. Unless a line says otherwise, the figures here are from run 13's
-routed block, and the timing model figures are from ``make views`` run on
-that block.
+Two revisions ship. B0 is a metal-only respin of A0 with two changes, made
+from spare cells. A0 was signed off at run 13 (commit b1f1673, RTL
+e000bd7), and again at run 18 (commit f74df9d), whose layout
+``runs/signoff.csv`` now records; run 18's routed tree misses the clock
+skew and SRAM clock targets (README, record 18). Unless a line says
+otherwise, the figures here are still from run 13's routed block, and the
+timing model figures are from ``make views`` run on that block. They are
+renewed from the layout that closes the clock targets.
 
 Hand-off views
 --------------
