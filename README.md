@@ -41,9 +41,13 @@ counts as signed off.
 ## Test command
 
 `.ci/run` calls `make ci` (scripts/ci.sh). It passed 7 of 7 steps in
-19 min 57 s from a clean clone of commit 5c0061f, with an empty HOME,
-beside a detailed routing run on 8 threads (18 min 47 s at 9753860 on an
-otherwise idle machine, so the 20 minutes are nearly used up). It runs:
+21 min 7 s from a clean clone of commit b709b20 with an empty HOME, on a
+machine with nothing else running (24 min 4 s at 9708aa2 beside the
+sign-off runs). That is over the 20 minutes that CI is given, and a
+miss to mend. The same steps took 18 min 47 s at 9753860. Synthesis and
+global placement took 4 min 42 s and 8 min 20 s of it, against 3 min 50 s
+and 6 min 30 s in run 18's build, where the bench and mutant runs were not
+beside them. It runs:
 
 - `signoff lock`, and `signoff run signoff/wfq_slice.toml --only
   lock,design,bench,mutants,coverage` beside the flow;
