@@ -62,6 +62,12 @@ up to 12.2 ps at a flop. The strap along the top edge took the VDD drop
 from 1.93% to 1.51%, as the project's own solver had estimated. The slew
 pin moved and is again within 0.3 ps of the limit.
 
+``flow/report_place.tcl`` on the routed block with sign-off's SS SPEF gives
+the root of cycle 3 86.3 ps of slack, under the 100 ps that the
+specification keeps for the B0 tie-break (run 13 had 116.0 ps). The path
+runs from ``u_select.stage2_key[41]`` through the compare chain and the
+root's OR2 select term to tag bank 1's address.
+
 Own checks
 ----------
 

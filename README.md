@@ -91,7 +91,7 @@ root select (records 19 to 21), and its layout has not been routed.
 | coverage, at least 90% | 100% of lines, 100% of branches | sign-off run 18 |
 | placed WNS at SS no worse than -59 ps | -16.9 ps (root select rewritten) | run 20, placement (c3139cb) |
 | setup and hold in both modes, SS/TT/FF, extracted | setup +5.2 ps, hold +6.4 ps (SRAM paths are estimates) | run 18 (f74df9d) |
-| root node slack at least 100 ps | +2.9 ps beyond the 100 ps kept, global route parasitics | run 21 (7d28373, c3139cb); run 13 had 116.0 ps routed |
+| root node slack at least 100 ps | **86.3 ps, missed**, routed with sign-off's SS SPEF (`flow/report_place.tcl`); 102.9 ps at global route with the rewritten select | run 18; run 21 (7d28373, c3139cb) |
 | clock insertion at most 550 ps | 405.0 ps at the latest flop | run 18, `make check-clock` with sign-off's SS SPEF |
 | clock skew at most 100 ps | **113.0 ps, missed** (68.1 ps estimated from placement); 80.0 ps at global route with the tree on M4 to M6 | run 18; run 21 |
 | SRAM clocks within 60 ps of the flop mean | **70.8 ps, missed**, tag bank 3; 43.4 ps at global route with the fix | run 18; run 21 |
