@@ -97,6 +97,21 @@ foreach entry $::wfq_sram_clocks {
     [$buffer getName] [$feed getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   incr index
 }
+
+# The clock port's net runs about 150 um from the west edge to the two root
+# buffers near the core's middle, driven by the SDC's BUFx2. The tree
+# builder's own long-wire repair buffers a net only above 173 um (the length
+# that the resizer derives for its buffers), so whether this net got its
+# buffers depended on where the roots landed: run 18 got two, run 21 none,
+# and there the roots' inputs read 367 and 389 ps of slew against the 320 ps
+# limit, with about 60 ps more insertion delay at every sink (placement
+# parasitics). At 100 um the net gets two buffers in either case, and the
+# same database read 39 and 46 ps. The resizer warns (RSZ-0065) that a
+# limit under 151 um adds wire delay: that is the price of the second buffer.
+# The SRAM pins joined above leave the parasitics stale, and the repair
+# stops (EST-0104) unless they are estimated again first.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 100
 source $::env(WFQ_FLOW)/supplies.tcl
 detailed_placement
 

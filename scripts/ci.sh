@@ -12,7 +12,11 @@ source scripts/steps.sh
 # the limits, bench, mutants and coverage beside synthesis and global placement
 start lock signoff lock
 start function signoff run signoff/wfq_slice.toml --only lock,design,bench,mutants,coverage --out "$out/function"
-start gplace make gplace
+# The flow's per-stage metric reports are left out here: they take about
+# two minutes of the landing time and change nothing in the databases (at
+# 16daf35 the placed block had the same cells, places and connections with
+# and without them).
+start gplace env SKIP_REPORT_METRICS=1 make gplace
 finish
 grep -h -E '^(PASS|FAIL) |^figures' "$out/function.log" || true
 grep -h -E '^(Cells|Clock|Through|Into)' build/flow/gplace_timing.rpt || true
