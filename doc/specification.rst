@@ -412,6 +412,14 @@ around the bank stack: 107.5 ps of skew on run 13's routed tree, and
 runs outside the banks go on M4, and run 16's tree rerouted from its clock
 tree database gave 72.0 ps at global route (run 19).
 
+The clock pin is on the west edge, about 150 um of wire from the two root
+buffers. After the tree is built, the flow buffers that net wherever it is
+longer than 100 um. The tree builder's own limit, 173 um, had left it bare
+in run 21. The roots' inputs then read up to 389 ps of slew, against the
+320 ps limit, and about 60 ps more insertion delay (placement parasitics).
+With the 100 um limit, the same tree got two buffers, and the slew fell to
+61 ps (CTS trial on run 21's placed block, 460be32).
+
 =====================================  ==========================
 item                                   target
 =====================================  ==========================

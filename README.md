@@ -41,13 +41,14 @@ counts as signed off.
 ## Test command
 
 `.ci/run` calls `make ci` (scripts/ci.sh). It passed 7 of 7 steps in
-21 min 7 s from a clean clone of commit b709b20 with an empty HOME, on a
-machine with nothing else running (24 min 4 s at 9708aa2 beside the
-sign-off runs). That is over the 20 minutes that CI is given, and a
-miss to mend. The same steps took 18 min 47 s at 9753860. Synthesis and
-global placement took 4 min 42 s and 8 min 20 s of it, against 3 min 50 s
-and 6 min 30 s in run 18's build, where the bench and mutant runs were not
-beside them. It runs:
+19 min 12 s from a clean clone with an empty HOME, with the flow's per-stage
+metric reports left out (the form of 460be32), while a sign-off run and a
+clock tree trial ran beside it. Those reports had cost the floorplan 1 min
+34 s and global placement 46 s; the placed block is the same with and without
+them (every cell's place and every connection compared, 16daf35). Before
+that, CI took 21 min 7 s at b709b20 on an otherwise idle machine, over the 20
+minutes that it is given. Synthesis (5 min 13 s) and global placement
+(7 min 34 s) are most of the time. It runs:
 
 - `signoff lock`, and `signoff run signoff/wfq_slice.toml --only
   lock,design,bench,mutants,coverage` beside the flow;
