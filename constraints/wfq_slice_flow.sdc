@@ -8,17 +8,23 @@ source $::env(WFQ_FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 
 # The selection root keeps 100 ps of slack for the metal-only tie-break, so
-# the flow times every path through its half select 100 ps short.
-set_max_delay 1076 -through [get_nets u_select.u_root.take_half0]
+# the flow times every path through its half select 100 ps short. A
+# set_max_delay takes no clock uncertainty, where the clock's setup check
+# takes 35 ps, so the limit is the period less both: 1176 - 35 - 100. At
+# 1,076 ps (period less the reserve alone) the flow met the limit and left
+# 65.4 ps for sign-off at global route (run 22) and 86.3 ps on the routed
+# block (run 18).
+set_max_delay 1041 -through [get_nets u_select.u_root.take_half0]
 
 # In B0 the tie-break gates take_half0 with key_equal and the turn flop,
 # two gate levels inside that reserve. key_equal has no load in A0, so its
 # driver gets a limit of its own: the time by which take_half0 must arrive,
 # plus the part of the reserve that the gates and their wires leave over.
+# It moves 35 ps earlier with the limit above, from 640 to 605 ps.
 # The limit ends on an unclocked pin, so the launch clock's latency is left
 # out, as it cancels on the clocked paths. OpenSTA warns that the pin is not
 # a valid endpoint, and times it all the same.
-set_max_delay 640 -ignore_clock_latency \
+set_max_delay 605 -ignore_clock_latency \
   -to [get_pins -of_objects [get_nets u_select.u_root.key_equal] -filter "direction == output"]
 
 # From the flow's hold slack at global route to sign-off's, SRAM inputs lost

@@ -210,7 +210,11 @@ the winner. Its key-equal term, the equality of the two candidates that
 actually meet at the root, falls out of those compares and is kept through
 synthesis, so that a later stepping can alternate ties between the two
 halves from spare gates. Ties go to the lower half. The root keeps at least
-100 ps of setup slack.
+100 ps of setup slack. The flow times every path through the half select
+against 1,041 ps: the period less the 35 ps of clock uncertainty, which a
+path delay limit does not take, and less the 100 ps. With 1,076 ps, the
+period less the 100 ps alone, sign-off saw 65.4 ps at global route (run 22);
+with 1,041 ps the same flow saw 114.1 ps (run 23, global route).
 
 Bypass and leaf masking
 ~~~~~~~~~~~~~~~~~~~~~~~
