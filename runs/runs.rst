@@ -196,6 +196,17 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 17,489 (50%)
      - 66,262
      - not counted
+   * - 23 root reserve less the uncertainty
+     - 1e1ce58 (work in hand)
+     - global route
+     - -0.4
+     - -0.7
+     - +36.9
+     - 0
+     - not routed
+     - 17,455 (50%)
+     - 65,810
+     - 14.9%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 18's

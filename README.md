@@ -41,14 +41,15 @@ counts as signed off.
 ## Test command
 
 `.ci/run` calls `make ci` (scripts/ci.sh). It passed 7 of 7 steps in
-19 min 12 s from a clean clone with an empty HOME, with the flow's per-stage
-metric reports left out (the form of 460be32), while a sign-off run and a
-clock tree trial ran beside it. Those reports had cost the floorplan 1 min
-34 s and global placement 46 s; the placed block is the same with and without
-them (every cell's place and every connection compared, 16daf35). Before
-that, CI took 21 min 7 s at b709b20 on an otherwise idle machine, over the 20
-minutes that it is given. Synthesis (5 min 13 s) and global placement
-(7 min 34 s) are most of the time. It runs:
+19 min 10 s from a clean clone of 1e1ce58 with an empty HOME, while a
+sign-off build routed beside it on 8 threads (19 min 12 s at 16daf35 with
+the CI change alone). The flow's per-stage metric reports are left out in
+CI: they had cost the floorplan 1 min 34 s and global placement 46 s, and
+the placed block is the same with and without them (every cell's place and
+every connection compared, 16daf35). Before that, CI took 21 min 7 s at
+b709b20 on an otherwise idle machine, over the 20 minutes that it is given.
+Synthesis (about 5 min) and global placement (about 7 min 30 s) are most of
+the time. It runs:
 
 - `signoff lock`, and `signoff run signoff/wfq_slice.toml --only
   lock,design,bench,mutants,coverage` beside the flow;
