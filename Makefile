@@ -102,7 +102,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	cp $(RESULTS)/4_cts.odb $@
 
 # global route with repair and antennas
-GRT_INPUTS = $(BUILD)/cts.inputs flow/route.mk flow/global_route.tcl
+GRT_INPUTS = $(BUILD)/cts.inputs flow/route.mk flow/global_route.tcl flow/post_global_route.tcl
 grt: $(BUILD)/grt.odb
 
 $(BUILD)/grt.inputs: $(BUILD)/cts.odb FORCE
@@ -125,9 +125,9 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	WFQ_DB=$@ WFQ_DEF=$(BUILD)/route.def $(OPENROAD) -exit -no_init flow/write_def.tcl > $(BUILD)/route_def.log 2>&1
 
 # threshold swaps on the routed block, chosen with extracted parasitics and
-# made on a fresh copy of it. The stage is not yet on the way to GDS: its
-# first form wrote the database after extraction, which drops the wires'
-# patches, and the fixed form has not been through a sign-off run (run 12).
+# made on a fresh copy of it, on the way to GDS. On run 22's routed block it
+# read sign-off's figures (setup -13.3 ps, 30 pins over the slew limit) and
+# two swaps left setup at +1.5 ps and no pin over the limit (record 22).
 ECO_LOG = $(BUILD)/orfs/logs/asap7/wfq_slice/base/5_4_eco.log
 eco: $(BUILD)/eco.odb
 
@@ -147,11 +147,11 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 # final report, netlist and GDS, cells kept as instances
 final: $(BUILD)/final.gds
 
-$(BUILD)/final.inputs: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.inputs)
+$(BUILD)/final.inputs: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.inputs)
 
 $(BUILD)/final.gds: $(BUILD)/final.inputs
-	cp $(BUILD)/route.odb $(RESULTS)/5_route.odb
+	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb

@@ -54,5 +54,17 @@ within 6.4 ps of its 60 ps target. Both are estimates from global route.
 On run 13's tree, global route read 13 ps more skew than the routed tree
 did with sign-off's SPEF (record 19).
 
+The global route stage of run 23 was run once more with the second slew
+repair of record 22 (``flow/post_global_route.tcl``). On this layout it
+found nothing to mend:
+
+::
+
+    [INFO FLW-0990] after the second slew repair: 0 pins over their slew limit
+
+and the figures above stayed as they were (65,810 cells, WNS -0.4 ps, root
++114.1 ps). That stage took 36 min 55 s on 4 threads, 23 min of it in pin
+access beside run 22's sign-off.
+
 What was not run: detailed routing and sign-off of run 23. The next clean
 build carries the change.

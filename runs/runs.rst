@@ -196,6 +196,17 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 17,489 (50%)
      - 66,262
      - not counted
+   * - 22 clean sign-off build, tree on M4 to M6
+     - 460be32
+     - GDS, sign-off (FAIL: slack, electrical)
+     - -13.3 (sign-off, SS)
+     - -48.9
+     - +3.8 (sign-off, FF)
+     - 0
+     - 0
+     - 8,899.6 cells (sign-off)
+     - 65,908
+     - 14.9%
    * - 23 root reserve less the uncertainty
      - 1e1ce58 (work in hand)
      - global route

@@ -67,7 +67,7 @@ the time. It runs:
 | target | what it does |
 |---|---|
 | `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage to GDS; each stage is redone only when the content of its inputs changes |
-| `eco` | threshold swaps on the routed block, which need no new wires; beside the path to GDS until a sign-off run has checked it (run 12) |
+| `eco` | threshold swaps on the routed block for setup and slew, chosen with extracted parasitics; they need no new wires. On the way to GDS since record 22, where two swaps took run 22's block from -13.3 ps of setup and 30 pins over the slew limit to +1.5 ps and none; no build has yet been signed off with it |
 | `check-clock`, `test-check-clock` | clock tree targets on the routed tree, timed with sign-off's SS SPEF of that database (the placement estimate is printed beside them), and the check failing on an SRAM clock pin taken off the tree and on a missing SPEF |
 | `test-floorplan` | the floorplan stopping on a synthesis that misses 46% utilization at the frozen outline |
 | `test-check-m7` | the layout check failing on a signal wire planted on a reserved M7 track of a routed database |
