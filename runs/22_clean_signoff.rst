@@ -67,8 +67,9 @@ routing faults, DRC                  0, 0                0, 0
 All 30 slew misses are loads of one net, an enable of the grant queue that
 a BUFx5 (``place7537``) drives into 91 gates. Global route's parasitics
 read 347 ps at those pins in the database that the stage wrote, which held
-85 pins over the limit. The stage repairs slew before it repairs timing,
-and the timing repair works on the paths through that net. The same slew
+85 pins over the limit. The stage repairs slew before it repairs timing and
+hold; which of the later steps raised the net's slew was not traced. The
+same slew
 repair run again on that database split the net with two buffers and left
 no pin over the limit, and its worst setup slack went from -4.5 to -0.8 ps.
 The flow now repeats the slew repair at the end of global route

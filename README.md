@@ -12,7 +12,7 @@ clock, power grid and closure scripts.
 
 ![Routed block](runs/final.png)
 
-The routed block (run 18, `make picture STAGE=final`). The ten SRAMs are
+The routed block (run 22, `make picture STAGE=final`). The ten SRAMs are
 dark grey. Flip-flops, which keep their unit's name through flat synthesis,
 are coloured by unit: the selection tree blue, the rescan green, the bank
 sequencer orange, the tag update purple, the weight store red, the intake
@@ -75,41 +75,44 @@ the time. It runs:
 | `views`, `check-lef`, `test-check-lef` | hand-off views of a revision into `build/views/REVISION` (GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, standalone SDC), and the abstract's check of the reserved M7 tracks with its failing form |
 | `eco-rtl`, `eco-bench`, `eco-gates` | the B0 patch applied to a copy, its bench, and its gate count per change |
 | `eco-b0`, `eco-b0-synth`, `eco-b0-timing`, `eco-xor`, `eco-design` and the `test-` forms | the B0 metal-only ECO on the routed A0 database, its resynthesized netlist, its timing, the layer XOR against A0 and its sign-off design file (see eco/README.rst) |
-| `signoff` | the block rebuilt to GDS, its views, `signoff run` in every mode and corner, every own check, then the B0 ECO and its checks; 4 h 0 min to GDS from a clean checkout on 8 threads (run 18), outside CI |
+| `signoff` | the block rebuilt to GDS, its views, `signoff run` in every mode and corner, every own check, then the B0 ECO and its checks; 4 h 3 min to GDS from a clean checkout on 8 threads (run 22), outside CI |
 | `picture` | the layout picture of a stage's database (`STAGE=place` or `final`) |
 
 ## Targets and measured results
 
-Run 18 is `make signoff` from a clean checkout of f74df9d; its figures come
-from `signoff run --record` on that layout unless the row says otherwise.
-The present commit's flow differs from f74df9d in the clock layers and the
-root select (records 19 to 21), and its layout has not been routed.
+Run 22 is `make signoff` from a clean checkout, built on 460be32's flow;
+its sign-off figures come from the build's own `signoff run`, which a
+recorded run on the same layout repeated. Run 22 is not signed off: it
+misses setup by 13.3 ps and the slew limit on one net (see below). Run 18
+(f74df9d) is the last layout that gave SIGNOFF PASS. The present commit's
+flow differs from 460be32 in the root's reserve limit, a second slew repair
+after global route and the threshold-swap stage on the way to GDS (records
+22 and 23), and has not been routed.
 
 | target | measured | run, commit |
 |---|---|---|
-| sustained grants, at least 141 per us | 141.72 per us | sign-off run 18 (f74df9d) |
-| all tag flows in one bank | 121.85 per us | sign-off run 18 |
-| mutants, at least 26/30 and 14/20 | 30/30 and 20/20 | sign-off run 18 |
-| coverage, at least 90% | 100% of lines, 100% of branches | sign-off run 18 |
-| placed WNS at SS no worse than -59 ps | -16.9 ps (root select rewritten) | run 20, placement (c3139cb) |
-| setup and hold in both modes, SS/TT/FF, extracted | setup +5.2 ps, hold +6.4 ps (SRAM paths are estimates) | run 18 (f74df9d) |
-| root node slack at least 100 ps | **86.3 ps, missed**, routed with sign-off's SS SPEF (`flow/report_place.tcl`); 102.9 ps at global route with the rewritten select | run 18; run 21 (7d28373, c3139cb) |
-| clock insertion at most 550 ps | 405.0 ps at the latest flop | run 18, `make check-clock` with sign-off's SS SPEF |
-| clock skew at most 100 ps | **113.0 ps, missed** (68.1 ps estimated from placement); 80.0 ps at global route with the tree on M4 to M6 | run 18; run 21 |
-| SRAM clocks within 60 ps of the flop mean | **70.8 ps, missed**, tag bank 3; 43.4 ps at global route with the fix | run 18; run 21 |
-| global route without overflow | 0 overflow | runs 18 and 21 |
-| routing without DRC marker | 0 markers after 7 passes | run 18 |
-| static IR drop at most 2% | VDD 1.5051%, VSS 1.3281% | run 18 |
-| slew at most 0.32 ns | worst 0.3198 ns at SS | run 18 |
-| power | 71.1 mW at TT (SRAMs from typical-only views) | run 18 |
-| cells, ceiling 100,000 (estimate 50,000) | 66,042 routed | run 18 |
-| SLVT share at most 35% | 15.0% routed | run 18 |
-| utilisation 46% at the floorplan | 45.9% | run 18; the floorplan stops beyond 46 ± 1% |
-| die area at most 36,600 um2 | 36,551.7 um2, frozen | run 18; fixed in the floorplan since e1b8a7b |
-| hold cells (aim under 2,000) | 1,596 | run 18 (8,309 in run 13) |
-| scan chains of at most 420 flops | 18 chains, longest 409; all shift in simulation | run 18, `make scan-sim` |
-| spare cells 2 to 3%, a group within 20 um | 2.28% of routed cell area, 17.0 um | run 18, `make check-layout` |
-| B0 changes at most 30 spare cells each | 11 (tie-break) and 20 (flag) on a grafted block | run 20, `make eco-b0` |
+| sustained grants, at least 141 per us | 141.72 per us | sign-off run 22 (460be32) |
+| all tag flows in one bank | 121.85 per us | sign-off run 22 |
+| mutants, at least 26/30 and 14/20 | 30/30 and 20/20 | sign-off run 22 |
+| coverage, at least 90% | 100% of lines, 100% of branches | sign-off run 22 |
+| placed WNS at SS no worse than -59 ps | -8.4 ps | run 23, placement (1e1ce58) |
+| setup and hold in both modes, SS/TT/FF, extracted | **setup -13.3 ps, missed** (6 endpoints, func SS); hold +3.8 ps (FF); the swap stage took setup to +1.5 ps on the same block with its own extraction; run 18 passed with +5.2 and +6.4 ps | run 22; run 18 (f74df9d) |
+| root node slack at least 100 ps | **83.5 ps, missed**, routed with sign-off's SS SPEF (`flow/report_place.tcl`); 114.1 ps at global route with the reserve limit fixed | run 22; run 23 (1e1ce58) |
+| clock insertion at most 550 ps | 361.9 ps at the latest flop | run 22, `make check-clock` with sign-off's SS SPEF |
+| clock skew at most 100 ps | 69.0 ps (113.0 ps in run 18, before the tree moved to M4 to M6) | run 22, `make check-clock` |
+| SRAM clocks within 60 ps of the flop mean | 36.9 ps, tag bank 4 | run 22, `make check-clock` |
+| global route without overflow | 0 overflow | runs 22 and 23 |
+| routing without DRC marker | 0 markers after 8 passes; DRC clean | run 22 |
+| static IR drop at most 2% | VDD 1.5313%, VSS 1.4084% | run 22 |
+| slew at most 0.32 ns | **0.3329 ns, missed** at SS, 30 loads of one net; none over after the second slew repair (global route database) or the swap stage (routed block) | run 22 |
+| power | 70.97 mW at TT (SRAMs from typical-only views) | run 22 |
+| cells, ceiling 100,000 (estimate 50,000) | 65,908 routed | run 22 |
+| SLVT share at most 35% | 14.9% routed | run 22, `flow/report_place.tcl` |
+| utilisation 46% at the floorplan | 45.9% | run 22; the floorplan stops beyond 46 ± 1% |
+| die area at most 36,600 um2 | 36,551.7 um2, frozen | run 22; fixed in the floorplan since e1b8a7b |
+| hold cells (aim under 2,000) | 1,397 put in by the tree stage and global route | run 22 (8,309 in run 13) |
+| scan chains of at most 420 flops | 18 chains; all shift in simulation | run 22, `make scan-sim` |
+| B0 changes at most 30 spare cells each | 11 (tie-break) and 20 (flag), 0 routing faults after the ECO | run 22's A0, `make eco-b0` |
 
 ## Closed and open
 
@@ -120,38 +123,31 @@ each shown to fail on a bad input. The RTL is frozen at e000bd7 (see the
 specification), and the outline with it.
 
 `make signoff` from a clean checkout of f74df9d (run 18) built the block to
-GDS with the hold repair at its causes (1,596 hold cells against run 13's
-8,309), and `signoff run signoff/wfq_slice.toml --record` on that layout
-gave SIGNOFF PASS (27 checks passed) and wrote `runs/signoff.csv`. Every
-own check of the routed block passed except `make check-clock`. The build's
-own sign-off run passed the record check only because the recorded run,
-beside it in the same clone, had rewritten the file first, so it is not a
-direct pass. The signed-off A0 is run 18's layout, with its clock targets
-missed.
+GDS with the hold repair at its causes, and `signoff run --record` on that
+layout gave SIGNOFF PASS and wrote `runs/signoff.csv`; that layout missed
+two clock targets. Run 22, a clean build of 460be32 with the tree on M4 to
+M6, met every clock target on its routed tree (skew 69.0 ps, SRAM clocks
+36.9 ps, insertion 361.9 ps) and every own check, and its sign-off passed
+26 checks, the record check against run 18's file among them. It failed two.
 
 Open and weak points:
 
-- Run 18's routed tree misses two clock targets of the specification: skew
-  113.0 ps against 100, and tag bank 3's clock 70.8 ps from the flop mean
-  against 60. Two tree nets were routed round the tag banks (record 19).
-  The tree now routes on M4 to M6, which gave 80.0 and 43.4 ps at global
-  route (run 21), but it has not been routed in detail.
-- The present commit also rebuilds the root's half select from
-  `take_half0` in the floorplan and holds `key_equal` to 640 ps, so that B0's
-  tie-break is one gate (record 20). Neither change has been routed, so the
-  present commit's layout is not signed off, and its record figures are
-  unknown. In run 21 the clock root's long input wire lost its two repair
-  buffers, which put about 100 ps on every flop's insertion delay (499.8 ps
-  at the latest flop at global route, inside 550); the cause is not found.
-- A direct SIGNOFF PASS from one clean `make signoff` needs a layout whose
-  figures lie within 2% of the committed `runs/signoff.csv`.
-- B0 has passed both equivalence checks with the single gate, but only on a
-  grafted copy of run 13's block (record 20). No B0 of a present A0 exists,
-  and B0 is not signed off. Its views and A0's are built by `make views` and
-  not committed.
-- Run 18's worst hold is 6.4 ps at FF, on a scan input, and its worst slew
-  is 0.3198 ns against 0.32.
-- Paths that touch the SRAMs are timed from typical-only views, and their
-  power comes from the views and the budget.
-- The ECO stage for A0 repairs only by threshold swaps and is beside the
-  path to GDS (run 12).
+- Run 22 misses setup by 13.3 ps (a path between two leaves clocked 70 ps
+  apart) and the slew limit at 30 loads of one grant-queue enable (0.3329 ns
+  at SS). Global route's own database already held 85 pins over the limit
+  after the stage's slew repair (which later step raised them was not
+  traced); the flow now repairs slew once more at the end of global route. The threshold-swap stage, now on the way to GDS, mended
+  both on run 22's block with two swaps (record 22). No build has been
+  signed off with these changes.
+- The root keeps 83.5 ps on run 22's routed block, against 100. The flow's
+  limit took no clock uncertainty; fixed in 1e1ce58, which gave 114.1 ps at
+  global route (run 23), not yet routed.
+- A direct SIGNOFF PASS from one clean `make signoff` of the closing commit
+  is still to come. Run 22's figures lay within 2% of `runs/signoff.csv`,
+  which stays run 18's until a layout is signed off.
+- B0 on run 22's A0: the single gate took 11 spares and the flag 20, and the
+  ECO routed with 0 faults. B0's sign-off on that block had not finished
+  when this was written (record 22); its views and A0's are built by `make
+  views` and not committed.
+- Hold at FF is +3.8 ps in run 22, and the SRAM paths are timed from
+  typical-only views; their power comes from the views and the budget.
