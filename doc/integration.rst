@@ -11,19 +11,22 @@ its descriptor bus over it on every third M7 track.
 Two revisions ship. B0 is a metal-only respin of A0 with two changes, made
 from spare cells. A0 was signed off at run 13 (commit b1f1673, RTL
 e000bd7), and again at run 18 (commit f74df9d), whose layout
-``runs/signoff.csv`` now records; run 18's routed tree misses the clock
-skew and SRAM clock targets (README, record 18). Unless a line says
-otherwise, the figures here are still from run 13's routed block, and the
-timing model figures are from ``make views`` run on that block. They are
-renewed from the layout that closes the clock targets.
+``runs/signoff.csv`` records. Run 18's routed tree misses the clock skew
+and SRAM clock targets. Run 22 (460be32) meets every clock target on its
+routed tree, but its sign-off misses setup by 13.3 ps and the slew limit on
+one net (README, record 22), so no layout of the present flow is signed off
+yet. Unless a line says otherwise, the figures here are still from run 13's
+routed block, and the timing model figures are from ``make views`` run on
+that block. They are renewed from the layout that is signed off last.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of a routed revision into
 ``build/views/REVISION/``. The abstract and the timing models of each
-revision are also kept in the repository under ``views/REVISION/``, and the
-sign-off run checks that they equal the ones just built.
+revision are to be kept in the repository under ``views/REVISION/``, with
+sign-off checking that they equal the ones just built, once a layout of
+the present flow is signed off; none is committed yet.
 
 =============================  ===================================================  ==========
 file                           contents                                             size (A0)
