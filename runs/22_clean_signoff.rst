@@ -119,12 +119,41 @@ Against run 18 the skew fell from 113.0 to 69.0 ps and the SRAM clock
 offset from 70.8 to 36.9 ps, with the tree on M4 to M6; the latest flop is
 43 ps earlier, with the port's net buffered.
 
+B0 on this A0
+-------------
+
+The build's B0 part ran the single-gate ECO on run 22's routed block (20
+min 31 s with the final report, GDS and B0's synthesis). It is the first B0
+on an A0 of the present flow:
+
+::
+
+    [INFO FLW-1021] tie_turn: 11 spare cells bound
+    [INFO FLW-1020] zero_length: u_tie_low.g_tie\[0\].u_tie left with its output open
+    [INFO FLW-1021] zero_length: 20 spare cells bound
+    [INFO FLW-1022] 55 nets changed, 25 of them had wires
+    [INFO FLW-1025] 64120 nets held, 67 without wires left to the router
+    [INFO FLW-1023] 0 routing violations after the ECO
+    PASS tie_turn: 11 spare cells, budget 30
+    PASS zero_length: 20 spare cells, budget 30
+
+The tie-break's spares lie within 2.3 um of the place the ECO built them
+around (127.0, 48.7 um), and they
+drive 80.7 um of wire in all, 55.9 um of it the turn flop's scan output. The
+flag's 20 spares drive 213.0 um. ``flow/report_place.tcl`` with the B0
+flow's own SPEF gives B0 -10.6 ps through the root and -12.7 ps of worst
+setup, where A0 had +83.5 and -13.3 ps read the same way. The root path of
+B0 starts at ``key_equal``, which arrives 638.6 ps after its clock edge (its
+flow limit was 640 ps), and the two tie gates add 54 ps before the rebuilt
+bypass term and tag bank 7's address. The flow limits of 1e1ce58 start both
+``key_equal`` and ``take_half0`` 35 ps earlier.
+
 What was not run or is open
 ---------------------------
 
 ``runs/signoff.csv`` stays run 18's, since run 22 is not signed off; the
-recorded run's file was not committed. The B0 part of the build was still
-running when this record was written (see the closing lines below). The
-views were built and not committed. Run 23's flow (the root limit, the
+recorded run's file was not committed. B0's views, XOR and sign-off were
+still running when this record was written. A0's views were built and not
+committed. Run 23's flow (the root limit, the
 second slew repair and the swap stage on the way to GDS) has not been
 routed.
