@@ -138,9 +138,8 @@ on an A0 of the present flow:
     PASS zero_length: 20 spare cells, budget 30
 
 The tie-break's spares lie within 2.3 um of the place the ECO built them
-around (127.0, 48.7 um), and they
-drive 80.7 um of wire in all, 55.9 um of it the turn flop's scan output. The
-flag's 20 spares drive 213.0 um. ``flow/report_place.tcl`` with the B0
+around (127.0, 48.7 um), and they drive 80.7 um of wire in all, 55.9 um of
+it the turn flop's scan output. The flag's 20 spares drive 213.0 um. ``flow/report_place.tcl`` with the B0
 flow's own SPEF gives B0 -10.6 ps through the root and -12.7 ps of worst
 setup, where A0 had +83.5 and -13.3 ps read the same way. The root path of
 B0 starts at ``key_equal``, which arrives 638.6 ps after its clock edge (its
