@@ -147,12 +147,22 @@ flow limit was 640 ps), and the two tie gates add 54 ps before the rebuilt
 bypass term and tag bank 7's address. The flow limits of 1e1ce58 start both
 ``key_equal`` and ``take_half0`` 35 ps earlier.
 
+``make eco-xor`` of B0's GDS against A0's (``scripts/gds_xor.py``, run by
+hand from a second checkout of 460be32 beside the build) found no
+difference on any of the 17 layers below M1 and no cell whose contents
+differ. From M1 up, the XOR polygons were:
+
+::
+
+    layer  M1  V1   M2   V2   M3   V3   M4   V4  M5  V5  M6  V6 to M9
+    count  81  309  493  748  428  230  143  71  46  23  11  0
+
 What was not run or is open
 ---------------------------
 
 ``runs/signoff.csv`` stays run 18's, since run 22 is not signed off; the
-recorded run's file was not committed. B0's views, XOR and sign-off were
-still running when this record was written. A0's views were built and not
+recorded run's file was not committed. B0's views and sign-off were still
+running when this record was written. A0's views were built and not
 committed. Run 23's flow (the root limit, the
 second slew repair and the swap stage on the way to GDS) has not been
 routed.
