@@ -41,9 +41,9 @@ counts as signed off.
 ## Test command
 
 `.ci/run` calls `make ci` (scripts/ci.sh). It passed 7 of 7 steps in
-19 min 10 s from a clean clone of 1e1ce58 with an empty HOME, while a
-sign-off build routed beside it on 8 threads (19 min 12 s at 16daf35 with
-the CI change alone). The flow's per-stage metric reports are left out in
+18 min 8 s from a clean clone of a36514d with an empty HOME, beside a
+sign-off run, and in 19 min 10 s at 1e1ce58 while a sign-off build routed
+beside it on 8 threads. The flow's per-stage metric reports are left out in
 CI: they had cost the floorplan 1 min 34 s and global placement 46 s, and
 the placed block is the same with and without them (every cell's place and
 every connection compared, 16daf35). Before that, CI took 21 min 7 s at
@@ -113,6 +113,7 @@ after global route and the threshold-swap stage on the way to GDS (records
 | hold cells (aim under 2,000) | 1,397 put in by the tree stage and global route | run 22 (8,309 in run 13) |
 | scan chains of at most 420 flops | 18 chains; all shift in simulation | run 22, `make scan-sim` |
 | B0 changes at most 30 spare cells each | 11 (tie-break) and 20 (flag), 0 routing faults after the ECO | run 22's A0, `make eco-b0` |
+| B0 layers below M1 equal to A0's | no difference on 17 layers (`make eco-xor`) | run 22's A0 and B0 |
 
 ## Closed and open
 
@@ -145,9 +146,11 @@ Open and weak points:
 - A direct SIGNOFF PASS from one clean `make signoff` of the closing commit
   is still to come. Run 22's figures lay within 2% of `runs/signoff.csv`,
   which stays run 18's until a layout is signed off.
-- B0 on run 22's A0: the single gate took 11 spares and the flag 20, and the
-  ECO routed with 0 faults. B0's sign-off on that block had not finished
-  when this was written (record 22); its views and A0's are built by `make
-  views` and not committed.
+- B0 on run 22's A0: the single gate took 11 spares and the flag 20, the
+  ECO routed with 0 faults, and the XOR against A0 is clean below M1. B0's
+  sign-off on that block passed equiv and frozen and failed electrical (A0's
+  slew net); its root path reads -10.6 ps with B0's own SPEF, and the rest
+  of its sign-off had not finished when this was written (record 22). Its
+  views and A0's are built by `make views` and not committed.
 - Hold at FF is +3.8 ps in run 22, and the SRAM paths are timed from
   typical-only views; their power comes from the views and the budget.
