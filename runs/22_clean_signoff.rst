@@ -147,6 +147,13 @@ flow limit was 640 ps), and the two tie gates add 54 ps before the rebuilt
 bypass term and tag bank 7's address. The flow limits of 1e1ce58 start both
 ``key_equal`` and ``take_half0`` 35 ps earlier.
 
+``signoff run signoff/wfq_slice_b0.toml``, started by hand on the same B0
+from a second checkout of 460be32 while the build made B0's views, had
+passed 21 checks when this record was written (frozen 6 of 6, equiv 6 of 6,
+rtl, gatesim, lvs, power, ir among them). Electrical failed on A0's slew net
+(0.3333 ns at SS), and slack read -12.7 ps at func SS, open on its pending
+row. Routing, DRC and record had not finished.
+
 ``make eco-xor`` of B0's GDS against A0's (``scripts/gds_xor.py``, run by
 hand from a second checkout of 460be32 beside the build) found no
 difference on any of the 17 layers below M1 and no cell whose contents

@@ -148,9 +148,11 @@ Open and weak points:
   which stays run 18's until a layout is signed off.
 - B0 on run 22's A0: the single gate took 11 spares and the flag 20, the
   ECO routed with 0 faults, and the XOR against A0 is clean below M1. B0's
-  sign-off on that block passed equiv and frozen and failed electrical (A0's
-  slew net); its root path reads -10.6 ps with B0's own SPEF, and the rest
-  of its sign-off had not finished when this was written (record 22). Its
+  sign-off on that block passed 21 checks (frozen, equiv, rtl, gatesim, lvs,
+  ir among them) and failed electrical (A0's slew net); setup read -12.7 ps,
+  open on its pending row, and routing, DRC and record had not finished
+  when this was written (record 22). Its root path reads -10.6 ps with B0's
+  own SPEF. Its
   views and A0's are built by `make views` and not committed.
 - Hold at FF is +3.8 ps in run 22, and the SRAM paths are timed from
   typical-only views; their power comes from the views and the budget.
