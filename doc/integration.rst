@@ -9,42 +9,38 @@ timing model for each corner and its supply straps on M8 and M9, and routes
 its descriptor bus over it on every third M7 track.
 
 Two revisions ship. B0 is a metal-only respin of A0 with two changes, made
-from spare cells. A0 was signed off at run 13 (commit b1f1673, RTL
-e000bd7), and again at run 18 (commit f74df9d), whose layout
-``runs/signoff.csv`` records. Run 18's routed tree misses the clock skew
-and SRAM clock targets. Run 22 (460be32) meets every clock target on its
-routed tree, but its sign-off misses setup by 13.3 ps and the slew limit on
-one net (README, record 22), so no layout of the present flow is signed off
-yet. Unless a line says otherwise, the figures here are still from run 13's
-routed block, and the timing model figures are from ``make views`` run on
-that block. They are renewed from the layout that is signed off last.
+from spare cells. A0 is signed off at run 24: ``make signoff`` from a clean
+checkout of 7b68600 (RTL e000bd7) gave SIGNOFF PASS, and its layout is the
+one that ``runs/signoff.csv`` records (record 24). Unless a line says
+otherwise, the figures here are from run 24's routed block and from ``make
+views`` run on it inside that build.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of a routed revision into
-``build/views/REVISION/``. The abstract and the timing models of each
-revision are to be kept in the repository under ``views/REVISION/``, with
-sign-off checking that they equal the ones just built, once a layout of
-the present flow is signed off; none is committed yet.
+``build/views/REVISION/``. The abstract and the timing models of A0 are
+kept in the repository under ``views/a0/``, and sign-off checks that they
+equal the ones just built (``[[rebuilt]]`` in ``signoff/wfq_slice.toml``).
+The rest is built, not committed.
 
 =============================  ===================================================  ==========
 file                           contents                                             size (A0)
 =============================  ===================================================  ==========
-``wfq_slice.gds``              the layout, as the flow streamed it                  95.6 MB
+``wfq_slice.gds``              the layout, as the flow streamed it                  93.6 MB
 ``wfq_slice.lef``              abstract: pins, supply straps, obstructions          100 kB
 ``wfq_slice_SS.lib``,          timing model in functional mode at SS (0.63 V,       199 kB each
 ``_TT.lib``, ``_FF.lib``       100 C), TT and FF
-``wfq_slice.v``                gate netlist, with the scan chains                   8.5 MB
-``wfq_slice_SS.spef``,         parasitics of the routed block                       110 MB each
+``wfq_slice.v``                gate netlist, with the scan chains                   8.0 MB
+``wfq_slice_SS.spef``,         parasitics of the routed block                       109 MB each
 ``_TT.spef``, ``_FF.spef``
 ``wfq_slice_MODE_CORNER.sdc``  standalone constraints for ``func`` and ``shift``    3 kB each
                                at each corner
 =============================  ===================================================  ==========
 
 The kit has one set of extraction rules, so the three parasitics files are
-the same extraction. They equal the sign-off run's own extraction of run 13
-apart from the date line.
+the same extraction. They equal the recorded sign-off run's own extraction
+of run 24 apart from the date line (compared with diff).
 
 Ports and budgets
 -----------------
@@ -91,23 +87,25 @@ the clock at the ``clk`` pin, one file for each corner. An input's maximum
 delay there is its budget plus the late arrival at that register, its
 minimum is the early arrival, and an output's delays are its budget less the
 same arrivals. For example, at SS in ``func`` the events' 470 ps becomes
-797.66 ps and an output's 590 ps becomes 262.34 ps. In ``func`` at SS and
-FF and in ``shift`` at SS, the worst setup and hold slack of every port came
-out within 0.006 ps of those under the committed constraints.
+802.30 ps and an output's 590 ps becomes 257.70 ps. On run 13's block, in
+``func`` at SS and FF and in ``shift`` at SS, the worst setup and hold
+slack of every port came out within 0.006 ps of those under the committed
+constraints; that comparison was not repeated on run 24's.
 
 =====  ======  ==================  =================
 mode   corner  early arrival (ps)  late arrival (ps)
 =====  ======  ==================  =================
-func   SS      284.09              327.66
-func   TT      214.04              249.42
-func   FF      176.04              205.02
-shift  SS      288.97              333.74
-shift  TT      219.73              253.68
-shift  FF      181.24              208.95
+func   SS      284.64              332.30
+func   TT      218.45              251.94
+func   FF      180.80              208.00
+shift  SS      293.90              340.60
+shift  TT      225.33              261.02
+shift  FF      187.30              216.32
 =====  ======  ==================  =================
 
 Functional pins are on M4 along the west edge, facing the queue manager, and
-the scan pins are on M5 along the south edge.
+the scan pins are on M5 along the south edge. The table is read from run
+24's abstract.
 
 =========================  ==========================
 ports                      west edge, y (um)
@@ -126,7 +124,7 @@ Clock
 
 ``clk`` is the only clock. In ``func`` it is ``core_clk`` at 1,176 ps, in
 ``shift`` it is ``shift_clk`` at 10 ns, both with 35 ps of setup and 8 ps of
-hold uncertainty. Inside, the clock tree runs on M5 and M6 to 7,328 flops
+hold uncertainty. Inside, the clock tree runs on M4 to M6 to 7,328 flops
 and the ten SRAM clock pins (Wallisite-WFQ specification, section Clocks,
 scan and power).
 
@@ -138,21 +136,21 @@ constraints' 5 fF, as ``make views`` prints them.
 ==========================  ======  ======  ======
 arc (ps)                    SS      TT      FF
 ==========================  ======  ======  ======
-clock insertion, early      217.4   167.3   139.3
-clock insertion, late       331.8   266.5   229.3
-``clk`` to ``gnt_valid``    493.2   363.4   289.6
-``clk`` to ``rpl_valid``    511.0   379.6   304.2
-``evt_valid`` setup         177.4   92.7    46.2
-``evt_valid`` hold          138.1   121.0   112.6
-``rpl_ready`` hold          139.0   114.0   101.5
-``clk`` capacitance (fF)    3.04    3.13    3.28
+clock insertion, early      225.9   175.3   147.0
+clock insertion, late       332.0   264.9   227.2
+``clk`` to ``gnt_valid``    524.5   388.3   308.9
+``clk`` to ``rpl_valid``    521.4   389.5   313.7
+``evt_valid`` setup         181.4   95.6    48.4
+``evt_valid`` hold          125.1   116.1   111.8
+``rpl_ready`` hold          146.0   120.8   108.3
+``clk`` capacitance (fF)    2.36    2.46    2.61
 ==========================  ======  ======  ======
 
 Each model was written in a session with only its own corner loaded, so
 each corner has its own clock-to-output. They were written without a driving
 cell on ``clk``, because the top level drives the pin with its own tree.
-With the constraints' ``BUFx2`` on ``clk`` every arc at SS came out 16.5 ps
-later. ``write_timing_model`` leaves out the block's 5% on-chip variation
+On run 13's block, with the constraints' ``BUFx2`` on ``clk``, every arc at
+SS came out 16.5 ps later. ``write_timing_model`` leaves out the block's 5% on-chip variation
 derates (the SS model came out the same with and without them), so the top
 level's own derates apply to the arcs as to a cell's.
 
@@ -179,7 +177,7 @@ first grant                                 ``gnt_valid`` stays low until an eve
                                             accepted and its flow selected
 ==========================================  ===================================================
 
-In the four-state simulation of run 13's final netlist the readies rose 259
+In the four-state simulation of run 24's final netlist the readies rose 259
 cycles after the release of ``rst_n``, and no ready or valid output was
 unknown from the fifth cycle of reset on. Anything inside the block when
 reset arrives is lost, including grants and replies not yet transferred.
@@ -207,7 +205,7 @@ chains       flops each        inverts
 17           391               yes
 ===========  ================  ========
 
-A shift through every chain passed on run 13's final netlist. In ``func``
+A shift through every chain passed on run 24's final netlist. In ``func``
 the scan outputs follow the last flop of each chain and carry nothing of
 use.
 
@@ -231,10 +229,10 @@ every 5.4 um, and a VDD and VSS pair of one-track M7 stripes every 3.84 um on
 tracks that are not reserved. The SRAMs' M4 supply pins are joined from the
 M5 straps.
 
-The block used 70.9 mW at TT on the workload test, about 101 mA at 0.7 V.
-Fed at its M9 straps, its static drop was 1.9274% of the supply on VDD
-(13.5 mV) and 1.2447% on VSS (8.7 mV), against its own limit of 2% on each
-rail. That 2% is the block's share alone. The drop of the top level's grid
+The block used 70.91 mW at TT on the workload test, about 101 mA at 0.7 V.
+Fed at its M9 straps, its static drop was 1.5041% of the supply on VDD
+(10.5 mV, at tag bank 5) and 1.2441% on VSS (8.71 mV, at tag bank 4),
+against its own limit of 2% on each rail. That 2% is the block's share alone. The drop of the top level's grid
 and bumps down to the block's straps adds to it, so the top level must keep
 its own drop to the block within the chip's limit less 2%.
 
@@ -258,9 +256,9 @@ The block must be placed in R0 or MX for these tracks to lie on the usual
 also start at 0.016 um. Mirrored in x (MY or R180), the tracks fall at
 x0 + 217.982 - 0.192 k um, which is off that grid.
 
-Inside the block no wire or via of ours is on these tracks (the layout check
-passed with 159 signal shapes and 112 supply shapes on M7 clear of them).
-``make check-lef`` holds the abstract to the same tracks. On run 13's
+Inside the block no wire or via of ours is on these tracks (the layout
+check of run 24 passed with 138 signal shapes and 112 supply shapes on M7
+clear of them). ``make check-lef`` holds the abstract to the same tracks. On run 24's
 abstract it passed, and the stock abstracts fail it, since
 ``write_abstract_lef`` covers all of M7 with one obstruction with or without
 ``-bloat_occupied_layers``.
@@ -273,15 +271,15 @@ only, which serves every corner with 10% derates instead of 5%. The figures
 that rest on it are estimates:
 
 * setup and hold slack of the paths that start or end at an SRAM, among
-  them the loop's row reads, so that run 13's worst slacks over the block
-  (+14.2 ps setup and +12.8 ps hold) are estimates too,
-* the power of 70.9 mW and the static drop, where the SRAMs count with
+  them the loop's row reads, so that run 24's worst slacks over the block
+  (+7.2 ps setup and +4.5 ps hold) are estimates too,
+* the power of 70.91 mW and the static drop, where the SRAMs count with
   their budgets of 3 mW a tag bank and 5 mW a weight bank,
 * the SRAM clock arrivals of the clock tree check.
 
 The port budgets and the port arcs of the timing models do not rest on
 them. No path runs from an input to an SRAM pin or from an SRAM to an
-output (checked at SS on run 13's block).
+output (checked at SS on run 13's block; not repeated on run 24's).
 
 A0 and B0
 ---------
@@ -316,25 +314,30 @@ Spare cells
 -----------
 
 A0 has 64 spare groups, one beside the root of the selection tree, and no
-point where cells can stand is more than 16.9 um from a group. The spares
-take 203.6 um2, 2.18% of the cell area. Their inputs are tied low by one
-``TIELOx1`` in each group, and the scan flops are on clock leaves and scan
-chains like any other flop.
+point where cells can stand is more than 16.8 um from a group. The 2,193
+spares take 203.2 um2, 2.28% of the cell area (run 24, ``make
+check-layout``). Their inputs are tied low by one ``TIELOx1`` in each
+group, and the scan flops are on clock leaves and scan chains like any
+other flop.
 
-==========  =====  ==================  ===============
-cell        A0     used by B0 (trial)  left after B0
-==========  =====  ==================  ===============
-INVx1       414    7                   407
-BUFx2       414    0                   414
-NAND2x1     414    8                   406
-NOR2x1      414    13                  401
-AO21x1      414    5                   409
-SDFHx1      128    2                   126
-==========  =====  ==================  ===============
+==========  =====  ==========  ===========  ===============
+cell        A0     tie-break   zero-length  left after B0
+==========  =====  ==========  ===========  ===============
+INVx1       413    5           3            405
+BUFx2       413    0           0            413
+NAND2x1     413    1           6            406
+NOR2x1      413    1           9            403
+AO21x1      413    3           1            409
+SDFHx1      128    1           1            126
+all         2,193  11          20           2,162
+==========  =====  ==========  ===========  ===============
 
-The B0 column is the trial on run 13's block (record 17): the tie-break
-took 15 cells from the root group and the flag 20 from groups 3 and 4.
-``make eco-b0`` writes the list of each build to ``build/eco/b0/spares.txt``.
+The columns are B0 built on run 24's A0 (``build/eco/b0/spares.txt``,
+written by ``scripts/spare_list.tcl`` from both databases). The tie-break
+took its 11 cells from the root group, their corners within 1.3 um of the
+place the ECO built it around, and the flag its 20 from groups 3 and 4. Every group keeps a TIELOx1 and at least
+one of each gate; the root group keeps 4 AO21x1, 7 BUFx2, 2 INVx1, 6
+NAND2x1, 6 NOR2x1 and one SDFHx1.
 
 Rebuilding each revision
 ------------------------
@@ -342,10 +345,9 @@ Rebuilding each revision
 ==========  ======================================================  =====================================================
 revision    layout                                                  views
 ==========  ======================================================  =====================================================
-A0          ``make signoff`` from a clean checkout: of b1f1673 for  ``make views``, into ``build/views/a0``
-            the signed-off layout of run 13 (4 h 7 min on 8
-            threads), of a later commit for the flow's newer
-            layout, which is not signed off yet
+A0          ``make signoff`` from a clean checkout of 7b68600 or    ``make views``, into ``build/views/a0``
+            a later commit with the same flow files (run 24: 3 h
+            57 min to GDS on 8 threads)
 B0          ``make eco-b0`` on A0's routed database                 ``make views VIEWS_REVISION=b0 VIEWS_DB=...
                                                                     VIEWS_NETLIST=... VIEWS_GDS=...``, into
                                                                     ``build/views/b0``
@@ -353,8 +355,9 @@ B0          ``make eco-b0`` on A0's routed database                 ``make views
 
 ``make views`` starts no build of the block. It reads the revision's routed
 database, netlist and GDS as they are, and redoes a view only when their
-content or a view script changes. On run 13's block it took about 8 minutes
-with ``make -j2``, and three runs gave the same files. ``make check-lef``
+content or a view script changes. Inside run 24's build it took about 15
+minutes, one view at a time; on run 13's block three runs gave the same
+files. ``make check-lef``
 checks the abstract against the database, and ``make test-check-lef`` shows
 that check failing on an abstract with an obstruction planted on a reserved
 track.

@@ -218,7 +218,18 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 17,455 (50%)
      - 65,810
      - 14.9%
+   * - 24 clean sign-off build of the closing flow
+     - 7b68600
+     - GDS, sign-off (PASS)
+     - +7.2 (sign-off, SS)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0
+     - 8,898.9 cells (sign-off)
+     - 65,810
+     - 14.9%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
-run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 18's
+run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's
 layout), not by hand.

@@ -9,6 +9,17 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# Hand-off views kept in the repository: the abstract and the timing models
+# that make views writes for revision A0, which must equal the
+# ones just built from the layout
+[[rebuilt]]
+committed = "views/a0/wfq_slice.lef"
+built = "build/views/a0/wfq_slice.lef"
+
+[[rebuilt]]
+committed = "views/a0/wfq_slice_*.lib"
+built = "build/views/a0/wfq_slice_*.lib"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["model/fakeram_256x64.v"]

@@ -1,0 +1,152 @@
+Clean sign-off build of the closing flow: SIGNOFF PASS
+=====================================================
+
+Run 24 is ``make signoff THREADS=8`` in a fresh clone of 7b68600 with an
+empty HOME. Its flow is 460be32's (run 22) with the three later changes:
+the root's reserve limits less the clock uncertainty (1e1ce58, record 23),
+the second slew repair at the end of global route and the threshold-swap
+stage on the way to GDS (429a7b7, record 22). Later commits change the
+record, the views and the documents only. A second checkout of 7b68600
+whose ``build/`` was run 24's ran ``signoff run signoff/wfq_slice.toml
+--record`` on the same layout while the build went on; ``runs/signoff.csv``
+is that run's file.
+
+Flow
+----
+
+===========================  ==========================================
+stage                        time (8 threads, from the dates of the
+                             stage databases), peak memory
+===========================  ==========================================
+synthesis                    5 min 25 s
+floorplan                    3 min 40 s
+placement                    16 min 55 s
+clock tree                   8 min 1 s
+global route                 18 min 17 s
+detailed route and fill      2 h 50 min (the router 10,094 s), 25.7 GB
+swap stage                   5 min 1 s
+final report and GDS         10 min 11 s
+to GDS                       3 h 57 min (14,225 s)
+===========================  ==========================================
+
+Detailed routing left 20,874, 2,506 and 1,534 faults after its first
+three passes, 4 after the later ones and 0 at the end. The tree stage's
+hold repair found 1,400 endpoints and put in 1,389 cells, 1,388 of them
+HB delay cells; the database after global route holds 1,510 hold cells
+(global route's repair reports 83; the other 38 were not traced). Run 22
+had 1,318 and 1,397.
+
+The second slew repair at the end of global route found nothing to do:
+
+::
+
+    [INFO FLW-0990] after the second slew repair: 0 pins over their slew limit
+
+The swap stage read the routed block with its own extraction and made one
+swap:
+
+::
+
+    [INFO FLW-0980] routed: setup WNS -2.7 ps, hold WNS 4.3 ps, 0 slew and 0 capacitance violations
+    [INFO FLW-0984] 0 drivers of slew violations swapped to SLVT
+    [INFO FLW-0987] 1 cells swapped to another threshold flavor
+    [INFO FLW-0980] after the swaps: setup WNS 5.7 ps, hold WNS 4.3 ps, 0 slew and 0 capacitance violations
+    [INFO FLW-0989] 1 threshold swaps made on the routed block
+
+Sign-off
+--------
+
+The build's own ``signoff run`` read run 18's ``runs/signoff.csv`` and
+passed every check, the record among them:
+
+::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS wfq_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The recorded run on the same layout gave the same figures and wrote the new
+file:
+
+::
+
+    SIGNOFF PASS wfq_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+===================================  ==================  ===================
+figure                               run 22              run 24
+===================================  ==================  ===================
+setup, worst of both modes           -13.3 ps (func SS)  +7.2 ps (func SS)
+hold, worst of both modes            +3.8 ps (FF)        +4.5 ps (FF)
+VDD drop                             1.5313%             1.5041%
+VSS drop                             1.4084%             1.2441%
+worst slew (SS)                      0.3329 ns           0.2877 ns at
+                                                         ``_089183_/A``
+power at TT                          70.97 mW            70.91 mW
+cell area (sign-off figure)          8,899.6 um2         8,898.9 um2
+wire length                          414,239 um          411,743 um
+placed cells                         65,908              65,810
+routing faults, DRC                  0, 0                0, 0
+===================================  ==================  ===================
+
+``runs/24_worst_paths.txt`` has the worst setup path at SS and the worst
+hold paths at FF in both modes, cut from sign-off's own reports, and the
+root's path. The worst setup path runs from the winner's flow register to
+the merge tag (+7.2 ps); the worst hold path is a scan link at FF
+(+4.5 ps).
+
+The flow's script ``flow/report_place.tcl`` read the routed block with the
+recorded run's SS SPEF and gave the same worst setup slack as sign-off
+(+7.2 ps), and the root of cycle 3 139.3 ps of slack, against the target
+of 100 ps (83.5 ps in run 22, 114.1 ps at global route in run 23). The
+root's path runs from ``stage2_key[40]`` through the carry chain of the
+last compare, the rebuilt bypass term and the root's select to tag bank
+7's address.
+
+Own checks
+----------
+
+``make check-layout``, ``test-floorplan``, ``test-check-layout``,
+``test-check-m7``, ``check-lef`` with its failing form, ``scan-sim`` and
+``xcheck`` with their failing forms, the B0 bench and gate budget with
+theirs, ``check-clock`` and ``test-check-clock`` all passed on the routed
+block. Scan shifted through all 18 chains (408 flops in 16, 409 and 391 in
+the others); in the four-state run the readies rose 259 cycles after the
+release of ``rst_n``.
+
+::
+
+    PASS insertion: flops 287.6 to 379.7 ps, mean 331.4 ps over 7328 flops (limit 550)
+    PASS skew: 92.1 ps from u_select.leaf[80].tag[15]$_DFF_P_/CLK to u_bank_seq.g_bank[1].word[44]$_DFFE_PP_/CLK (limit 100)
+    PASS SRAM clocks: 10 SRAM clock pins, farthest from the mean flop arrival g_tag_bank[4].u_tag_bank.u_macro/clk by 53.7 ps (limit 60)
+    estimate skew: 81.6 ps from u_select.leaf[80].tag[15]$_DFF_P_/CLK to u_select.stage1_key[157]$_DFF_P_/CLK (placement parasitics)
+
+The clock targets pass with less margin than in run 22 (skew 69.0 ps, SRAM
+clocks 36.9 ps there). The tree is built by the same scripts; what moved
+it is the placement that the new root limits gave, and it was not traced
+further. Run 23's global route estimate had foretold it (92.4 and 53.6 ps).
+
+Views
+-----
+
+``make views`` inside the build wrote the hand-off views of A0 in about 15
+minutes. The abstract and the three timing models are now committed under
+``views/a0/`` with ``[[rebuilt]]`` entries in ``signoff/wfq_slice.toml``,
+and ``signoff run --only rebuilt`` in the recording checkout found them
+equal to the built ones (4 of 4 items). The arcs as ``make views`` printed
+them:
+
+::
+
+    arc (ps)                            SS        TT        FF
+    clock insertion, early           225.9     175.3     147.0
+    clock insertion, late            332.0     264.9     227.2
+    clk to gnt_valid rise            524.5     388.3     308.9
+    clk to gnt_data[0] fall          436.7     326.7     263.7
+    clk to rpl_valid rise            521.4     389.5     313.7
+    evt_valid setup                  181.4      95.6      48.4
+    evt_valid hold                   125.1     116.1     111.8
+    deq_data[0] setup                -61.5     -72.0     -76.5
+    rpl_ready hold                   146.0     120.8     108.3
+
+The layout picture ``runs/final.png`` is run 24's routed block
+(``flow/write_def.tcl`` and ``scripts/layout_picture.py``, as ``make
+picture STAGE=final`` runs them).
