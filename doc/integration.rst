@@ -19,10 +19,11 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of a routed revision into
-``build/views/REVISION/``. The abstract and the timing models of A0 are
-kept in the repository under ``views/a0/``, and sign-off checks that they
-equal the ones just built (``[[rebuilt]]`` in ``signoff/wfq_slice.toml``).
-The rest is built, not committed.
+``build/views/REVISION/``. The abstract and the timing models of each
+revision are kept in the repository under ``views/a0/`` and ``views/b0/``,
+and sign-off checks that they equal the ones just built (``[[rebuilt]]``
+in ``signoff/wfq_slice.toml`` and ``signoff/wfq_slice_b0.toml``). The rest
+is built, not committed.
 
 =============================  ===================================================  ==========
 file                           contents                                             size (A0)
@@ -303,12 +304,15 @@ added flops                 none                                      the turn a
 ==========================  ========================================  =================================================
 
 The turn and the flag reset like every other register, so in the first
-cycle after reset B0's ports behave as A0's. B0 was built on run 13's block
-(record 17), where its netlist passed both equivalence checks but the
-tie-break missed setup at the root by 179 ps. The A0 flow now keeps the
-root's half select as one net and times ``key_equal`` (record 20), and B0
-waits for an A0 routed by that flow. It is not signed off and its views
-are not committed.
+cycle after reset B0's ports behave as A0's. B0 is built on run 24's
+routed A0 (record 24). Its setup and hold slack at sign-off equal A0's
+(+7.2 and +4.5 ps), the root keeps 64.6 ps with the tie-break in its path
+(139.3 ps in A0), and its sign-off passed every check but DRC, which found
+one M3 corner-to-corner marker on a wire that the ECO rerouted near the
+root. That marker is open, so B0 is not signed off yet. Its abstract and
+timing models are committed under ``views/b0/``; the timing models' arcs
+equal A0's within 3.6 ps (the largest difference is ``clk`` to
+``rpl_valid``; its cause was not traced).
 
 Spare cells
 -----------

@@ -150,3 +150,69 @@ them:
 The layout picture ``runs/final.png`` is run 24's routed block
 (``flow/write_def.tcl`` and ``scripts/layout_picture.py``, as ``make
 picture STAGE=final`` runs them).
+
+B0 on this A0
+-------------
+
+B0 was built on run 24's routed A0 in a second checkout of 7b68600 whose
+``build/`` held copies of run 24's final database, GDS, netlists and SPEF:
+``make eco-b0 eco-b0-synth eco-design THREADS=4`` (about 20 minutes),
+then ``make views`` for B0, ``signoff run signoff/wfq_slice_b0.toml
+--record``, the XOR, the spare checks, scan shift and the four-state run
+side by side. The build's own B0 part ran the same steps later in run
+24's own folder. The ECO's own lines:
+
+::
+
+    [INFO FLW-1021] tie_turn: 11 spare cells bound
+    [INFO FLW-1020] zero_length: u_tie_low.g_tie\[0\].u_tie left with its output open
+    [INFO FLW-1021] zero_length: 20 spare cells bound
+    [INFO FLW-1022] 55 nets changed, 25 of them had wires
+    [INFO FLW-1025] 64136 nets held, 67 without wires left to the router
+    [INFO FLW-1023] 0 routing violations after the ECO
+    PASS tie_turn: 11 spare cells, budget 30
+    PASS zero_length: 20 spare cells, budget 30
+
+The tie-break's 11 spares come from the root group, the turn flop
+``spare_root_sdfh_2`` among them, with 18.3 um of wire driven in all; the
+flag's 20 come from groups 3 and 4, with 193.3 um. The layer XOR of B0's
+GDS against A0's (``make eco-xor``) found no difference on the 17 layers
+below M1; M1 to M6 and V1 to V5 differ (443 polygons on M2, 424 on M3),
+and nothing from V6 up. Its failing forms (a moved cell, an added Active
+shape, a cut file), the spare count's (32 cells for the flag) and the
+spare list's (a moved spare) all failed as they must.
+
+``eco-b0-timing`` read both blocks at SS with the flow's own extraction
+of each (``flow/report_place.tcl``):
+
+::
+
+    A0: Clock core_clk: WNS 7.2 ps, TNS 0.0 ps, 0 failing setup endpoints, worst hold 30.8 ps
+    A0: Through u_select/u_root (12 cells and nets): worst slack 139.3 ps
+    B0: Clock core_clk: WNS 7.2 ps, TNS 0.0 ps, 0 failing setup endpoints, worst hold 30.8 ps
+    B0: Through u_select/u_root (12 cells and nets): worst slack 64.6 ps
+
+The tie-break takes 74.7 ps of the root's reserve; on run 22's A0, before
+the root limits took the clock uncertainty, it had left -10.6 ps.
+
+B0's sign-off on this layout (``--record``) passed slack (setup +7.2 ps at
+func SS, hold +4.5 ps at FF, the same worst paths as A0's), electrical,
+frozen (6 of 6: base layers, placement, clock tree, pins, outline,
+ports), equiv and rtl against the resynthesized B0 netlist and the B0
+RTL, gatesim, lvs, ir and power among others. The slack check failed only
+on the pending row ``wfq_slice_b0:slack``, which nothing failed under any
+more; the row is removed.
+
+The drc check failed on one marker:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 1749 s
+            fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (127.94, 68.11) in wfq_slice; stock blocks have none
+
+A KLayout XOR of the two GDS files in a 3 um box round the marker gives
+seven M3 polygons where they differ, one of them at the marker
+(127.944 to 127.962, 68.045 to 68.104 um), so the fault is the ECO's
+route near the root. The router reported no violation after the ECO; it
+does not check this rule. The net is not yet rerouted, and the item is
+a pending row with this figure.

@@ -16,6 +16,17 @@ synth = "$eco/b0/synth.v"
 odb = "$eco/b0/final.odb"
 gds = "$eco/b0/final.gds"
 
+# Hand-off views kept in the repository: the abstract and the timing models
+# that make views writes for revision B0, which must equal the ones just
+# built from the layout
+[[rebuilt]]
+committed = "views/b0/wfq_slice.lef"
+built = "build/views/b0/wfq_slice.lef"
+
+[[rebuilt]]
+committed = "views/b0/wfq_slice_*.lib"
+built = "build/views/b0/wfq_slice_*.lib"
+
 # Everything below M1, the placement and the clock tree stay A0's. The
 # spare cells that B0 takes are placed in A0 already, and its two flops
 # are spare scan flops that sit on the clock tree there, so nothing is

@@ -111,7 +111,8 @@ row names another.
 | hold cells (aim under 2,000) | 1,389 put in by the tree stage, 1,510 in the routed block | run 24 (8,309 in run 13) |
 | scan chains of at most 420 flops | 18 chains, longest 409; all shift in simulation | run 24, `make scan-sim` |
 | B0 changes at most 30 spare cells each | 11 (tie-break) and 20 (flag), 0 routing faults after the ECO | B0 on run 24's A0, `make eco-b0` |
-| B0 layers below M1 equal to A0's | no difference on 17 layers (`make eco-xor`) | run 22's A0 and B0 |
+| B0 layers below M1 equal to A0's | no difference on 17 layers (`make eco-xor`) | B0 on run 24's A0 |
+| B0 setup and hold, extracted | setup +7.2 ps (func SS), hold +4.5 ps (FF); root 64.6 ps with the tie-break (flow extraction) | B0 on run 24's A0, sign-off and `make eco-b0-timing` |
 
 ## Closed and open
 
@@ -145,3 +146,11 @@ Open and weak points:
   thin for chip integration.
 - The SRAM paths are timed from typical-only views; their power comes from
   the views and the budget.
+- B0, built on run 24's A0 (record 24): 11 and 20 spares, 0 routing
+  faults, the XOR clean below M1, and its sign-off passed slack, frozen,
+  equiv, rtl, gatesim, lvs, ir and electrical. DRC fails on one M3
+  corner-to-corner marker where the ECO rerouted a wire near the root; it
+  is a pending row, not yet rerouted. The B0 views are committed under
+  `views/b0/` with `[[rebuilt]]` entries. `runs/signoff.csv` has no B0 rows
+  yet, so B0's record check has nothing to compare, and there is no
+  release.
