@@ -307,9 +307,9 @@ The turn and the flag reset like every other register, so in the first
 cycle after reset B0's ports behave as A0's. B0 is built on run 24's
 routed A0 (record 24). Its setup and hold slack at sign-off equal A0's
 (+7.2 and +4.5 ps), the root keeps 64.6 ps with the tie-break in its path
-(139.3 ps in A0), and its sign-off passed every check but DRC, which found
-one M3 corner-to-corner marker on a wire that the ECO rerouted near the
-root. That marker is open, so B0 is not signed off yet. Its abstract and
+(139.3 ps in A0), and its sign-off passed every check but routing and DRC,
+which found 8 corner-spacing faults and one M3 corner-to-corner marker on
+wires that the ECO routed. Those are open, so B0 is not signed off yet. Its abstract and
 timing models are committed under ``views/b0/``; the timing models' arcs
 equal A0's within 3.6 ps (the largest difference is ``clk`` to
 ``rpl_valid``; its cause was not traced).

@@ -203,16 +203,26 @@ RTL, gatesim, lvs, ir and power among others. The slack check failed only
 on the pending row ``wfq_slice_b0:slack``, which nothing failed under any
 more; the row is removed.
 
-The drc check failed on one marker:
+Two layout checks failed, both on wires that the ECO routed:
 
 ::
 
+    FAIL  routing      5 of 7 items passed, 2246 s
+            fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: net109 and net8991 at 2.580 97.137 um
+            fail rules/Corner_Spacing/M3: 7 in .../routing/violations.txt: _002649_ and net105 at 14.643 95.995 um, _006666_ and spare_root_tie at 127.071 49.278 um, _007187_ and net107 at 4.239 90.888 um and 4 more
     FAIL  drc          3 of 4 items passed, 1749 s
             fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (127.94, 68.11) in wfq_slice; stock blocks have none
+    SIGNOFF FAIL wfq_slice_b0 (not signed off): 25 passed; failed: routing, drc, slack; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-A KLayout XOR of the two GDS files in a 3 um box round the marker gives
-seven M3 polygons where they differ, one of them at the marker
-(127.944 to 127.962, 68.045 to 68.104 um), so the fault is the ECO's
-route near the root. The router reported no violation after the ECO; it
-does not check this rule. The net is not yet rerouted, and the item is
-a pending row with this figure.
+net105, net107 and net109 are A0 nets that the flag now loads, and
+``spare_root_tie`` is the root group's tie net. A KLayout XOR of the two
+GDS files in a 3 um box round the DRC marker gives seven M3 polygons where
+they differ, one of them at the marker (127.944 to 127.962, 68.045 to
+68.104 um). The ECO's detailed route reported no violation. The cause was
+not traced and the nets are not yet rerouted; both items are pending rows
+with these figures.
+
+The recorded run wrote B0's figures into ``runs/signoff.csv`` (setup
++7.192 ps, hold +4.498 ps, 70.90 mW, 412,257 um of wire, 64,817 cells in
+B0's synthesis). They are the figures of this layout, which is not signed
+off; a rerouted B0 is expected to stay within the record check's 2%.

@@ -18,3 +18,22 @@ wfq_slice,setup_slack_ns,0.0072
 wfq_slice,synth_cells,62346
 wfq_slice,timed_endpoints,31270
 wfq_slice,wire_length_um,411743
+wfq_slice_b0,bench_cycles,18000
+wfq_slice_b0,bench_grants_per_us,141.72
+wfq_slice_b0,bench_one_bank_grants_per_us,121.85
+wfq_slice_b0,bench_reply_stall_grants_per_us,141.72
+wfq_slice_b0,bench_steady_end_ns,25238.1
+wfq_slice_b0,bench_steady_start_ns,4070.1
+wfq_slice_b0,cell_area_um2,8898.89
+wfq_slice_b0,core_area_um2,34904.3
+wfq_slice_b0,die_area_um2,36551.7
+wfq_slice_b0,excepted_endpoints,4
+wfq_slice_b0,exceptions,6
+wfq_slice_b0,hold_slack_ns,0.004498
+wfq_slice_b0,max_delays_ns,1.176
+wfq_slice_b0,period_ns,1.176
+wfq_slice_b0,power_mw,70.9035
+wfq_slice_b0,setup_slack_ns,0.007192
+wfq_slice_b0,synth_cells,64817
+wfq_slice_b0,timed_endpoints,31274
+wfq_slice_b0,wire_length_um,412257

@@ -43,7 +43,10 @@ counts as signed off.
 `.ci/run` calls `make ci` (scripts/ci.sh). It passed 7 of 7 steps in
 18 min 8 s from a clean clone of a36514d with an empty HOME, beside a
 sign-off run, and in 19 min 10 s at 1e1ce58 while a sign-off build routed
-beside it on 8 threads. The flow's per-stage metric reports are left out in
+beside it on 8 threads. At 7acf6b4 it passed 7 of 7 in 29 min 23 s, but
+beside B0's sign-off run, B0's views, its own checks and a second B0
+build, which held most of the cores; it was not timed again on an idle
+machine. The flow's per-stage metric reports are left out in
 CI: they had cost the floorplan 1 min 34 s and global placement 46 s, and
 the placed block is the same with and without them (every cell's place and
 every connection compared, 16daf35). Before that, CI took 21 min 7 s at
@@ -110,7 +113,8 @@ row names another.
 | die area at most 36,600 um2 | 36,551.7 um2, frozen | run 24; fixed in the floorplan since e1b8a7b |
 | hold cells (aim under 2,000) | 1,389 put in by the tree stage, 1,510 in the routed block | run 24 (8,309 in run 13) |
 | scan chains of at most 420 flops | 18 chains, longest 409; all shift in simulation | run 24, `make scan-sim` |
-| B0 changes at most 30 spare cells each | 11 (tie-break) and 20 (flag), 0 routing faults after the ECO | B0 on run 24's A0, `make eco-b0` |
+| B0 changes at most 30 spare cells each | 11 (tie-break) and 20 (flag) | B0 on run 24's A0, `make eco-b0` |
+| B0 routing and DRC | **8 corner-spacing faults and 1 DRC marker, missed**, all on ECO-routed wires (the ECO's router reported 0) | B0 on run 24's A0, sign-off |
 | B0 layers below M1 equal to A0's | no difference on 17 layers (`make eco-xor`) | B0 on run 24's A0 |
 | B0 setup and hold, extracted | setup +7.2 ps (func SS), hold +4.5 ps (FF); root 64.6 ps with the tie-break (flow extraction) | B0 on run 24's A0, sign-off and `make eco-b0-timing` |
 
@@ -146,11 +150,11 @@ Open and weak points:
   thin for chip integration.
 - The SRAM paths are timed from typical-only views; their power comes from
   the views and the budget.
-- B0, built on run 24's A0 (record 24): 11 and 20 spares, 0 routing
-  faults, the XOR clean below M1, and its sign-off passed slack, frozen,
-  equiv, rtl, gatesim, lvs, ir and electrical. DRC fails on one M3
-  corner-to-corner marker where the ECO rerouted a wire near the root; it
-  is a pending row, not yet rerouted. The B0 views are committed under
-  `views/b0/` with `[[rebuilt]]` entries. `runs/signoff.csv` has no B0 rows
-  yet, so B0's record check has nothing to compare, and there is no
-  release.
+- B0, built on run 24's A0 (record 24): 11 and 20 spares, the XOR clean
+  below M1, and its sign-off passed slack, frozen, equiv, rtl, gatesim,
+  lvs, ir and electrical among 25 checks. Routing (8 corner-spacing faults
+  on M2 and M3) and DRC (one M3 corner-to-corner marker) fail on wires
+  that the ECO routed, though the ECO's router reported none; both are
+  pending rows, not yet rerouted. The B0 views are committed under
+  `views/b0/` with `[[rebuilt]]` entries, and `runs/signoff.csv` holds
+  B0's recorded figures of that layout. There is no release yet.
