@@ -111,9 +111,31 @@ its wire detached and its shapes, patches included, standing in as special
 wiring. A plain ``detailed_route`` on the edited block walked every worker of
 the die and had taken 12 GB without reaching 10% of its first pass, so it was
 stopped. The held nets get their own wires back afterwards, and their global
-route guides are not kept. The final report, netlist and GDS come from the
-flow's ``do-6_report`` and ``do-gds`` in a flow variant of its own, ``b0``,
-with ``constraints/wfq_slice_func.sdc``.
+route guides are not kept.
+
+The router does not check corner spacing between its own wires and the held
+special wiring. On run 24's A0 it reported 0 violations, and sign-off's
+routing check then found 8 corner-spacing faults (1 on M2, 7 on M3), each
+between a changed net and a held one, and its DRC deck one M3.S.6 marker at
+the same place as one of them. So the routing goes in rounds
+(``b0_route.tcl``), each followed by the router's own checker
+(``b0_check.tcl``) on the 30 um tiles that the changed nets cross, with every
+net back as normal wiring. A round after the first routes again only the
+changed nets of the faults found, with a routing obstruction over each fault
+found so far (its box and 0.072 um around it, on its layer, removed before
+the database is written). The rounds stop when the checker finds no fault on
+a changed net, or stop the ECO with an error after four rounds. Each round
+and each check is a session of its own: within one session the router keeps
+its first view of the block, so the checker found none of the 8 faults there,
+and a second ``detailed_route`` stopped with DRT-0053.
+
+Routing the held neighbour of each fault again as well was tried first, on
+run 24's A0: the second round then had 11 faults, on the new paths of long
+A0 nets, so only the changed nets move.
+
+The final report, netlist and GDS come from the flow's ``do-6_report`` and
+``do-gds`` in a flow variant of its own, ``b0``, with
+``constraints/wfq_slice_func.sdc``.
 
 ``scripts/spare_count.tcl`` counts the spare cells that each change uses on
 the B0 database, a used spare being one whose pins have left their tie-off,
@@ -137,7 +159,11 @@ file                           contents
 ``gate_budget.py``             compares the counts of A0 and B0 per change
 ``spare_map.tcl``              Yosys script that maps one change onto the
                                spares' masters
-``b0.tcl``                     the ECO session: binding, rewiring and routing
+``b0.tcl``                     the ECO session: binding, rewiring, global
+                               routing and the routing rounds
+``b0_route.tcl``               one detailed routing round, in its own session
+``b0_check.tcl``               the router's checker and the antenna check on
+                               a round's database, in its own session
 ``eco.mk``                     the targets below
 =============================  =============================================
 

@@ -551,124 +551,190 @@ global_route -end_incremental
 # works on the changed nets alone and cannot move or delete a held wire. A
 # plain detailed_route walks and checks every net of the die, which took
 # more than 12 GB here without reaching 10% of its first pass.
+#
+# The router does not check corner spacing between its own wires and held
+# special wiring: on run 24's A0 it reported 0 violations where the routing
+# check of sign-off found 8 corner-spacing faults, each between a changed
+# net and a held one. So each round ends with the router's own checker on
+# the tiles that the routed nets cross, with every net back as normal
+# wiring. The next round routes the changed nets of each fault again, with
+# a routing obstruction over each fault found so far (the fault's box and
+# eco_block_margin um around it, on its layer), while the rest is held; the
+# obstructions are removed before the round's database is written. Routing
+# a fault's held neighbour again as well was tried first: on run 24's A0 the
+# second round then had 11 faults, on the new paths of long A0 nets. The
+# rounds stop when the check is clean, or with an error after
+# eco_route_rounds rounds. The checked tiles are eco_check_tile um square,
+# read with a margin of eco_check_margin um; a fault counts when its centre
+# lies in a tile and one of its nets is a changed net, since a fault at the
+# edge of a checked area can be the checker's own.
+#
+# Each round and each check runs in a session of its own (eco/b0_route.tcl,
+# eco/b0_check.tcl): within one session the router keeps its first view of
+# the block, so the checker saw the held nets as special wiring and found
+# none of the faults, and a second detailed_route stopped with DRT-0053.
+set eco_route_rounds 4
+set eco_check_tile 30
+set eco_check_margin 3
+set eco_block_margin 0.072
 
-# Wire patches are read back from a DEF of the block, since the wire
-# decoder does not give them to Tcl.
-set def_path $::env(RESULTS_DIR)/6_0_eco_held.def
-write_def $def_path
-set patches [dict create]
-set file [open $def_path]
-set section ""
-while {[gets $file line] >= 0} {
-  if {[regexp {^(NETS|END NETS|SPECIALNETS|END SPECIALNETS)\M} $line -> section]} {
+set results $::env(RESULTS_DIR)
+set guides_path $results/6_0_eco_guides.txt
+set file [open $guides_path w]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  if {$section ne "NETS"} {
-    continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
   }
-  if {[regexp {^\s*- (\S+)} $line -> name]} {
-    set net_name $name
-  } elseif {[string match "* RECT *" $line]} {
-    if {![regexp {(?:NEW|ROUTED) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
-        -> layer x y x1 y1 x2 y2]} {
-      utl::error FLW 1026 "cannot read the patch of $net_name in: $line"
-    }
-    dict lappend patches $net_name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+  if {[llength $guides]} {
+    puts $file [list [$net getName] $guides]
   }
 }
 close $file
-file delete $def_path
+write_db $results/6_0_eco_round_0.odb
 
-# special wiring with a held net's shapes: its path segments, each with
-# half its width beyond its ends unless the wire gives an extension, its
-# vias and its patches
-proc hold {net patches} {
-  set tech [ord::get_db_tech]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  set last {}
-  set rule ""
-  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
-        || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
-      set last {}
-      if {$op == $::odb::dbWireDecoder_PATH} {
-        set rule ""
-      }
-    } elseif {$op == $::odb::dbWireDecoder_RULE} {
-      set rule [$decoder getRule]
-    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
-      set layer [$decoder getLayer]
-      set half [expr {($rule ne "" ? [$rule getWidth] : [$layer getWidth]) / 2}]
-      if {$op == $::odb::dbWireDecoder_POINT} {
-        lassign [$decoder getPoint] x y
-        set extension $half
-      } else {
-        lassign [$decoder getPoint_ext] x y extension
-      }
-      if {[llength $last]} {
-        lassign $last x0 y0 extension0
-        if {$y0 == $y && $x0 != $x} {
-          lassign [expr {$x0 < $x ? [list $x0 $extension0 $x $extension] : [list $x $extension $x0 $extension0]}] left left_extension right right_extension
-          odb::dbSBox_create $swire $layer [expr {$left - $left_extension}] [expr {$y - $half}] \
-            [expr {$right + $right_extension}] [expr {$y + $half}] NONE
-        } elseif {$x0 == $x && $y0 != $y} {
-          lassign [expr {$y0 < $y ? [list $y0 $extension0 $y $extension] : [list $y $extension $y0 $extension0]}] bottom bottom_extension top top_extension
-          odb::dbSBox_create $swire $layer [expr {$x - $half}] [expr {$bottom - $bottom_extension}] \
-            [expr {$x + $half}] [expr {$top + $top_extension}] NONE
-        }
-      }
-      set last [list $x $y $extension]
-    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
-      odb::dbSBox_create $swire [$decoder getTechVia] [lindex $last 0] [lindex $last 1] NONE
-    } elseif {$op == $::odb::dbWireDecoder_VIA} {
-      odb::dbSBox_create $swire [$decoder getVia] [lindex $last 0] [lindex $last 1] NONE
+proc write_names {path names} {
+  set file [open $path w]
+  foreach name $names {
+    puts $file $name
+  }
+  close $file
+}
+
+proc session {name script} {
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set log $::env(LOG_DIR)/$name.log
+  set failed [catch {exec $openroad -exit -no_init -threads $::env(NUM_CORES) $script > $log 2>@1} error]
+  set file [open $log]
+  while {[gets $file line] >= 0} {
+    if {[string match {*FLW-10*} $line] || [string match {*ERROR*} $line] || [string match {Error*} $line]} {
+      puts $line
     }
   }
-  foreach patch $patches {
-    lassign $patch layer x1 y1 x2 y2
-    odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+  close $file
+  if {$failed} {
+    utl::error FLW 1035 "$name failed ($error), see $log"
   }
 }
 
-set held {}
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
-    continue
+# Reads the checker's reports; returns the faults as
+# {type layer x y nets {x1 y1 x2 y2}}, the box in um.
+proc read_faults {stem boxes routed round} {
+  set faults {}
+  set seen [dict create]
+  set index 0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set report $stem.$index.rpt
+    incr index
+    if {![file exists $report]} {
+      utl::error FLW 1027 "the checker wrote no report for box $box"
+    }
+    set file [open $report]
+    set nets {}
+    while {[gets $file line] >= 0} {
+      if {[regexp {^violation type: (.*)$} $line -> type]} {
+        set nets {}
+      } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+        set nets {}
+        foreach source [regexp -all -inline {\S+} $sources] {
+          if {[regexp {^net:(.*)$} $source -> name]} {
+            lappend nets $name
+          }
+        }
+      } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+          -> bx1 by1 bx2 by2 layer]} {
+        set x [expr {round(($bx1 + $bx2) / 2.0 * $::dbu)}]
+        set y [expr {round(($by1 + $by2) / 2.0 * $::dbu)}]
+        set ours 0
+        foreach name $nets {
+          if {[dict exists $routed $name]} {
+            set ours 1
+          }
+        }
+        if {$ours && $x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2 && ![dict exists $seen "$type $layer $x $y"]} {
+          dict set seen "$type $layer $x $y" 1
+          lappend faults [list $type $layer [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $nets \
+            [list $bx1 $by1 $bx2 $by2]]
+        }
+      } elseif {[string trim $line] ne ""} {
+        utl::error FLW 1028 "cannot read the checker's line: $line"
+      }
+    }
+    close $file
   }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-    continue
+  utl::info FLW 1030 "round $round: the checker found [llength $faults] faults on the ECO's nets in $index areas"
+  foreach fault $faults {
+    lassign $fault type layer x y nets box
+    utl::info FLW 1031 "round $round: $type on $layer at ([format %.3f $x], [format %.3f $y]): [join $nets {, }]"
   }
-  hold $net [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}]
-  dict unset patches [$net getName]
-  set wire [$net getWire]
-  $wire detach
-  $net setSpecial
-  $net clearGuides
-  lappend held [list $net $wire]
-}
-if {[dict size $patches]} {
-  utl::error FLW 1024 "patches of [join [lrange [dict keys $patches] 0 4] {, }] found no held net"
-}
-utl::info FLW 1025 "[llength $held] nets held, $unrouted without wires left to the router"
-
-# The access points that A0 stored are kept, since the router finds none
-# for the pins of held nets.
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -no_pin_access \
-  -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-utl::info FLW 1023 "[drt::detailed_route_num_drvs] routing violations after the ECO"
-
-foreach entry $held {
-  lassign $entry net wire
-  $net destroySWires
-  $net clearSpecial
-  $wire attach $net
+  return $faults
 }
 
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+set routing $touched
+set blocks {}
+set ::env(ECO_GUIDES) $guides_path
+set ::env(ECO_CHECK_TILE) $eco_check_tile
+set ::env(ECO_CHECK_MARGIN) $eco_check_margin
+for {set round 1} {1} {incr round} {
+  set stem $results/6_0_eco_round_$round
+  write_names $stem.routing [dict keys $routing]
+  write_names $stem.routed [dict keys $touched]
+  write_names $stem.blocks $blocks
+  set ::env(ECO_ROUND) $round
+  set ::env(ECO_ROUTE_IN) 6_0_eco_round_[expr {$round - 1}].odb
+  set ::env(ECO_ROUTE_OUT) 6_0_eco_round_$round.odb
+  set ::env(ECO_ROUTING) $stem.routing
+  set ::env(ECO_ROUTED) $stem.routed
+  set ::env(ECO_BLOCKS) $stem.blocks
+  set ::env(ECO_ROUTE_BOXES) $stem.boxes
+  session 6_0_eco_route_$round [file dirname [info script]]/b0_route.tcl
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  set boxes {}
+  set file [open $stem.boxes]
+  while {[gets $file line] >= 0} {
+    lappend boxes $line
+  }
+  close $file
+  set ::env(ECO_CHECK_DB) $stem.odb
+  set ::env(ECO_CHECK_BOXES) $stem.boxes
+  set ::env(ECO_CHECK_REPORT) $::env(REPORTS_DIR)/6_0_eco_check_$round
+  foreach old [glob -nocomplain $::env(ECO_CHECK_REPORT).*] {
+    file delete $old
+  }
+  session 6_0_eco_check_$round [file dirname [info script]]/b0_check.tcl
+  set faults [read_faults $::env(ECO_CHECK_REPORT) $boxes $touched $round]
+  if {![llength $faults]} {
+    break
+  }
+  if {$round >= $eco_route_rounds} {
+    utl::error FLW 1032 "[llength $faults] faults left after $round routing rounds"
+  }
+  set routing [dict create]
+  foreach fault $faults {
+    lassign $fault type layer x y nets box
+    foreach name $nets {
+      if {[dict exists $touched $name]} {
+        dict set routing $name 1
+      }
+    }
+    lassign $box x1 y1 x2 y2
+    lappend blocks [list $layer {*}[lmap value [list [expr {$x1 - $eco_block_margin}] [expr {$y1 - $eco_block_margin}] \
+      [expr {$x2 + $eco_block_margin}] [expr {$y2 + $eco_block_margin}]] { expr {round($value * $dbu)} }]]
+  }
+  utl::info FLW 1038 "round [expr {$round + 1}]: [dict size $routing] changed nets to route again, [llength $blocks] obstructions"
+}
+utl::info FLW 1034 "[dict size $touched] changed nets routed in $round rounds, the checker clean on them"
+file copy -force $::env(ECO_CHECK_REPORT).antennas.log $::env(REPORTS_DIR)/6_0_eco_antennas.log
+file copy -force $results/6_0_eco_round_$round.odb $results/6_1_fill.odb
+for {set i 0} {$i <= $round} {incr i} {
+  file delete $results/6_0_eco_round_$i.odb
+}
+file delete $guides_path
+orfs_write_sdc $results/6_1_fill.sdc

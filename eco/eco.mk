@@ -7,7 +7,7 @@ ECO_PATCHES = eco/b0_rtl.patch eco/b0_tb.patch
 ECO_SOURCES = $(sort $(wildcard rtl/*.v tb/*.sv model/*.v constraints/*.sdc)) design.json \
 	signoff/wfq_slice.toml signoff/wfq_slice.limits.toml doc/specification.rst flow/config.mk
 
-.PHONY: eco-rtl eco-bench eco-gates test-eco-gates test-eco-bench eco-b0 eco-b0-synth eco-b0-timing \
+.PHONY: eco-rtl eco-libs eco-bench eco-gates test-eco-gates test-eco-bench eco-b0 eco-b0-synth eco-b0-timing \
 	test-eco-spare-count test-eco-spare-list
 
 # The stamp holds the hashes of the inputs and is rewritten only when they
@@ -138,6 +138,10 @@ ECO_GATE_LIBERTY = $(ECO)/lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib \
 	$(ECO)/lib/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib
 ECO_FLOP_LIBERTY = $(ECO_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
+# the Liberty copies that the gate counts and the spare mapping read, made
+# once ahead of steps that run side by side
+eco-libs: $(ECO_LIBERTY) $(ECO_GATE_LIBERTY)
+
 $(B0)/%.blif: $(ECO_TREE)/patched eco/spare_map.tcl | $(ECO_GATE_LIBERTY)
 	@mkdir -p $(@D)
 	ECO_MODULE=$* ECO_SOURCE="$(B0_SOURCES_$*)" ECO_SPARE_CELLS="$(ECO_SPARE_CELLS)" \
@@ -149,7 +153,7 @@ eco-b0: $(B0)/final.odb $(B0)/spares.txt
 	SPARE_DB=$(B0)/final.odb SPARE_BUDGET=$(ECO_BUDGET) $(OPENROAD) -exit -no_init scripts/spare_count.tcl
 
 $(B0)/b0.inputs: $(B0_MAPPED) FORCE
-	$(call eco_stamp,$(ECO_START) $(B0_MAPPED) eco/b0.tcl constraints/wfq_slice_func.sdc)
+	$(call eco_stamp,$(ECO_START) $(B0_MAPPED) eco/b0.tcl eco/b0_route.tcl eco/b0_check.tcl constraints/wfq_slice_func.sdc)
 
 # The ECO session writes 6_1_fill.odb, the database that the flow's final
 # report reads. Fill cells are A0's, untouched.

@@ -3,54 +3,86 @@
 # command in every mode for both, and the project's own checks of what the
 # command does not measure.
 # Takes hours; runs outside CI.
+#
+# Once A0's GDS is built, A0's sign-off and B0's ECO, views and sign-off run
+# side by side as two step lists ('scripts/signoff.sh a0' and '... b0'),
+# each with its own logs and count. The B0 list does not wait for A0's
+# sign-off, which reads nothing that B0 writes.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff_run
 mkdir -p "$out"
 source scripts/steps.sh
 final=PLACED=build/flow/final.odb
-
-# the block to GDS
-start final make final
-finish
-[ -s build/flow/final.gds ] || { echo "no GDS, nothing to sign off"; summary signoff; exit 1; }
-
-# hand-off views, which sign-off compares with the committed ones
-start views make views
-finish
-
-# the command, beside the own checks of the routed block
-start signoff signoff run signoff/wfq_slice.toml
-start layout make check-layout $final
-start test-floorplan make test-floorplan
-start test-layout make test-check-layout $final
-start test-m7 make test-check-m7 $final
-start lef make check-lef test-check-lef
-start gate-sims make -k scan-sim xcheck test-scan-sim test-xcheck NETLIST_DB=build/flow/final.odb
-start b0 make -k eco-gates eco-bench test-eco-gates test-eco-bench
-finish
-
-# the clock checks read the SPEF of the sign-off run above
-start clock make check-clock
-start test-clock make test-check-clock
-finish
-tail -3 "$out/signoff.log"
-
-# B0: the ECO on the routed A0, its views, the sign-off command and its own
-# checks
 b0=build/eco/b0
-start b0-build make eco-b0 eco-b0-synth eco-design
-finish
-if [ -s $b0/final.gds ]; then
-  start b0-views make views VIEWS_REVISION=b0 VIEWS_DB=$b0/final.odb VIEWS_NETLIST=$b0/final.v VIEWS_GDS=$b0/final.gds
-  finish
-  start b0-signoff signoff run signoff/wfq_slice_b0.toml
-  start b0-xor make eco-xor test-eco-xor
-  start b0-spares make test-eco-spare-count test-eco-spare-list
-  start b0-sims make -k scan-sim xcheck test-scan-sim test-xcheck NETLIST_DB=$b0/final.odb SIM=build/sim_b0
-  start b0-lef make check-lef test-check-lef VIEWS_REVISION=b0 VIEWS_DB=$b0/final.odb
-  finish
-  tail -3 "$out/b0-signoff.log"
-fi
+# The sign-off command runs with the release bars (nothing may be open)
+# unless SIGNOFF_FLAGS says otherwise, e.g. SIGNOFF_FLAGS= for a plain run.
+flags=${SIGNOFF_FLAGS---release}
 
-summary signoff
+case "${1:-all}" in
+all)
+  # the block to GDS
+  start final make final
+  finish
+  [ -s build/flow/final.gds ] || { echo "no GDS, nothing to sign off"; summary signoff; exit 1; }
+  # the patched sources and Liberty copies that both lists read
+  start eco-prep make eco-rtl eco-libs
+  finish
+  start revision-a0 scripts/signoff.sh a0
+  start revision-b0 scripts/signoff.sh b0
+  finish
+  for revision in a0 b0; do
+    echo "== $revision:"
+    sed -n '/^---\|^figures:\|^SIGNOFF\|^signoff/p' "$out/revision-$revision.log"
+  done
+  summary signoff
+  ;;
+
+a0)
+  # hand-off views, which sign-off compares with the committed ones
+  start views make views
+  finish
+
+  # the command, beside the own checks of the routed block
+  start signoff signoff run signoff/wfq_slice.toml $flags
+  start layout make check-layout $final
+  start test-floorplan make test-floorplan
+  start test-layout make test-check-layout $final
+  start test-m7 make test-check-m7 $final
+  start lef make check-lef test-check-lef
+  start gate-sims make -k scan-sim xcheck test-scan-sim test-xcheck NETLIST_DB=build/flow/final.odb
+  finish
+
+  # the clock checks read the SPEF of the sign-off run above
+  start clock make check-clock
+  start test-clock make test-check-clock
+  finish
+  tail -3 "$out/signoff.log"
+  summary a0
+  ;;
+
+b0)
+  # B0: the patched bench and gate counts beside the ECO on the routed A0,
+  # then its views, the sign-off command and its own checks
+  start b0 make -k eco-gates eco-bench test-eco-gates test-eco-bench
+  start b0-build make eco-b0 eco-b0-synth eco-design
+  finish
+  if [ -s $b0/final.gds ]; then
+    start b0-views make views VIEWS_REVISION=b0 VIEWS_DB=$b0/final.odb VIEWS_NETLIST=$b0/final.v VIEWS_GDS=$b0/final.gds
+    finish
+    start b0-signoff signoff run signoff/wfq_slice_b0.toml $flags
+    start b0-xor make eco-xor test-eco-xor
+    start b0-spares make test-eco-spare-count test-eco-spare-list
+    start b0-sims make -k scan-sim xcheck test-scan-sim test-xcheck NETLIST_DB=$b0/final.odb SIM=build/sim_b0
+    start b0-lef make check-lef test-check-lef VIEWS_REVISION=b0 VIEWS_DB=$b0/final.odb
+    finish
+    tail -3 "$out/b0-signoff.log"
+  fi
+  summary b0
+  ;;
+
+*)
+  echo "usage: scripts/signoff.sh [a0|b0]"
+  exit 2
+  ;;
+esac
