@@ -9,11 +9,14 @@ timing model for each corner and its supply straps on M8 and M9, and routes
 its descriptor bus over it on every third M7 track.
 
 Two revisions ship. B0 is a metal-only respin of A0 with two changes, made
-from spare cells. A0 is signed off at run 24: ``make signoff`` from a clean
-checkout of 7b68600 (RTL e000bd7) gave SIGNOFF PASS, and its layout is the
-one that ``runs/signoff.csv`` records (record 24). Unless a line says
-otherwise, the figures here are from run 24's routed block and from ``make
-views`` run on it inside that build.
+from spare cells. Both are signed off in release 1.0 (commit afa1097): run
+26 was ``make signoff`` from a clean checkout of 2469150, which rebuilt A0
+to GDS (RTL e000bd7) and built B0 by the ECO, and run 27 was ``make
+signoff`` of afa1097 on run 26's build; both revisions gave SIGNOFF PASS
+with the release bars there (record 26). A0's layout repeats run 24's in
+every figure that both recorded. Unless a line says otherwise, the figures
+here are from run 24's or run 26's routed block and from ``make views``
+run on it inside those builds.
 
 Hand-off views
 --------------
@@ -304,15 +307,13 @@ added flops                 none                                      the turn a
 ==========================  ========================================  =================================================
 
 The turn and the flag reset like every other register, so in the first
-cycle after reset B0's ports behave as A0's. B0 is built on run 24's
-routed A0 (record 24). Its setup and hold slack at sign-off equal A0's
-(+7.2 and +4.5 ps), the root keeps 64.6 ps with the tie-break in its path
-(139.3 ps in A0), and its sign-off passed every check but routing and DRC,
-which found 8 corner-spacing faults and one M3 corner-to-corner marker on
-wires that the ECO routed. Those are open, so B0 is not signed off yet. Its abstract and
-timing models are committed under ``views/b0/``; the timing models' arcs
-equal A0's within 3.6 ps (the largest difference is ``clk`` to
-``rpl_valid``; its cause was not traced).
+cycle after reset B0's ports behave as A0's. In run 26 B0's setup and hold
+slack at sign-off equal A0's (+7.18 and +4.50 ps), and the root keeps
+64.9 ps with the tie-break in its path (139.3 ps in A0, ``make
+eco-b0-timing``, the flow's extraction). Its abstract is A0's line for
+line but for the revision in its first line (compared with diff). Its timing models are committed under ``views/b0/``; the flag's
+loads lengthen the response nets, so the setup and hold constraints of
+``deq_data[13]`` to ``deq_data[17]`` differ from A0's by a few ps.
 
 Spare cells
 -----------
@@ -336,12 +337,15 @@ SDFHx1      128    1           1            126
 all         2,193  11          20           2,162
 ==========  =====  ==========  ===========  ===============
 
-The columns are B0 built on run 24's A0 (``build/eco/b0/spares.txt``,
-written by ``scripts/spare_list.tcl`` from both databases). The tie-break
+The columns are B0 built on run 26's A0 (``build/eco/b0/spares.txt``,
+written by ``scripts/spare_list.tcl`` from both databases; run 24's B0
+took the same cells). The tie-break
 took its 11 cells from the root group, their corners within 1.3 um of the
-place the ECO built it around, and the flag its 20 from groups 3 and 4. Every group keeps a TIELOx1 and at least
-one of each gate; the root group keeps 4 AO21x1, 7 BUFx2, 2 INVx1, 6
-NAND2x1, 6 NOR2x1 and one SDFHx1.
+place the ECO built it around, and the flag its 20 from groups 3 and 4. Every group keeps a TIELOx1 and
+at least one SDFHx1. Group 4, beside the response pins, keeps no NOR2x1,
+one NAND2x1, 4 INVx1, 6 AO21x1 and 7 BUFx2; the root group keeps 4
+AO21x1, 7 BUFx2, 2 INVx1, 6 NAND2x1, 6 NOR2x1 and one SDFHx1; group 3
+keeps 5 NOR2x1; every other group keeps 6 or 7 of each gate.
 
 Rebuilding each revision
 ------------------------
@@ -349,11 +353,12 @@ Rebuilding each revision
 ==========  ======================================================  =====================================================
 revision    layout                                                  views
 ==========  ======================================================  =====================================================
-A0          ``make signoff`` from a clean checkout of 7b68600 or    ``make views``, into ``build/views/a0``
-            a later commit with the same flow files (run 24: 3 h
-            57 min to GDS on 8 threads)
-B0          ``make eco-b0`` on A0's routed database                 ``make views VIEWS_REVISION=b0 VIEWS_DB=...
-                                                                    VIEWS_NETLIST=... VIEWS_GDS=...``, into
+A0          ``make final``, or ``make signoff`` for both            ``make views``, into ``build/views/a0``
+            revisions, from a clean checkout of afa1097 (run 26,
+            of 2469150 with the same flow files: 3 h 24 min to
+            GDS on 8 threads, 4 h 33 min in all)
+B0          ``make eco-b0`` on A0's routed database (42 min with    ``make views VIEWS_REVISION=b0 VIEWS_DB=...
+            B0's synthesis, run 26)                                 VIEWS_NETLIST=... VIEWS_GDS=...``, into
                                                                     ``build/views/b0``
 ==========  ======================================================  =====================================================
 

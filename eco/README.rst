@@ -250,103 +250,61 @@ change.
 Results
 -------
 
-Single select
-~~~~~~~~~~~~~
+B0 on run 24's A0
+~~~~~~~~~~~~~~~~~
 
-No A0 has been built with the floorplan's rewrite of the root yet. To try
-the single gate, the rewrite was grafted onto a scratch copy of run 13's
-routed block (five cells placed by detailed placement, fill placed again,
-pin access found again), and ``make eco-b0 THREADS=4`` ran on that copy.
-``equiv`` and ``rtl`` were the sign-off command's checks, run alone with
-``files.synth`` from ``make eco-b0-synth``.
+Record 24 gives the first B0 built on an A0 of the closing flow. It
+used run 24's routed block in a second checkout of 7b68600, and a single
+routing pass without the checker. It took 11 spare cells for the tie-break
+and 20 for the flag. The XOR was clean below M1. The root kept 64.6 ps
+against A0's 139.3 ps (``make eco-b0-timing``, the flow's extraction).
+B0's sign-off passed slack, frozen, equiv, rtl, gatesim, lvs, ir and
+electrical, among 25 checks. Routing then failed on 8 corner-spacing faults
+between changed nets and held ones, and DRC on one M3.S.6 marker at the
+same place as one of them.
 
-==========================  ==================================================
-run                         result
-==========================  ==================================================
-``make eco-b0``             11 spare cells for the tie-break (1 SDFHx1,
-                            3 AO21x1, 5 INVx1, 1 NAND2x1, 1 NOR2x1, all in
-                            the root group, 20.6 um of driven wire) and 20
-                            for the flag, 0 routing violations
-``equiv``, ``rtl``          PASS, 6 of 6 items each (73 s and 201 s)
-setup WNS, final report     -82.1 ps, on the path from ``key_equal``
-==========================  ==================================================
+The routing rounds were first run on a copy of run 24's final files, with
+``make eco-b0 THREADS=8`` (43 min 43 s beside other runs). The router's
+checker found the 8 faults that sign-off had found. Round 2 routed 5 nets
+again, with 8 obstructions, and the checker found 1 fault: M2 corner
+spacing between ``spare_root_tie`` and ``eco.tie_turn.1``. Round 3 routed
+2 nets with 9 obstructions. The router reported 1 violation, a short with
+one of its own obstructions, which is removed before the database is
+written. The checker then found 0 faults. That B0 was not signed off.
 
-The graft's ``key_equal`` was never constrained, since run 13's flow did not
-time it. It arrives 686 ps after its clock edge, against the 640 ps that the
-flow now holds it to, and the five grafted cells were not sized by any
-repair. The B0 root slack of an A0 built by the present flow is not known
-yet.
+B0 on run 26's A0
+~~~~~~~~~~~~~~~~~
 
-First form, on run 13's block
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Run 26 is a clean ``make signoff`` of both revisions (record 26). The ECO
+bound the same 11 and 20 spares. Its checker found 8 faults after round 1,
+1 after round 2 and none after round 3. The ECO session took 29 min 20 s
+on 8 threads, of which the three rounds of routing took 3, 4 and 10
+minutes, and each check 2 to 4. B0's sign-off with the release bars passed
+routing, drc, frozen (6 of 6), equiv, rtl, slack (setup +7.18 ps, hold
++4.50 ps), gatesim, lvs, ir and electrical, 29 checks in all. It failed
+only ``rebuilt``, because the committed timing models were run 24's from
+before the rounds. Those models are replaced by run 26's, and run 27
+signed off both revisions with them (record 26). ``make eco-b0-timing``
+gives the root 64.9 ps in B0 and 139.3 ps in A0.
 
+Earlier trials
+~~~~~~~~~~~~~~
 
-The figures of the first form below come from ``make eco-b0`` with ``THREADS=4`` on run 13's
-routed block (b1f1673), with the scripts of this folder on top of 48b8ce7.
-Timing is ``flow/report_place.tcl`` at SS in the functional mode, on the
-extracted parasitics that each final report wrote. ``equiv`` and ``rtl`` are
-the sign-off command's checks, run alone on a copy of the B0 sources with
-``files.synth`` from ``make eco-b0-synth``.
-
-==========================  ==================================================
-run                         result
-==========================  ==================================================
-``make eco-bench``          design and bench PASS, 12 of 12 runs, 141.72
-                            grants/us
-``make eco-gates``          PASS, 8 cells for each change
-``make test-eco-gates``     fails as it must: 76 new cells in the flag
-``make test-eco-bench``     fails as it must, in 6 of 12 runs: ties in
-                            workload, backpressure, same_group, small_weights
-                            and reply_stall, and the flag in event_rules
-``make eco-b0``             15 spare cells for the tie-break and 20 for the
-                            flag, no routing violation
-``equiv``, ``rtl``          PASS, 6 of 6 items each (94 s and 255 s)
-``make test-eco-spare-*``   both fail as they must
-==========================  ==================================================
-
-==================  ==================================  =====================
-change              spares used                         driven wire
-==================  ==================================  =====================
-root tie-break      1 SDFHx1, 4 AO21x1, 4 NOR2x1,       62.7 um, 3 nets of
-                    4 INVx1, 2 NAND2x1, all in the      13 to 16 um to the
-                    root group                          flow muxes
-zero-length flag    1 SDFHx1, 9 NOR2x1, 6 NAND2x1,      215.2 um, 80.4 um of
-                    3 INVx1, 1 AO21x1, in groups 3      it to the reply mux
-                    and 4 beside the response pins
-==================  ==================================  =====================
-
-==================================  ==========  =========================
-figure                              A0          B0
-==================================  ==========  =========================
-root setup slack                    116.0 ps    -179.2 ps
-setup WNS                           14.2 ps     -179.2 ps
-failing setup endpoints             0           51
-worst hold at SS                    33.5 ps     33.6 ps
-ECO session                                     8 min 40 s, 6.1 GB peak
-detailed route within it                        4 min 45 s, 739 um of wire
-final report and GDS                            9 min, 3.3 GB peak
-==================================  ==========  =========================
-
-The detailed router ended at 0 violations after its fourth pass (36, 6, 9,
-0). The flag's own paths have 210 ps of setup slack at SS and 36 ps of hold
-at FF, on the SS parasitics.
-
-The root misses setup by 179 ps. Nothing loads ``key_equal`` in A0, so it is
-not timed there, and it arrives at 1,011 ps, 78 ps after ``take_half0``. The
-three select terms settle at 894 to 1,002 ps with 66 to 100 ps of slack, so
-the bypass term must settle by 1,068 ps, which leaves 57 ps after
-``key_equal`` for the tie gates and a net that drives 11 mux inputs. On the
-worst B0 path that stretch takes 207 ps, because the new tree 0 term also
-feeds the A0 gates that form the bypass term, and each term's spare gate
-drives 11 to 13 mux inputs over 14 to 16 um. The first form, with
-``take_half0`` gated alone, missed by 37.7 ps and was not equivalent.
+On run 13's block, the first form of the tie-break forced all three select
+terms on a tie that half 1 takes. It was equivalent but missed setup by
+179 ps (record 17). The single gate on ``take_half0`` replaced it. It was
+tried on a scratch copy of run 13's block with the floorplan's rewrite of
+the root grafted in (record 17), and ``equiv`` and ``rtl`` passed there,
+6 of 6 items each.
 
 Open
 ----
 
-* No A0 has been routed with the rewrite of the root and the limit on
-  ``key_equal``, so B0's root slack, and B0's sign-off as a whole, wait for
-  that build.
-* Coverage, mutants and gate-level simulation have not been run on B0.
-* The interface and specification documents still give the A0 tie rule and
-  status bits. The rules above are the B0 text for them.
+* In round 3 the router kept one M2 short through all its passes. On the
+  trial copy of run 24's A0 that short was with one of the ECO's own
+  obstructions, which are gone before the checker runs; in run 26 it was
+  not traced again. The checker found no fault there, and sign-off's
+  routing and DRC checks passed.
+* The rounds reroute only the changed nets, so a fault that a changed net
+  could only clear by moving a held A0 net would stop the ECO after four
+  rounds (FLW-1032). That has not happened on run 24's or run 26's A0.

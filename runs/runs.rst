@@ -229,6 +229,28 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 8,898.9 cells (sign-off)
      - 65,810
      - 14.9%
+   * - 26 clean sign-off build of both revisions
+     - 2469150
+     - GDS and B0 ECO, sign-off (A0 PASS; B0 failed rebuilt only)
+     - +7.2 (sign-off, SS; B0 +7.18)
+     - 0
+     - +4.5 (sign-off, FF; B0 +4.50)
+     - 0
+     - 0 (both)
+     - 8,898.9 cells (sign-off)
+     - 65,810
+     - 14.9%
+   * - 27 release sign-off on run 26's build
+     - afa1097
+     - sign-off of both (both PASS, release bars)
+     - +7.2 (sign-off, SS)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0 (both)
+     - 8,898.9 cells (sign-off)
+     - 65,810
+     - 14.9%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's

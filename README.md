@@ -8,7 +8,10 @@ selection loop: 128 leaf registers, a carry-select compare tree and a 32-to-1
 rescan of the winner's group. At 850 MHz that is 141.7 M grants/s. The block
 (`wfq_slice`) is built in ASAP7 at the SS corner with the OpenROAD flow
 scripts, and is handed to chip integration with its constraints, floorplan,
-clock, power grid and closure scripts.
+clock, power grid and closure scripts. Two revisions ship: A0, and B0, a
+metal-only respin with a tie-break at the root and a zero-length flag,
+built from spare cells. Release 1.0 is commit afa1097; both revisions give
+SIGNOFF PASS there with the release bars (runs 26 and 27, below).
 
 ![Routed block](runs/final.png)
 
@@ -40,17 +43,17 @@ counts as signed off.
 
 ## Test command
 
-`.ci/run` calls `make ci` (scripts/ci.sh). It passed 7 of 7 steps in
-18 min 8 s from a clean clone of a36514d with an empty HOME, beside a
-sign-off run, and in 19 min 10 s at 1e1ce58 while a sign-off build routed
-beside it on 8 threads. At 7acf6b4 it passed 7 of 7 in 29 min 23 s, but
-beside B0's sign-off run, B0's views, its own checks and a second B0
-build, which held most of the cores; it was not timed again on an idle
-machine. The flow's per-stage metric reports are left out in
-CI: they had cost the floorplan 1 min 34 s and global placement 46 s, and
-the placed block is the same with and without them (every cell's place and
-every connection compared, 16daf35). Before that, CI took 21 min 7 s at
-b709b20 on an otherwise idle machine, over the 20 minutes that it is given.
+`.ci/run` calls `make ci` (scripts/ci.sh). At 2469150 it passed 7 of 7
+steps in 21 min 59 s from a clean clone with an empty HOME on this machine,
+while run 26's A0 build ran synthesis to the clock tree on 8 threads beside
+it. It had passed in 18 min 8 s at a36514d beside a sign-off run, and in
+19 min 10 s at 1e1ce58 beside a detailed route on 8 threads. The landing
+check's own machine took between 833 s and 1,231 s for the last landings.
+The flow's per-stage metric reports are left out in CI: they had cost the
+floorplan 1 min 34 s and global placement 46 s, and the placed block is the
+same with and without them (every cell's place and every connection
+compared, 16daf35). Before that, CI took 21 min 7 s at b709b20 on an
+otherwise idle machine, over the 20 minutes that it is given.
 Synthesis (about 5 min) and global placement (about 7 min 30 s) are most of
 the time. It runs:
 
@@ -78,83 +81,116 @@ the time. It runs:
 | `views`, `check-lef`, `test-check-lef` | hand-off views of a revision into `build/views/REVISION` (GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, standalone SDC), and the abstract's check of the reserved M7 tracks with its failing form |
 | `eco-rtl`, `eco-bench`, `eco-gates` | the B0 patch applied to a copy, its bench, and its gate count per change |
 | `eco-b0`, `eco-b0-synth`, `eco-b0-timing`, `eco-xor`, `eco-design` and the `test-` forms | the B0 metal-only ECO on the routed A0 database, its resynthesized netlist, its timing, the layer XOR against A0 and its sign-off design file (see eco/README.rst) |
-| `signoff` | the block rebuilt to GDS, its views, `signoff run` in every mode and corner, every own check, then the B0 ECO and its checks; 3 h 57 min to GDS from a clean checkout on 8 threads (run 24), outside CI |
+| `signoff` | A0 rebuilt to GDS, then two lists side by side: A0's views, `signoff run --release` in every mode and corner and every own check of the routed block; and the B0 bench and gate counts, the B0 ECO on the routed A0, its views, `signoff run --release` on `signoff/wfq_slice_b0.toml` and B0's own checks (XOR, spares, scan shift, four-state run, abstract). Run 26: 4 h 33 min from a clean checkout on 8 threads (3 h 24 min to GDS), outside CI |
 | `picture` | the layout picture of a stage's database (`STAGE=place` or `final`) |
 
 ## Targets and measured results
 
-Run 24 is `make signoff` from a clean checkout of 7b68600 on 8 threads,
-whose flow files are the present commit's. Its own `signoff run` gave
-SIGNOFF PASS at `wfq_slice` directly, with the record check against the
-earlier file, and a recorded run on the same layout gave SIGNOFF PASS and
-wrote `runs/signoff.csv` (record 24). Figures are from those runs unless a
-row names another.
+Run 26 is `make signoff` on 8 threads from a clean checkout of 2469150,
+with an empty HOME, on a machine that kept nothing of earlier runs. It
+rebuilt A0 to GDS in 3 h 24 min and gave SIGNOFF PASS at `wfq_slice` with
+`--release`. It built B0 by the ECO, whose sign-off failed only on the
+committed B0 timing models, which were older than the rerouted B0.
+afa1097 commits the models that run 26 built. Run 27 is `make signoff` of
+afa1097 in run 26's checkout and build, so A0's layout and the B0 ECO were
+kept, and both sign-off runs and every own check ran again (record 26).
+Figures are from those runs unless a row names another. Run 26's A0
+repeated run 24's (7b68600) in every figure that both recorded.
 
-| target | measured | run, commit |
-|---|---|---|
-| sustained grants, at least 141 per us | 141.72 per us | sign-off run 24 (7b68600) |
-| all tag flows in one bank | 121.85 per us | sign-off run 24 |
-| mutants, at least 26/30 and 14/20 | 30/30 and 20/20 | sign-off run 24 |
-| coverage, at least 90% | 100% of lines, 100% of branches | sign-off run 24 |
-| placed WNS at SS no worse than -59 ps | -8.4 ps | run 23, placement (1e1ce58) |
-| setup and hold in both modes, SS/TT/FF, extracted | setup +7.2 ps (func SS), hold +4.5 ps (FF, a scan link); SRAM paths are estimates | run 24 |
-| root node slack at least 100 ps | 139.3 ps, routed, with sign-off's SS SPEF (`flow/report_place.tcl`) | run 24 |
-| clock insertion at most 550 ps | 379.7 ps at the latest flop | run 24, `make check-clock` with sign-off's SS SPEF |
-| clock skew at most 100 ps | 92.1 ps (69.0 ps in run 22) | run 24, `make check-clock` |
-| SRAM clocks within 60 ps of the flop mean | 53.7 ps, tag bank 4 (36.9 ps in run 22) | run 24, `make check-clock` |
-| global route without overflow | 0 overflow | run 24 |
-| routing without DRC marker | 0 markers; DRC clean | run 24 |
-| static IR drop at most 2% | VDD 1.5041%, VSS 1.2441% | run 24 |
-| slew at most 0.32 ns | 0.2877 ns at SS | run 24 |
-| power | 70.91 mW at TT (SRAMs from typical-only views) | run 24 |
-| cells, ceiling 100,000 (estimate 50,000) | 65,810 routed | run 24 |
-| SLVT share at most 35% | 14.9% routed | run 24, `make check-layout` |
-| utilisation 46% at the floorplan | 45.9% | run 24; the floorplan stops beyond 46 ± 1% |
-| die area at most 36,600 um2 | 36,551.7 um2, frozen | run 24; fixed in the floorplan since e1b8a7b |
-| hold cells (aim under 2,000) | 1,389 put in by the tree stage, 1,510 in the routed block | run 24 (8,309 in run 13) |
-| scan chains of at most 420 flops | 18 chains, longest 409; all shift in simulation | run 24, `make scan-sim` |
-| B0 changes at most 30 spare cells each | 11 (tie-break) and 20 (flag) | B0 on run 24's A0, `make eco-b0` |
-| B0 routing and DRC | **8 corner-spacing faults and 1 DRC marker, missed**, all on ECO-routed wires (the ECO's router reported 0) | B0 on run 24's A0, sign-off |
-| B0 layers below M1 equal to A0's | no difference on 17 layers (`make eco-xor`) | B0 on run 24's A0 |
-| B0 setup and hold, extracted | setup +7.2 ps (func SS), hold +4.5 ps (FF); root 64.6 ps with the tie-break (flow extraction) | B0 on run 24's A0, sign-off and `make eco-b0-timing` |
+| target | A0 | B0 | run |
+|---|---|---|---|
+| sustained grants, at least 141 per us | 141.72 per us | 141.72 per us | sign-off, run 26 |
+| all tag flows in one bank | 121.85 per us | 121.85 per us | sign-off, run 26 |
+| mutants, at least 26/30 and 14/20 | 30/30 and 20/20 | 30/30 and 20/20 | sign-off, runs 24 and 26 |
+| coverage, at least 90% | 100% of lines and branches | 100% of 571 lines and 298 branches | sign-off, runs 24 and 26 |
+| placed WNS at SS no worse than -59 ps | -8.4 ps | (A0's placement) | run 23, placement (1e1ce58) |
+| setup and hold in both modes, SS/TT/FF, extracted | setup +7.2 ps (func SS), hold +4.5 ps (FF, a scan link) | setup +7.18 ps, hold +4.50 ps, the same paths | sign-off, run 26; SRAM paths are estimates |
+| root node slack at least 100 ps (A0; B0 spends it on the tie-break) | 139.3 ps | 64.9 ps | `make eco-b0-timing` on run 26, the flow's extraction |
+| clock insertion at most 550 ps | 379.7 ps at the latest flop | A0's tree | run 26, `make check-clock` with sign-off's SS SPEF |
+| clock skew at most 100 ps | 92.1 ps (69.0 ps in run 22) | A0's tree | run 26, `make check-clock` |
+| SRAM clocks within 60 ps of the flop mean | 53.7 ps, tag bank 4 (36.9 ps in run 22) | A0's tree | run 26, `make check-clock` |
+| global route without overflow | 0 overflow | ECO routed incrementally | run 26 |
+| routing and DRC clean | 0 faults, DRC clean | 0 faults, DRC clean | sign-off, run 26 |
+| static IR drop at most 2% | VDD 1.5041%, VSS 1.2441% | VDD 1.5041%, VSS 1.2441% | sign-off, runs 24 and 26 |
+| slew at most 0.32 ns | 0.2877 ns at SS | 0.2877 ns at SS | sign-off, runs 24 and 26 |
+| power | 70.91 mW at TT (SRAMs from typical-only views) | 70.90 mW | sign-off, run 26 |
+| cells, ceiling 100,000 (estimate 50,000) | 65,810 routed | the same cells | run 26, `make check-layout` |
+| SLVT share at most 35% | 14.9% routed | the same cells | run 26, `make check-layout` |
+| utilisation 46% at the floorplan | 45.9% | | run 26; the floorplan stops beyond 46 ± 1% |
+| die area at most 36,600 um2 | 36,551.7 um2, frozen | the same outline | run 26 |
+| hold cells (aim under 2,000) | 1,389 put in by the tree stage, 1,510 in the routed block | | run 24 (8,309 in run 13) |
+| scan chains of at most 420 flops | 18 chains, longest 409; all shift in simulation | the same chains, all shift | run 26, `make scan-sim` |
+| B0: at most 30 spare cells per change | | 11 (tie-break) and 20 (flag), counted on the B0 database | run 26, `make eco-b0` |
+| B0: layers below M1 equal to A0's | | no difference on 17 layers; M1 to M6 and V1 to V5 differ | run 26, `make eco-xor` |
+| B0: placement, clock tree, base layers, pins, outline, ports frozen | | 6 of 6 | sign-off `frozen`, run 26 |
+
+Spare cells, from `build/eco/b0/spares.txt` (run 26): the tie-break took
+5 INVx1, 3 AO21x1, 1 NAND2x1, 1 NOR2x1 and the spare scan flop
+`spare_root_sdfh_2`, all in the root group, with 18.25 um of wire driven;
+the flag took 9 NOR2x1, 6 NAND2x1, 3 INVx1, 1 AO21x1 and one spare scan
+flop from groups 3 and 4 beside the response pins, with 193.33 um. Left
+after B0: 2,162 of A0's 2,193 (405 INVx1, 413 BUFx2, 406 NAND2x1, 403
+NOR2x1, 409 AO21x1, 126 SDFHx1) and a TIELOx1 in each of the 64 groups.
+Wallisite-WFQ integration, Spare cells, gives them by group.
 
 ## Closed and open
 
 Closed: full-size RTL and reference model, the self-checking bench (12 runs,
 all passing), mutants and coverage, constraints for both modes, the flow to
-GDS, the B0 patch within its gate budget, and the project's own checks,
-each shown to fail on a bad input. The RTL is frozen at e000bd7 (see the
-specification), and the outline with it.
-
-`make signoff` from a clean checkout of 7b68600 (run 24) built A0 to GDS
-and its own `signoff run` gave SIGNOFF PASS at `wfq_slice` (28 checks
-passed), with every own check passing on the routed block: layout, M7
-reservation in the database and the abstract, scan shift through all 18
-chains, the four-state reset run, the clock targets on sign-off's SPEF, and
-the failing form of each. `signoff run --record` on the same layout passed
-too and wrote `runs/signoff.csv`. The A0 abstract and timing models are
-committed under `views/a0/`, and sign-off compares them with the ones that
-`make views` builds (`[[rebuilt]]`).
+GDS, the B0 patch within its gate budget, the B0 ECO from spare cells, the
+hand-off views of both revisions (`make views`) and the integration
+notes (Wallisite-WFQ integration), and
+the project's own checks, each shown to fail on a bad input. The RTL is
+frozen at e000bd7 (see the specification), and the outline with it.
 
 Open and weak points:
 
-- The run that passed is of 7b68600. The present commit adds the record,
-  the committed A0 views with their `[[rebuilt]]` entries and documents,
-  and changes no file that the A0 flow reads; its own clean `make signoff`
-  has not been run.
+- Run 27 reused run 26's A0 layout and B0 ECO, which were built from a
+  clean checkout of 2469150; afa1097 differs from it only in the committed
+  B0 timing models. A fully clean `make signoff` of afa1097 itself, 4 h
+  30 min on 8 threads, has not been run.
 - The clock targets pass with less margin than run 22's: skew 92.1 ps
-  against 100 and the SRAM clocks 53.7 ps against 60 (record 24). What moved
-  the tree was not traced.
-- Hold is +4.5 ps at FF on a scan link. A flat timing of the chip reads a
-  block's inner hold a few ps worse than the block alone, so the margin is
-  thin for chip integration.
+  against 100 and the SRAM clocks 53.7 ps against 60 (records 24 and 26).
+  What moved the tree was not traced.
+- Hold is +4.5 ps at FF on a scan link in both revisions. A flat timing of
+  the chip reads a block's inner hold a few ps worse than the block alone,
+  so the margin is thin for chip integration.
 - The SRAM paths are timed from typical-only views; their power comes from
   the views and the budget.
-- B0, built on run 24's A0 (record 24): 11 and 20 spares, the XOR clean
-  below M1, and its sign-off passed slack, frozen, equiv, rtl, gatesim,
-  lvs, ir and electrical among 25 checks. Routing (8 corner-spacing faults
-  on M2 and M3) and DRC (one M3 corner-to-corner marker) fail on wires
-  that the ECO routed, though the ECO's router reported none; both are
-  pending rows, not yet rerouted. The B0 views are committed under
-  `views/b0/` with `[[rebuilt]]` entries, and `runs/signoff.csv` holds
-  B0's recorded figures of that layout. There is no release yet.
+- The B0 ECO's router does not check corner spacing against the wiring that
+  it holds; the checker rounds catch that (3 rounds in run 26). In round 3
+  the router kept one M2 short through all its passes. On a trial copy of
+  run 24's A0 it was a short with one of the ECO's own obstructions, which
+  are gone before the checker runs; in run 26 it was not traced again. The
+  checker found no fault there, and sign-off's routing and DRC checks
+  passed.
+- The equivalence of both revisions rests on the sign-off command's `equiv`
+  and `rtl` checks. In run 26 B0's passed 6 of 6 items each, every output,
+  register and macro input proved, none by random runs; both compare with
+  `scan_en` at 0 and leave the scan outputs out, which the scan shift
+  simulation covers.
+
+## Release 1.0
+
+Release 1.0 is commit afa1097. In run 27, `make signoff` at that commit
+gave:
+
+```
+== a0:
+SIGNOFF PASS wfq_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+== b0:
+SIGNOFF PASS wfq_slice_b0: 30 passed; not applicable: lock, antenna, levels, faults
+signoff: 4 passed, 0 failed
+```
+
+Both sign-off runs had the release bars (`--release`), and every own
+script passed in both lists, each failing form failing on its bad input:
+A0's layout, floorplan, M7 in the database and the abstract, clock, scan
+shift and four-state runs; B0's bench and gate counts, XOR, spare count and
+list, scan shift and four-state runs, and abstract. `make views` rebuilt
+both revisions' views, and sign-off found them equal to the committed ones
+(`rebuilt`, 4 of 4 each). The run took 36 min 25 s, since A0's layout and
+the B0 ECO were up to date.
+
+signoff/pending is empty. Later commits add this README's text and the
+records, and change no file that a build or a check reads.
