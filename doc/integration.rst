@@ -13,8 +13,12 @@ from spare cells. Both are signed off in release 1.0 (commit afa1097): run
 26 was ``make signoff`` from a clean checkout of 2469150, which rebuilt A0
 to GDS (RTL e000bd7) and built B0 by the ECO, and run 27 was ``make
 signoff`` of afa1097 on run 26's build; both revisions gave SIGNOFF PASS
-with the release bars there (record 26). A0's layout repeats run 24's in
-every figure that both recorded. Unless a line says otherwise, the figures
+with the release bars there (record 26). Run 28 was a fully clean ``make
+signoff`` of 7a37952, which has afa1097's build files; it gave SIGNOFF
+PASS for both revisions with the release bars, GDS of both revisions
+without an XOR difference from run 26's on any layer, and views
+byte-equal to the committed ones (record 28). A0's layout repeats run
+24's in every figure that both recorded. Unless a line says otherwise, the figures
 here are from run 24's or run 26's routed block and from ``make views``
 run on it inside those builds.
 
@@ -354,9 +358,9 @@ Rebuilding each revision
 revision    layout                                                  views
 ==========  ======================================================  =====================================================
 A0          ``make final``, or ``make signoff`` for both            ``make views``, into ``build/views/a0``
-            revisions, from a clean checkout of afa1097 (run 26,
-            of 2469150 with the same flow files: 3 h 24 min to
-            GDS on 8 threads, 4 h 33 min in all)
+            revisions, from a clean checkout of release 1.0
+            (run 28, of 7a37952: 3 h 40 min to GDS on 8 threads,
+            4 h 47 min in all; run 26: 3 h 24 min and 4 h 33 min)
 B0          ``make eco-b0`` on A0's routed database (42 min with    ``make views VIEWS_REVISION=b0 VIEWS_DB=...
             B0's synthesis, run 26)                                 VIEWS_NETLIST=... VIEWS_GDS=...``, into
                                                                     ``build/views/b0``

@@ -287,6 +287,15 @@ before the rounds. Those models are replaced by run 26's, and run 27
 signed off both revisions with them (record 26). ``make eco-b0-timing``
 gives the root 64.9 ps in B0 and 139.3 ps in A0.
 
+Run 28, a fully clean ``make signoff`` of 7a37952 (afa1097's build files),
+repeated the ECO line for line, with the same spares (``spares.txt``
+byte-equal to run 26's) and a B0 GDS whose layer XOR against run 26's
+found no difference on any layer. Both revisions gave SIGNOFF PASS with
+the release bars (record 28). Its round-3 short, read from the router's
+report ``6_0_eco_drc_3.rpt`` in runs 26 and 28, is between
+``spare_root_tie`` and the obstructions over round 2's fault on M2, at
+(128.263, 49.355) to (128.330, 49.357).
+
 Earlier trials
 ~~~~~~~~~~~~~~
 
@@ -300,11 +309,12 @@ the root grafted in (record 17), and ``equiv`` and ``rtl`` passed there,
 Open
 ----
 
-* In round 3 the router kept one M2 short through all its passes. On the
-  trial copy of run 24's A0 that short was with one of the ECO's own
-  obstructions, which are gone before the checker runs; in run 26 it was
-  not traced again. The checker found no fault there, and sign-off's
-  routing and DRC checks passed.
+* In round 3 the router keeps one M2 short through all its passes. In
+  runs 26 and 28 its report puts it between ``spare_root_tie`` and the
+  ECO's own obstructions over round 2's fault; the obstructions are gone
+  before the checker runs, the checker found no fault there, and
+  sign-off's routing and DRC checks passed. The router still spends all
+  its passes of round 3 on it.
 * The rounds reroute only the changed nets, so a fault that a changed net
   could only clear by moving a held A0 net would stop the ECO after four
   rounds (FLW-1032). That has not happened on run 24's or run 26's A0.

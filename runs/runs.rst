@@ -251,6 +251,17 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 8,898.9 cells (sign-off)
      - 65,810
      - 14.9%
+   * - 28 fully clean sign-off build of both revisions
+     - 7a37952 (afa1097's build files)
+     - GDS and B0 ECO, sign-off (both PASS, release bars)
+     - +7.2 (sign-off, SS; B0 +7.18)
+     - 0
+     - +4.5 (sign-off, FF; B0 +4.50)
+     - 0
+     - 0 (both)
+     - 8,898.9 cells (sign-off)
+     - 65,810
+     - 14.9%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's

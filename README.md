@@ -11,7 +11,8 @@ scripts, and is handed to chip integration with its constraints, floorplan,
 clock, power grid and closure scripts. Two revisions ship: A0, and B0, a
 metal-only respin with a tie-break at the root and a zero-length flag,
 built from spare cells. Release 1.0 is commit afa1097; both revisions give
-SIGNOFF PASS there with the release bars (runs 26 and 27, below).
+SIGNOFF PASS there with the release bars, from a fully clean `make
+signoff` (run 28, below).
 
 ![Routed block](runs/final.png)
 
@@ -81,7 +82,7 @@ the time. It runs:
 | `views`, `check-lef`, `test-check-lef` | hand-off views of a revision into `build/views/REVISION` (GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, standalone SDC), and the abstract's check of the reserved M7 tracks with its failing form |
 | `eco-rtl`, `eco-bench`, `eco-gates` | the B0 patch applied to a copy, its bench, and its gate count per change |
 | `eco-b0`, `eco-b0-synth`, `eco-b0-timing`, `eco-xor`, `eco-design` and the `test-` forms | the B0 metal-only ECO on the routed A0 database, its resynthesized netlist, its timing, the layer XOR against A0 and its sign-off design file (see eco/README.rst) |
-| `signoff` | A0 rebuilt to GDS, then two lists side by side: A0's views, `signoff run --release` in every mode and corner and every own check of the routed block; and the B0 bench and gate counts, the B0 ECO on the routed A0, its views, `signoff run --release` on `signoff/wfq_slice_b0.toml` and B0's own checks (XOR, spares, scan shift, four-state run, abstract). Run 26: 4 h 33 min from a clean checkout on 8 threads (3 h 24 min to GDS), outside CI |
+| `signoff` | A0 rebuilt to GDS, then two lists side by side: A0's views, `signoff run --release` in every mode and corner and every own check of the routed block; and the B0 bench and gate counts, the B0 ECO on the routed A0, its views, `signoff run --release` on `signoff/wfq_slice_b0.toml` and B0's own checks (XOR, spares, scan shift, four-state run, abstract). Run 28: 4 h 47 min from a clean checkout on 8 threads (3 h 40 min to GDS), outside CI |
 | `picture` | the layout picture of a stage's database (`STAGE=place` or `final`) |
 
 ## Targets and measured results
@@ -94,8 +95,13 @@ committed B0 timing models, which were older than the rerouted B0.
 afa1097 commits the models that run 26 built. Run 27 is `make signoff` of
 afa1097 in run 26's checkout and build, so A0's layout and the B0 ECO were
 kept, and both sign-off runs and every own check ran again (record 26).
-Figures are from those runs unless a row names another. Run 26's A0
-repeated run 24's (7b68600) in every figure that both recorded.
+Run 28 is `make signoff THREADS=8` of 7a37952, which has afa1097's build
+files, from a fresh clone with an empty HOME and build: both revisions
+gave SIGNOFF PASS with the release bars and every figure below again, and
+its GDS of both revisions show no XOR difference from run 26's on any
+layer (record 28). Figures are from those runs unless a row names another.
+Run 26's A0 repeated run 24's (7b68600) in every figure that both
+recorded.
 
 | target | A0 | B0 | run |
 |---|---|---|---|
@@ -145,10 +151,6 @@ frozen at e000bd7 (see the specification), and the outline with it.
 
 Open and weak points:
 
-- Run 27 reused run 26's A0 layout and B0 ECO, which were built from a
-  clean checkout of 2469150; afa1097 differs from it only in the committed
-  B0 timing models. A fully clean `make signoff` of afa1097 itself, 4 h
-  30 min on 8 threads, has not been run.
 - The clock targets pass with less margin than run 22's: skew 92.1 ps
   against 100 and the SRAM clocks 53.7 ps against 60 (records 24 and 26).
   What moved the tree was not traced.
@@ -158,12 +160,12 @@ Open and weak points:
 - The SRAM paths are timed from typical-only views; their power comes from
   the views and the budget.
 - The B0 ECO's router does not check corner spacing against the wiring that
-  it holds; the checker rounds catch that (3 rounds in run 26). In round 3
-  the router kept one M2 short through all its passes. On a trial copy of
-  run 24's A0 it was a short with one of the ECO's own obstructions, which
-  are gone before the checker runs; in run 26 it was not traced again. The
-  checker found no fault there, and sign-off's routing and DRC checks
-  passed.
+  it holds; the checker rounds catch that (3 rounds in runs 26 and 28). In
+  round 3 the router keeps one M2 short through all its passes; its report
+  in runs 26 and 28 puts it between `spare_root_tie` and the ECO's own
+  obstructions over round 2's fault, which are gone before the checker
+  runs. The checker found no fault there, and sign-off's routing and DRC
+  checks passed.
 - The equivalence of both revisions rests on the sign-off command's `equiv`
   and `rtl` checks. In run 26 B0's passed 6 of 6 items each, every output,
   register and macro input proved, none by random runs; both compare with
@@ -172,8 +174,13 @@ Open and weak points:
 
 ## Release 1.0
 
-Release 1.0 is commit afa1097. In run 27, `make signoff` at that commit
-gave:
+Release 1.0 is commit afa1097. Run 28 is `make signoff THREADS=8` in a
+fresh clone of 7a37952, with an empty HOME and an empty `build/`, alone on
+the machine. 7a37952 differs from afa1097 only in this README, the records
+in runs/, the ECO notes and the integration notes, which no build step or
+check reads. The run rebuilt A0 to GDS, ran the B0 ECO on it, built the
+views of both revisions and ran both sign-off runs and every own check. It
+ended:
 
 ```
 == a0:
@@ -184,13 +191,15 @@ signoff: 4 passed, 0 failed
 ```
 
 Both sign-off runs had the release bars (`--release`), and every own
-script passed in both lists, each failing form failing on its bad input:
-A0's layout, floorplan, M7 in the database and the abstract, clock, scan
-shift and four-state runs; B0's bench and gate counts, XOR, spare count and
-list, scan shift and four-state runs, and abstract. `make views` rebuilt
-both revisions' views, and sign-off found them equal to the committed ones
-(`rebuilt`, 4 of 4 each). The run took 36 min 25 s, since A0's layout and
-the B0 ECO were up to date.
+script passed in both lists (`a0: 10 passed, 0 failed`, `b0: 8 passed, 0
+failed`), each failing form failing on its bad input: A0's layout,
+floorplan, M7 in the database and the abstract, clock, scan shift and
+four-state runs; B0's bench and gate counts, XOR, spare count and list,
+scan shift and four-state runs, and abstract. The views that `make views`
+built are byte-equal to the committed ones, and sign-off's `rebuilt`
+passed 4 of 4 for each revision. The run took 4 h 46 min 32 s (A0 to GDS
+3 h 39 min 53 s). Run 27, at afa1097 itself on run 26's build, had given
+the same two lines of PASS in 36 min 25 s (record 26).
 
 signoff/pending is empty. Later commits add this README's text and the
 records, and change no file that a build or a check reads.
