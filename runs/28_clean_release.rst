@@ -102,3 +102,18 @@ file; the spare count at 32 cells for the flag; the spare list on a root
 spare moved by a site; scan shift and the four-state run on their broken
 forms. B0's scan shift passed through 18 chains, and its four-state run
 raised the readies 259 cycles after the release of ``rst_n``.
+
+``make eco-b0-timing THREADS=4`` after the run, in its checkout and
+build, with the flow's extraction of each block (1 min 53 s), gave run
+26's figures:
+
+::
+
+    A0: Clock core_clk: WNS 7.2 ps, TNS 0.0 ps, 0 failing setup endpoints, worst hold 30.8 ps
+    A0: Through u_select/u_root (12 cells and nets): worst slack 139.3 ps
+    A0: Into the winner registers (12 flops): worst slack 265.8 ps
+    B0: Clock core_clk: WNS 7.2 ps, TNS 0.0 ps, 0 failing setup endpoints, worst hold 30.8 ps
+    B0: Through u_select/u_root (12 cells and nets): worst slack 64.9 ps
+    B0: Into the winner registers (12 flops): worst slack 189.5 ps
+
+It ran beside the landing check (``.ci/run`` in a clean clone of 1bb8582).

@@ -111,7 +111,7 @@ recorded.
 | coverage, at least 90% | 100% of lines and branches | 100% of 571 lines and 298 branches | sign-off, runs 24 and 26 |
 | placed WNS at SS no worse than -59 ps | -8.4 ps | (A0's placement) | run 23, placement (1e1ce58) |
 | setup and hold in both modes, SS/TT/FF, extracted | setup +7.2 ps (func SS), hold +4.5 ps (FF, a scan link) | setup +7.18 ps, hold +4.50 ps, the same paths | sign-off, run 26; SRAM paths are estimates |
-| root node slack at least 100 ps (A0; B0 spends it on the tie-break) | 139.3 ps | 64.9 ps | `make eco-b0-timing` on run 26, the flow's extraction |
+| root node slack at least 100 ps (A0; B0 spends it on the tie-break) | 139.3 ps | 64.9 ps | `make eco-b0-timing` on runs 26 and 28, the flow's extraction |
 | clock insertion at most 550 ps | 379.7 ps at the latest flop | A0's tree | run 26, `make check-clock` with sign-off's SS SPEF |
 | clock skew at most 100 ps | 92.1 ps (69.0 ps in run 22) | A0's tree | run 26, `make check-clock` |
 | SRAM clocks within 60 ps of the flop mean | 53.7 ps, tag bank 4 (36.9 ps in run 22) | A0's tree | run 26, `make check-clock` |
