@@ -44,9 +44,10 @@ counts as signed off.
 
 ## Test command
 
-`.ci/run` calls `make ci` (scripts/ci.sh). At c9bd1f5 it passed 7 of 7
-steps in 14 min 41 s from a clean clone with an empty HOME on an otherwise
-idle machine. At 2469150 it passed in 21 min 59 s, while run 26's A0 build
+`.ci/run` calls `make ci` (scripts/ci.sh). At 1bb8582 it passed 7 of 7
+steps in 12 min 49 s from a clean clone with an empty HOME, with a 2-minute
+timing report on 4 threads beside it. At c9bd1f5 it passed in 14 min 41 s
+on an otherwise idle machine. At 2469150 it passed in 21 min 59 s, while run 26's A0 build
 ran synthesis to the clock tree on 8 threads beside it. It had passed in 18 min 8 s at a36514d beside a sign-off run, and in
 19 min 10 s at 1e1ce58 beside a detailed route on 8 threads. The landing
 check's own machine took between 833 s and 1,231 s for the last landings.
