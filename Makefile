@@ -311,3 +311,6 @@ include sim/sim.mk
 # B0 patch on a copy of the RTL, its bench and gate counts
 include eco/eco.mk
 include flow/views.mk
+
+# C0 stepping
+include c0/c0.mk

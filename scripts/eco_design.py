@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # The patched copy's design JSON with its paths named from the project's root
-# usage: eco_design.py TREE OUT
+# usage: eco_design.py TREE OUT [BENCH_FILE...]
 
 import json
 import sys
 
 tree, out = sys.argv[1:3]
+extra_bench = sys.argv[3:]
 with open(f"{tree}/design.json") as source:
     design = json.load(source)
 
@@ -25,6 +26,7 @@ bench = design.get("bench", {})
 for key in ("files", "inc", "data"):
     if key in bench:
         bench[key] = moved(bench[key])
+bench["files"] = bench.get("files", []) + extra_bench
 flow = design.get("flow", {})
 for key in ("config", "sdc"):
     if key in flow:

@@ -1,0 +1,1 @@
+# C0 power targets
