@@ -207,3 +207,112 @@ gave, and the runs record (``runs/``) names that run.
        ``key_equal`` to 640 ps. The RTL stays frozen.
      - Records 17 and 20. Result: one select net at placement; the single
        gate is equivalent on a grafted block. Not yet routed.
+
+C0 stepping
+-----------
+
+The C0 section of the plan was reviewed before the C0 work by one reviewer
+who had the requirements, the plan with its C0 section, A0's release
+figures and C0's limits. Findings C1 to C5 came from that review and were
+fixed in the plan. The release review of 1.0 raised RR1 to RR4, which C0
+takes up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, result
+   * - C1
+     - Over the tag banks M1 to M4 are blocked, so M6 is the only horizontal
+       layer there. A trunk held to M5 and M6 was routed 184.7 um for
+       66.5 um of pin distance between two bank stacks, 45.0 ps instead of
+       14.8, and skew reached 122.9 ps at global route (run 16).
+     - serious
+     - C0's whole tree stays on M4 to M6, as A0's.
+     - ``make c0-check-clock`` with sign-off's SS parasitics, and the layout
+       check's routing layers. Result: open, C0 not yet routed.
+   * - C2
+     - 30 ``SDFHx1`` clock pins are about 14.7 fF. An ICGx2 gives 53.3 ps
+       at 11.5 fF and 103.5 ps at 23 fF at TT, so about 67 ps on the pins
+       and 80 ps with leaf wire, against sign-off's 60 ps. A0 passed only
+       because each gate drove two or three BUFx24.
+     - serious
+     - Leaf clusters are sized to 60 ps at TT. A gate drives at most about
+       20 flops with their wire, and a larger group gets a larger gate or
+       one leaf buffer below it.
+     - Sign-off's clock check on C0, and the clock tree stage's slew report
+       at TT. Result: open.
+   * - C3
+     - A new tree moves the insertion delay that the top level balances
+       against. A C0 clocked 40 ps later than A0's models say sends
+       ``gnt_valid`` out at 564.5 ps instead of 524.5 ps, and the receiver
+       loses 40 ps.
+     - serious
+     - C0's insertion stays within 10 ps of A0's at every corner, early and
+       late, and its ``clk`` capacitance within 0.5 fF, trimmed at the root.
+       A miss is listed, and the integration notes tell the top level to
+       rebalance its tree.
+     - The drop-in check of C0's LEF and Liberty against A0's committed
+       views. Result: open.
+   * - C4
+     - OpenSTA counts a clock pin without annotated activity at two
+       transitions a cycle. Activity named from the RTL names no tree
+       buffer or clock pin, so A0's 933 buffers would all count as toggling
+       (about 10.1 mW against the 4.97 mW that sign-off measured), and more
+       gating would not move the estimate.
+     - serious
+     - The estimate at the clock tree stage takes its activity from the
+       workload run on that stage's netlist at zero delay, every pin
+       counted. A0's sign-off figures calibrate only the step from
+       estimated to extracted parasitics.
+     - A0's estimate at its clock tree stage beside its sign-off figures, by
+       group, in the baseline record. Result: open.
+   * - C5
+     - A0 to GDS takes 3 h 40 min with a 27.7 GB detailed route. With C0
+       one after the other, ``make signoff`` takes about 9 h. Side by side,
+       both reach detailed routing about an hour in and need 55 GB of 48 GB.
+     - serious
+     - C0's stages before routing run beside A0's, and the two detailed
+       routes one after the other unless the route cost falls far enough.
+       Where the three levels do not fit a session, the A0 and B0 target and
+       the C0 target each run clean from a fresh clone of one commit.
+     - The release run's record, with the elapsed time and peak memory of
+       each stage. Result: open.
+   * - RR1
+     - A0's tree builder got no buffer list, so all 933 clock buffers are
+       BUFx24, driving 11 to 13 fF each, and take 4.97 mW. The skew margin
+       is thin (92.1 of 100 ps in run 28, 69.0 in run 22) and so are the
+       SRAM clocks (53.7 of 60 ps).
+     - serious
+     - C0's tree has a buffer list and leaf clusters planned from the loads,
+       on M4 to M6. The causes of the skew and SRAM clock margins are traced
+       in C0's run record.
+     - C0's clock tree stage and sign-off's clock checks. Result: open.
+   * - RR2
+     - Global route uses 16.6% of the resources (M2 28.9%), yet detailed
+       route takes over 2 hours and about 26 GB, and its first pass ends
+       with 20,874 violations, 6,828 of them M2 end-of-line keep-out.
+     - minor
+     - The cells and pins under the first pass's markers are found and the
+       cause is fixed in C0, with route time, memory and first-pass count
+       before and after.
+     - C0's detailed route against A0's (runs 28 and 29). Result: open.
+   * - RR3
+     - The worst hold, +4.5 ps at FF, is a scan link from a gated leaf
+       subtree into an ungated bank word. C0 has more gates, so more such
+       links.
+     - minor
+     - C0 orders its chains by gate group, and its record states its worst
+       hold and the path.
+     - C0's sign-off hold slack. Result: open.
+   * - RR4
+     - The standalone constraints' port slacks and the check that no port
+       reaches an SRAM pin were run on run 13's block only.
+     - minor
+     - Both run on A0, B0 and C0 from their views, with the results in the
+       integration notes.
+     - The integration notes. Result: open.
