@@ -9,13 +9,25 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
+# Flow settings, flow constraints and the placed timing report. A stepping
+# with files of its own names them here and adds them to each stage's inputs.
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SDC ?= constraints/wfq_slice_flow.sdc
+SYNTH_EXTRA_INPUTS ?=
+FLOORPLAN_EXTRA_INPUTS ?=
+GPLACE_EXTRA_INPUTS ?=
+PLACE_EXTRA_INPUTS ?=
+CTS_EXTRA_INPUTS ?=
+GRT_EXTRA_INPUTS ?=
+PLACE_REPORT ?= flow/report_place.tcl
+
 # The platform sets DONT_USE_CELLS itself, so the list is given here. DFFHQx4
 # is barred because it has no scan twin: synthesis then maps every register
 # to a DFFHQN flop, which the floorplan swaps for SDFHx1.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
 	FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(THREADS) \
@@ -26,12 +38,13 @@ RESULTS = $(BUILD)/orfs/results/asap7/wfq_slice/base
 # Synthesis reads only the clock period from the SDC, so a change elsewhere
 # in the constraints redoes the floorplan but not synthesis.
 PERIOD = $(shell sed -n 's/.*create_clock.*-period \([0-9.]*\).*/\1/p' constraints/wfq_slice_func.sdc)
-SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.mk flow/synth.tcl
-FLOORPLAN_INPUTS = $(BUILD)/synth.inputs $(BUILD)/synth.v flow/floorplan.mk constraints/wfq_slice_func.sdc constraints/wfq_slice_flow.sdc \
+SYNTH_INPUTS = $(RTL) $(strip $(FLOW_CONFIG) flow/synth.mk flow/synth.tcl $(SYNTH_EXTRA_INPUTS))
+FLOORPLAN_INPUTS = $(strip $(BUILD)/synth.inputs $(BUILD)/synth.v flow/floorplan.mk constraints/wfq_slice_func.sdc $(FLOW_SDC) \
 	flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
-	flow/macros.tcl flow/pdn.tcl flow/m7_reserve.tcl
-GPLACE_INPUTS = $(BUILD)/floorplan.inputs flow/place.mk flow/post_global_place.tcl flow/supplies.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_procs.tcl
-PLACE_INPUTS = $(BUILD)/gplace.inputs flow/detail_place.tcl
+	flow/macros.tcl flow/pdn.tcl flow/m7_reserve.tcl $(FLOORPLAN_EXTRA_INPUTS))
+GPLACE_INPUTS = $(strip $(BUILD)/floorplan.inputs flow/place.mk flow/post_global_place.tcl flow/supplies.tcl flow/spares.tcl \
+	flow/scan_stitch.tcl flow/scan_procs.tcl $(GPLACE_EXTRA_INPUTS))
+PLACE_INPUTS = $(strip $(BUILD)/gplace.inputs flow/detail_place.tcl $(PLACE_EXTRA_INPUTS))
 
 .PHONY: all synth floorplan gplace place cts grt route eco final test-floorplan check-clock test-check-clock test-check-m7 signoff check-layout test-check-layout test-check-sdc early ci picture clean FORCE
 
@@ -66,7 +79,7 @@ $(BUILD)/floorplan.inputs: $(BUILD)/synth.odb FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
-	cp constraints/wfq_slice_flow.sdc $(RESULTS)/1_synth.sdc
+	cp $(FLOW_SDC) $(RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 
@@ -91,7 +104,8 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 	cp $(RESULTS)/3_place.odb $@
 
 # clock tree, SRAM clocks on the register tree, repair at both corners
-CTS_INPUTS = $(BUILD)/place.inputs flow/cts.mk flow/cts.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/hold_cells.tcl
+CTS_INPUTS = $(strip $(BUILD)/place.inputs flow/cts.mk flow/cts.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/hold_cells.tcl \
+	$(CTS_EXTRA_INPUTS))
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE
@@ -102,7 +116,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	cp $(RESULTS)/4_cts.odb $@
 
 # global route with repair and antennas
-GRT_INPUTS = $(BUILD)/cts.inputs flow/route.mk flow/global_route.tcl flow/post_global_route.tcl
+GRT_INPUTS = $(strip $(BUILD)/cts.inputs flow/route.mk flow/global_route.tcl flow/post_global_route.tcl $(GRT_EXTRA_INPUTS))
 grt: $(BUILD)/grt.odb
 
 $(BUILD)/grt.inputs: $(BUILD)/cts.odb FORCE
@@ -168,13 +182,13 @@ $(BUILD)/gplace_timing.rpt: $(BUILD)/gplace.odb $(BUILD)/report.inputs
 	$(call report,$<,gplace)
 
 $(BUILD)/report.inputs: FORCE
-	$(call stamp,flow/report_place.tcl flow/setup.tcl scripts/check_sdc_log.sh constraints/wfq_slice_func.sdc constraints/wfq_slice_shift.sdc)
+	$(call stamp,$(PLACE_REPORT) flow/setup.tcl scripts/check_sdc_log.sh constraints/wfq_slice_func.sdc constraints/wfq_slice_shift.sdc)
 
 # The two modes are timed side by side, each with half the threads.
 define report
 	pids=; for mode in func shift; do \
 	  WFQ_DB=$(1) WFQ_SDC=constraints/wfq_slice_$$mode.sdc WFQ_REPORT=$(BUILD)/$(2)_timing_$$mode.rpt \
-	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(HALF) flow/report_place.tcl \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(HALF) $(PLACE_REPORT) \
 	    > $(BUILD)/$(2)_timing_$$mode.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
