@@ -12,7 +12,7 @@ POWER_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 POWER_SCRIPTS = scripts/power_bench.py scripts/power_models.py scripts/power_sim.sh
 POWER_TIME = /usr/bin/time -f %e -o
 
-.PHONY: power-estimate test-power-estimate power-db
+.PHONY: power-estimate test-power-estimate power-db c0-power-estimate
 
 power-db:
 	@test -n "$(POWER_DB)" || { echo "FAIL power-estimate: POWER_DB names no database"; exit 1; }
@@ -23,7 +23,7 @@ power-db:
 $(POWER_OUT)/wfq_slice.v: power-db FORCE
 	@mkdir -p $(@D)
 	$(POWER_TIME) $(POWER_OUT)/time_netlist.txt env WFQ_DB=$(POWER_DB) WFQ_NETLIST=$@.$$$$ \
-	  $(OPENROAD) -exit -no_init flow/write_netlist.tcl > $(POWER_OUT)/write_netlist.log 2>&1 \
+	  $(OPENROAD) -exit -no_init -threads 1 flow/write_netlist.tcl > $(POWER_OUT)/write_netlist.log 2>&1 \
 	  && mv $@.$$$$ $@ || { tail -20 $(POWER_OUT)/write_netlist.log; rm -f $@.$$$$; exit 1; }
 	$(PYTHON_EXE) scripts/power_models.py libs $@ $(POWER_NLDM) > $(POWER_OUT)/libs.txt
 
@@ -48,7 +48,7 @@ define power_analysis
 	$(POWER_TIME) $(1)/time_power.txt env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_SETUP=flow/setup.tcl \
 	  POWER_DB=$(POWER_DB) POWER_LIBS=$(POWER_OUT)/libs.txt POWER_SAIF=$(POWER_OUT)/sim/workload.saif \
 	  POWER_SDC=$$($(PYTHON_EXE) scripts/power_bench.py $(POWER_BENCH) sdc) POWER_SCOPE=$(2) POWER_OUT=$(1) POWER_PID=$$$$ \
-	  $(OPENROAD) -exit -no_init scripts/power_estimate.tcl > $(1)/power.log 2>&1 \
+	  $(OPENROAD) -exit -no_init -threads 1 scripts/power_estimate.tcl > $(1)/power.log 2>&1 \
 	  || { grep -E 'ERROR|FAIL' $(1)/power.log | head -20; echo "FAIL power-estimate: OpenROAD stopped, see $(1)/power.log"; exit 1; }
 endef
 
@@ -73,3 +73,10 @@ test-power-estimate: $(POWER_OUT)/instances.tsv
 	else \
 	  tail -20 $(POWER_OUT)/test_scope/report.log; echo "the power estimate failed for another reason"; exit 1; \
 	fi
+
+# C0 at its clock tree stage, with C0's bench and limits
+C0_POWER_DB ?= $(C0)/flow/cts.odb
+
+c0-power-estimate:
+	$(MAKE) --no-print-directory power-estimate POWER_DB=$(C0_POWER_DB) POWER_BENCH=$(C0_DESIGN) \
+	  POWER_OUT=$(C0)/power POWER_LIMITS=signoff/wfq_slice_c0.limits.toml
