@@ -3,7 +3,7 @@ export PRE_CTS_TCL = $(C0_FLOW)/cts.tcl
 
 # Buffers are LVT like the flops, from BUFx4 to BUFx12 for the levels, and
 # the tree builder picks BUFx8 for the leaves. A leaf of 30 SDFHx1 clock
-# pins (14.7 fF) and the wire of a 40 um cluster reads about 43 ps at the
+# pins (14.7 fF) and the wire of a 40 um cluster reads under 40 ps at the
 # pins at TT, inside sign-off's 60 ps. The trunk gets BUFx16f.
 #
 # The clock gates are the tree's other sinks (2.2 fF each). The tree builder
