@@ -548,3 +548,483 @@ From there on an RTL change needs a reason from a report, a review or a
 failing test, recorded in the runs records or in the design review table.
 The B0 changes do not touch the frozen RTL. They are a patch in ``eco/``
 that make applies to a copy.
+
+C0 stepping
+-----------
+
+C0 is a third stepping of the same block, built on all layers. It has B0's
+function, the root tie-break and the zero-length flag, now built in the RTL,
+and A0's clock, loop, throughput and limits. Its job is power. At release
+1.0 both A0 and B0 took 70.91 mW at TT on the workload run (run 28). The
+SRAMs took 58.53 mW of it, from their typical-only views and the macro
+budgets, and C0 cannot move that. The standard cells took 12.38 mW, and C0
+must bring them to 9.3 mW or less (``cell_power_mw``, clock, sequential and
+combinational groups), with no more than A0's 70.9 mW in all.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+A0's tree builder was given no buffer list, so every one of its clock
+buffers is a BUFx24 driving 11 to 13 fF. Only the 3,840 leaf flops sit
+behind a clock gate, so the other 3,490 flops clock every cycle whether or
+not they load, and the stage registers of the selection tree and the rescan
+load every cycle, so the tree's compare logic switches every cycle too. The
+table sets A0's sign-off figures beside our estimate of A0's clock tree
+stage, which takes its activity from the workload run on that stage's
+netlist at zero delay, every pin counted (``make power-estimate``).
+
+=======================  ==============  ==================
+group (mW, TT)           A0 sign-off     A0 estimate at CTS
+=======================  ==============  ==================
+clock network            5.51            5.60
+registers                4.05            4.00
+other logic              2.83            2.11
+standard cells           12.38           11.71
+=======================  ==============  ==================
+
+The sign-off figures are run 28's and the estimate is that of run 29's
+clock tree database, which is the same build. By class, the estimate puts
+5.34 mW in 948 clock buffers (946 BUFx24), 0.22 mW in 576 dummy loads that
+the tree builder adds for balance, 0.04 mW in the 128 gates and 4.00 mW in
+the 7,328 flops. The estimate misses 0.67 mW of the cells' sign-off power,
+nearly all of it in the other logic, where extracted wire loads replace the
+placement's estimate. We take that step as the calibration of the estimate
+and nothing else.
+
+Budget
+~~~~~~
+
+C0 recovers the power at its causes: a planned clock tree, clock gates on
+every register bank that loads on an enable, and stage registers that load
+only in the frame slot whose value is used. The budget keeps 1.2 mW under
+the goal for the step from the estimate to sign-off, nearly twice A0's.
+
+=======================  ==========  ==========
+group (mW, TT)           A0          C0 budget
+=======================  ==========  ==========
+clock network            5.51        3.0
+registers                4.05        2.3
+other logic              2.83        2.8
+standard cells           12.38       8.1
+=======================  ==========  ==========
+
+The clock network's budget assumes buffers of a third of BUFx24's size and
+no tree below a gate, registers assume that the 3,490 free-running flops
+are gated and load in a quarter of the cycles, and the other logic is held
+at A0's, since removing the hold muxes saves about what the extra gates'
+enables cost. The first C0 clock tree (run 30) came in far below the
+budget, at an estimate of 4.26 mW, so the margin is spent on the clock
+targets and timing rather than on further power.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder gets LVT buffers from BUFx4 to BUFx12 for the levels and a
+BUFx16f at the root. Flops that share no gate are clustered 30 to a leaf
+within 40 um, which keeps their clock pins within sign-off's 60 ps at TT.
+Gates are clustered eight to a buffer within 50 um. The builder builds no
+tree below a gate. The gate drives its flops directly, and where a gate's
+flops are spread so far that its pins see more than sign-off's 60 ps, one
+leaf buffer is placed at their centre. The whole tree stays on M4 to M6, as
+in A0, because a tree held to M5 and M6 detours round the bank stacks
+(runs 16 and 19). The SRAM clock pins are taken off the clock net before
+the tree is built and hung on it afterwards, clocked with the flops near
+them, as in A0.
+
+Clock gating
+~~~~~~~~~~~~
+
+In C0 every register bank that loads on an enable is clocked through its own
+``wfq_clock_gate``, not just the 128 leaf groups of A0. The gate's enable is
+the bank's load condition, so the hold arm of the register's input mux goes
+away and the register is written as ``q <= d`` on the gated clock. Where one
+bank has several load conditions with different data, the enable is their
+OR and the mux keeps only the data select. B0's function is unchanged,
+including the root tie-break and the zero-length flag, which stay on the free
+clock as B0 builds them.
+
+The wrapper takes the number of flops it drives as the parameter ``FLOPS``
+and picks the cell: ICGx2 up to 16 flops, ICGx4 up to 24 and ICGx5 up to 36.
+From the TT tables of the kit's SEQ Liberty, with 20 ps of input slew and
+about 0.3 fF of wire a flop, that gives about 57 ps at the clock pins for
+ICGx2 at 16 flops, 45 ps for ICGx4 at 24 and 55 ps for ICGx5 at 36, against
+sign-off's 60 ps. These are estimates. The clock tree stage gives the real
+figure, and the tree builder may still put a buffer below a gate. No gate
+drives fewer than eight flops. Every test enable is tied to ``scan_en``, so
+every gate is open in shift, as the leaf gates of A0 are.
+
+Gate groups
+^^^^^^^^^^^
+
+Fan-out is the flop count behind each gate in a flat Yosys netlist of the
+patched sources (the eco/gates.tcl libraries with the design flattened).
+Enable depth is the longest chain of cells from a flop or a port to the
+gate's enable pin in the same netlist, which ABC maps for area, so the
+flow's synthesis is usually shallower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 8 12
+
+   * - Unit
+     - Registers (flops)
+     - Enable (source, depth)
+     - Cell
+     - Gates x fan-out
+   * - intake
+     - ``deq_head`` (27), ``evt_head`` (26)
+     - a load from the tail or from the port, through the command issue
+       and ``deq_valid`` or ``evt_valid``, 11 to 12
+     - ICGx5
+     - 2 x 26-27
+   * - intake
+     - ``deq_tail`` (27), ``evt_tail`` (26)
+     - port push that fills the second entry, 13 to 14
+     - ICGx5
+     - 2 x 26-27
+   * - intake
+     - ``cfg_head``, ``cfg_tail`` (40 each, two halves)
+     - as the other buffers, with the reply push as pop, 11 to 12
+     - ICGx4
+     - 4 x 20
+   * - intake
+     - ``order_source`` (12)
+     - any push or the command issue, 11
+     - ICGx2
+     - 1 x 12
+   * - tag update
+     - ``read_flow``, ``read_kind``, ``read_length``, ``read_empty`` (29)
+     - ``command_valid``, 10
+     - ICGx5
+     - 1 x 29
+   * - tag update
+     - ``weight_*`` stage (29)
+     - ``read_valid`` flop, 1
+     - ICGx5
+     - 1 x 29
+   * - tag update
+     - ``product_low`` (22), ``product_high`` (22), ``product_flow``,
+       ``product_kind``, ``product_empty`` (15)
+     - ``weight_valid`` flop, 1
+     - ICGx4, ICGx2
+     - 3 x 15-22
+   * - weight store
+     - ``command_weight`` (16)
+     - ``command_pending`` flop, 1
+     - ICGx2
+     - 1 x 16
+   * - bank sequencer
+     - ``sweep_address`` (8)
+     - ``reset | sweeping``, 2
+     - ICGx2
+     - 1 x 8
+   * - bank sequencer
+     - ``winner_word`` (64, two halves)
+     - winner frame and its row's read slot, flops, 3
+     - ICGx5
+     - 2 x 32
+   * - bank sequencer
+     - ``scrub_address``, ``scrub_write_address`` (16)
+     - ``reset | scrub_check``, 2
+     - ICGx2
+     - 1 x 16
+   * - bank sequencer
+     - ``scrub_flags`` (16)
+     - ``reset | scrub_check | frame[1]``, 3
+     - ICGx2
+     - 1 x 16
+   * - bank sequencer
+     - ``fetch_*`` stage (26)
+     - any bank with a queued update and a free context (superset of a
+       read), flops, 4
+     - ICGx5
+     - 1 x 26
+   * - bank sequencer
+     - ``check_entry`` (32), ``check_other`` (32), rest of the check stage
+       (26)
+     - ``fetch_valid`` flop, 1
+     - ICGx5
+     - 3 x 26-32
+   * - bank sequencer
+     - per bank: ``queue_entry`` (31)
+     - update push to the bank, flops, 2 to 3
+     - ICGx5
+     - 8 x 31
+   * - bank sequencer
+     - per bank: context ``address``, ``half`` (9)
+     - ``queue_full & ~busy`` (superset of the pop), 2
+     - ICGx2
+     - 8 x 9
+   * - bank sequencer
+     - per bank: write data ``word`` (64) and ``eligible`` (1)
+     - ``check_valid`` and the check stage's bank, 2 to 3
+     - ICGx5
+     - 16 x 32-33
+   * - bank sequencer
+     - ``merge_group``, ``merge_index``, ``merge_tag`` (36)
+     - any context ready to write (superset of a write), flops, 3
+     - ICGx5
+     - 1 x 36
+   * - rescan
+     - first half register, per level 2 node (27)
+     - ``reset | frame[3] | frame[4]``, 2
+     - ICGx5
+     - 4 x 27
+   * - rescan
+     - ``held_*`` (29), ``row0_*`` (29), ``row1_*`` (29)
+     - ``reset | frame[4]``, ``reset | frame[5]``, 2
+     - ICGx5
+     - 3 x 29
+   * - selection
+     - leaves (30 each, as in A0)
+     - ``reset`` or a leaf write to the group, 5 to 6
+     - ICGx5
+     - 128 x 30
+   * - selection
+     - key offset copies, four copies a gate (8)
+     - ``reset | frame[5]``, 2
+     - ICGx2
+     - 4 x 8
+   * - selection
+     - stage 1 register, per level 3 node (33)
+     - ``reset | frame[0]``, 2
+     - ICGx5
+     - 16 x 33
+   * - selection
+     - stage 2 register, per half (36)
+     - ``reset | frame[1]``, 2
+     - ICGx5
+     - 2 x 36
+   * - selection
+     - ``bypass_key`` (24), and ``bypass_half_valid``,
+       ``bypass_tag_high``, ``bypass_group``, ``bypass_index`` (16)
+     - ``frame[0]`` (1) and ``reset | frame[0]`` (2)
+     - ICGx4, ICGx2
+     - 2 x 16-24
+   * - selection
+     - ``win_flow`` (12), ``prev_valid`` (1), ``prev_flow`` (12),
+       ``win_tag`` (24, removed by synthesis)
+     - ``reset | win_take``, 3
+     - ICGx5
+     - 1 x 25
+   * - selection
+     - merge pool, per slot (36)
+     - push to the lowest free slot, flops, 2 to 4
+     - ICGx5
+     - 8 x 36
+   * - selection
+     - ``read_group``, ``read_index``, ``read_tag`` (36)
+     - pick cycle with any slot in use (superset of a pick), 3
+     - ICGx5
+     - 1 x 36
+   * - selection
+     - ``compare_*`` (36), ``compare_leaf_*`` (30)
+     - ``read_valid`` flop, 1
+     - ICGx5
+     - 2 x 30-36
+   * - selection
+     - ``write_back_*`` (36)
+     - ``compare_valid`` flop, 1
+     - ICGx5
+     - 1 x 36
+   * - grant
+     - ``time_v`` (30)
+     - ``reset | grant_valid``, 2
+     - ICGx5
+     - 1 x 30
+   * - grant
+     - ``time_vmax`` (30), ``key_base`` (2, merged with ``time_vmax[23:22]``
+       by synthesis)
+     - ``reset | vmax_pending``, 2, with the hold arm kept for V behind
+       Vmax
+     - ICGx5
+     - 1 x 30
+   * - grant
+     - grant queue, per entry two halves (21 each)
+     - pop, or the new grant into the entry's slot, 2 to 3 (``gnt_ready``
+       one gate from the enable)
+     - ICGx4
+     - 8 x 21
+   * - grant
+     - reply queue, per entry two halves (23 each)
+     - pop, or the reply into the entry's slot, 8 (reply push from the
+       configuration decode)
+     - ICGx4
+     - 8 x 23
+   * - grant
+     - ``dropped_events``, ``dropped_responses``, ``refused_packets`` (16
+       each)
+     - ``reset`` or the counted event, 3, 3 and 8
+     - ICGx2
+     - 3 x 16
+   * - grant
+     - ``grant_count`` (32)
+     - ``reset | grant_counted``, 2
+     - ICGx5
+     - 1 x 32
+
+Four enables are a superset of the load condition: the fetch stage, the
+context address, the merge request and the merge read stage. The exact
+condition is an arbiter's grant or a compare of group numbers, ten or more
+cells deep, while each value is read only after the grant that it stands for.
+These registers now also load in cycles where nothing reads them. The stage
+registers of the selection tree and of the rescan loaded in every cycle in
+B0. They now load only in the frame slot whose value the next stage uses, so
+the tree's levels 4 to 6 also switch once a frame. Vmax keeps its mux because
+the exact condition needs the 30-bit compare of V and Vmax, which is too deep
+for an enable, and the saturating counters keep their limit in the data for
+the same reason. The grant and reply queues find a new entry's slot among
+the entries before the shift, which is exact because every entry loads on a
+shift, and keeps the ready port one gate from the enable.
+
+With ideal clocks and no wires, OpenSTA at SS on the flow's synthesis of the
+patched sources gives the gates' enables at least 388.0 ps of setup slack
+(``deq_head``'s gate, from ``deq_valid`` at its 520 ps input delay). The
+deepest flop-to-enable cone, the tag update's read stage, has 560.9 ps, and
+the worst register in the same run, in the rescan's first stage, has
+142.4 ps (104.7 ps at the same place in A0's synthesis, timed alike). No
+enable comes from the selection loop. ``win_take`` reaches the winner gate
+from flops through three cells, and the stage registers use the frame flops.
+The flow still has to confirm these figures with the gates' earlier clock
+arrival and with wires.
+
+Registers left on the free clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+131 flops of the RTL stay on ``clk`` (129 of the 7,206 in the flat
+netlist, where synthesis merges two):
+
+- ``wfq_sync`` (2). The reset synchronizer must clock while the reset is
+  held.
+- Valid and handshake bits that load every cycle or nearly so (66):
+  ``evt_ready_q``, ``deq_ready_q``, ``cfg_ready_q``, the buffer counts and
+  ``order_count``, ``cfg_issued``, the three valid bits of the tag update,
+  ``config_waited``, ``config_done``, ``config_write_phase`` and
+  ``command_pending``, ``frame``, ``running``, ``sweeping``,
+  ``winner_frame``, the scrub phase bits, ``fetch_valid``, ``check_valid``,
+  ``outstanding``, ``merge_valid``, ``had_winner``, ``win_strobe``,
+  ``pool_valid``, ``merge_full``, ``read_valid``, ``compare_valid``,
+  ``merge_write``, ``vmax_pending``, the queues' filled bits,
+  ``grant_counted`` and ``replies_reserved``.
+- The per-bank context state (48): ``queue_full``, ``reserved``, ``busy``,
+  ``ready`` and ``carry``, six flops a bank whose loads change every few
+  cycles under load.
+- The round-robin pointers ``read_last``, ``write_last`` and
+  ``pick_pointer`` (9). They load on an arbiter's grant, which is too deep
+  for an enable, and a superset would corrupt them. Each is three flops.
+- ``command_bank`` and ``command_lane`` in the weight store (4). They load
+  with ``command_valid`` like the tag update's read stage but are below
+  eight flops. B0's flat synthesis merged them with bits of ``read_flow``,
+  which now sit on a gated clock, so they no longer merge.
+- ``tie_half`` and the zero-length flag (2), single flops kept as B0 builds
+  them.
+
+Reset handling
+^^^^^^^^^^^^^^
+
+``rst_n`` passes the two-flop synchronizer, and every register with a reset
+takes the synchronous ``reset``. A synchronous reset needs a clock edge, so
+every gate that drives such a register has ``reset`` in its enable: the
+sweep and scrub addresses, the scrub flags, the rescan and stage valid bits,
+the key offset copies, the bypass valid bits, ``win_flow``, ``win_tag`` and
+``prev_valid``, V, Vmax and the key base, and the counters. Registers
+without a reset keep none. Where one shares a gate with a reset register
+(``scrub_write_address``, ``prev_flow``, the stage keys and indices), it also
+loads during reset, and its value is used only once a valid bit or flag set
+after reset says so.
+
+Every other gate's enable comes from registers that are reset or qualified
+by one, so no enable is unknown after reset. The four-state reset check
+(``scripts/xcheck.sh`` with ``sim/xcheck_tb.v``) passed on the flow's
+synthesized netlist of the patched sources, with every control output known
+in all 692 cycles checked from reset cycle 5 on. It has not been run on a
+netlist with scan flops.
+
+Results
+^^^^^^^
+
+All figures below are from the patched copy made by ``make c0-rtl`` and are
+set beside B0's sources treated alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B0
+     - C0
+   * - Flops, eco/gates.tcl (hierarchy kept)
+     - 7,232
+     - 7,232
+   * - Cells, eco/gates.tcl
+     - 62,932
+     - 58,596
+   * - Flops, flat netlist
+     - 7,202
+     - 7,206
+   * - Flops behind a gate, flat netlist
+     - 3,840
+     - 7,077
+   * - Clock gates
+     - 128
+     - 251
+   * - Workload, ``bench_grants_per_us``
+     - 141.72
+     - 141.72
+   * - One bank, ``bench_one_bank_grants_per_us``
+     - 121.85
+     - 121.85
+
+The flat netlist counts come from the same libraries as eco/gates.tcl with
+the design flattened. The bench figures come from ``signoff run
+signoff/wfq_slice_c0.toml --only design,bench`` on each copy, every run
+ending in BENCH PASS. On C0 the same command with mutants and coverage
+passed, with 589 of 589 lines and 262 of 262 branches covered, 30 of 30
+mutants and 20 of 20 control mutants caught. The flow's synthesis of C0
+gives 60,297 cells, 15,797.9 um2 and 7,206 flops, against 62,356 cells,
+15,865.4 um2 and 7,200 flops in A0's. The sign-off command's gate-level
+simulation passed every bench run on that synthesized netlist from all four
+starts. The final netlist, the scan shift simulation and any timing with a
+clock tree have not been run on C0.
+
+Drop-in
+~~~~~~~
+
+C0 replaces A0 or B0 at the top level with no change there. It keeps A0's
+outline (217.998 by 167.670 um), every pin's name, place, layer and size,
+the port budgets, the M8 and M9 supply straps and every third M7 track free.
+The macros stay where A0 has them. Spare cells stay at 2 to 3% of the cell
+area within 20 um of any point, for C0's own later changes.
+
+The top level balances its tree against the insertion delay in the block's
+timing models and drives the ``clk`` pin, so those must not move either.
+C0's insertion, early and late, stays within 10 ps of A0's at every corner,
+and its ``clk`` capacitance within 0.5 fF.
+
+======  ==================  =================  ==================
+corner  A0 early (ps)       A0 late (ps)       A0 ``clk`` (fF)
+======  ==================  =================  ==================
+SS      225.9               332.0              2.36
+TT      175.3               264.9              2.46
+FF      147.0               227.2              2.61
+======  ==================  =================  ==================
+
+``make check-dropin`` compares a revision's abstract and timing models with
+A0's committed ones: the outline, every pin and supply strap exact to the
+database unit, the M7 reservation, and per corner the ``clk`` capacitance
+and the insertion delay. Where C0 misses a figure, the difference is listed
+and the integration notes tell the top level to rebalance its tree.
+
+Constraints and build
+~~~~~~~~~~~~~~~~~~~~~
+
+C0 builds the tie-break in the RTL, so its flow constraints drop the root's
+100 ps reserve and the ``key_equal`` limit, and the root is timed at the
+period like every other path. Sign-off uses A0's functional and shift
+constraints unchanged.
+
+C0's RTL is B0's with a patch of its own (``c0/rtl.patch``), which make
+applies to a copy after B0's patches. Its flow settings and constraints live
+under ``c0/``, and every file that A0 and B0 read keeps its content. Its
+bench is B0's, unchanged. The gate checks run beside it as a simulation of
+our own (``make c0-gate-checks``), because the sign-off bench may not reach
+inside the design.
