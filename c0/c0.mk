@@ -7,3 +7,5 @@ include c0/bench.mk
 include c0/flow.mk
 include c0/power.mk
 include c0/dropin.mk
+include c0/route_cost.mk
+include c0/route.mk
