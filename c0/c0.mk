@@ -9,3 +9,4 @@ include c0/power.mk
 include c0/dropin.mk
 include c0/route_cost.mk
 include c0/route.mk
+include c0/signoff.mk

@@ -43,6 +43,12 @@ set skew_limit 100.0
 set sram_limit 60.0
 set gate_fanout_limit 30
 
+# C0 gates every register bank, so its gate count and fan-outs differ
+set gate_count [expr {[info exists ::env(WFQ_CLOCK_GATES)] ? $::env(WFQ_CLOCK_GATES) : 128}]
+if {[info exists ::env(WFQ_GATE_FANOUT)]} {
+  set gate_fanout_limit $::env(WFQ_GATE_FANOUT)
+}
+
 source [file dirname [info script]]/check_procs.tcl
 
 # Clock arrival at every register clock pin, split into flops and SRAMs.
@@ -197,7 +203,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend problems "[$inst getName] clocks $count flops"
   }
 }
-result "clock gates" [expr {$gates == 128 && ![llength $problems]}] \
+result "clock gates" [expr {$gates == $gate_count && ![llength $problems]}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$gates gates, ICGx2 or larger, at most $gate_fanout_limit flops each"}]
 
 if {$failures} {

@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
-# 'make signoff': the block rebuilt to GDS, its B0 respin, the sign-off
-# command in every mode for both, and the project's own checks of what the
-# command does not measure.
+# 'make signoff': the block rebuilt to GDS, its B0 respin and its C0
+# stepping, the sign-off command in every mode for each, and the project's
+# own checks of what the command does not measure.
 # Takes hours; runs outside CI.
 #
-# Once A0's GDS is built, A0's sign-off and B0's ECO, views and sign-off run
-# side by side as two step lists ('scripts/signoff.sh a0' and '... b0'),
-# each with its own logs and count. The B0 list does not wait for A0's
-# sign-off, which reads nothing that B0 writes.
+# A0's flow to GDS runs beside C0's stages up to global route. Then A0's
+# sign-off, B0's ECO, views and sign-off, and C0's detailed route, views and
+# sign-off run side by side as three step lists ('scripts/signoff.sh a0',
+# '... b0' and '... c0'), each with its own logs and count. C0's detailed
+# route waits for A0's, since two routes side by side need more memory than
+# the machine has. 'make c0-signoff' runs the C0 list alone.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff_run
@@ -21,17 +23,20 @@ flags=${SIGNOFF_FLAGS---release}
 
 case "${1:-all}" in
 all)
-  # the block to GDS
+  # A0 to GDS, beside C0's stages before detailed routing
   start final make final
+  start c0-grt make c0-grt
   finish
   [ -s build/flow/final.gds ] || { echo "no GDS, nothing to sign off"; summary signoff; exit 1; }
-  # the patched sources and Liberty copies that both lists read
-  start eco-prep make eco-rtl eco-libs
+  # the patched sources and Liberty copies that the lists read
+  start eco-prep make eco-rtl eco-libs c0-design
   finish
+  # C0's detailed route starts once A0's has ended
   start revision-a0 scripts/signoff.sh a0
   start revision-b0 scripts/signoff.sh b0
+  start revision-c0 scripts/signoff.sh c0
   finish
-  for revision in a0 b0; do
+  for revision in a0 b0 c0; do
     echo "== $revision:"
     sed -n '/^---\|^figures:\|^SIGNOFF\|^signoff/p' "$out/revision-$revision.log"
   done
@@ -81,8 +86,29 @@ b0)
   summary b0
   ;;
 
+c0)
+  # C0 to GDS, its views, the sign-off command and its own checks
+  start c0-build make c0-final c0-design
+  finish
+  if [ -s build/c0/flow/final.gds ]; then
+    start c0-views make c0-views
+    start c0-gates make -k c0-gate-checks test-c0-gate-checks
+    finish
+    start c0-signoff signoff run signoff/wfq_slice_c0.toml $flags
+    start c0-layout make -k c0-check-layout test-c0-check-layout PLACED=build/c0/flow/final.odb
+    start c0-sims make c0-sims
+    start c0-lef make c0-lef
+    start c0-dropin make -k check-dropin test-check-dropin DROPIN_REVISION=c0
+    finish
+    start c0-clock make -k c0-check-clock test-c0-check-clock
+    finish
+    tail -3 "$out/c0-signoff.log"
+  fi
+  summary c0
+  ;;
+
 *)
-  echo "usage: scripts/signoff.sh [a0|b0]"
+  echo "usage: scripts/signoff.sh [a0|b0|c0]"
   exit 2
   ;;
 esac
