@@ -10,3 +10,4 @@ include c0/dropin.mk
 include c0/route_cost.mk
 include c0/route.mk
 include c0/signoff.mk
+include c0/checks.mk

@@ -29,24 +29,48 @@ if {[catch {
   exit 1
 }
 
-# flow settings
-set settings {}
-set config_files [list $config_path]
-if {[catch {
-  while {[llength $config_files]} {
-    set path [lindex $config_files 0]
-    set config_files [lrange $config_files 1 end]
-    set file [open $path]
-    foreach line [split [read $file] "\n"] {
-      if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
-      } elseif {[regexp {^\s*include\s+\$\(WFQ_FLOW\)/(\S+)\s*$} $line -> included]} {
-        lappend config_files [file join [file dirname $config_path] $included]
-      }
+# Flow settings, read as make reads them: each include in its place, so
+# that a stepping's settings file can take A0's and override some of them.
+# Include paths may use the settings' variables and make's dir and abspath.
+set settings [dict create DESIGN_CONFIG $config_path]
+
+proc expand {text} {
+  set rounds 0
+  while {[regexp -indices {\$\(([^()$]*)\)} $text whole inner]} {
+    set reference [string range $text {*}$inner]
+    if {[regexp {^dir\s+(.*)$} $reference -> argument]} {
+      set value "[file dirname $argument]/"
+    } elseif {[regexp {^abspath\s+(.*)$} $reference -> argument]} {
+      set value [file normalize $argument]
+    } elseif {[dict exists $::settings $reference]} {
+      set value [dict get $::settings $reference]
+    } else {
+      error "\$($reference) is not set"
     }
-    close $file
+    set text [string replace $text {*}$whole $value]
+    if {[incr rounds] > 100} {
+      error "$text refers to itself"
+    }
   }
-} message]} {
+  return $text
+}
+
+proc read_settings {path} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*([:?]?)=\s*(.*?)\s*$} $line -> name kind value]} {
+      if {$kind ne "?" || ![dict exists $::settings $name]} {
+        dict set ::settings $name $value
+      }
+    } elseif {[regexp {^\s*include\s+(.+?)\s*$} $line -> included]} {
+      read_settings [expand $included]
+    }
+  }
+}
+
+if {[catch {read_settings $config_path} message]} {
   puts "FAIL settings: $config_path could not be read ($message)"
   exit 1
 }
