@@ -2,7 +2,6 @@
 
 C0_TREE = $(C0)/tree
 C0_PATCHES = $(ECO_PATCHES) c0/rtl.patch
-C0_BENCH_FILES = c0/gate_checks.sv
 
 .PHONY: c0-rtl c0-design
 
@@ -16,10 +15,12 @@ $(C0_TREE)/patched: $(C0)/tree.inputs
 	touch $@
 
 # The design for the sign-off command: the copy's design JSON with its paths
-# moved into the copy, and C0's own bench file after the locked ones
+# moved into the copy. Its bench is B0's as it stands, since the command's
+# design check refuses a bind in a bench file and its mutant runs drop
+# assertions. The gate checks run on their own, in c0/bench.mk.
 C0_DESIGN = $(C0)/wfq_slice_c0.json
 
 c0-design: $(C0_DESIGN)
 
-$(C0_DESIGN): $(C0_TREE)/patched $(C0_BENCH_FILES) scripts/eco_design.py
-	$(PYTHON_EXE) scripts/eco_design.py $(C0_TREE) $@.$$$$ $(C0_BENCH_FILES) && mv $@.$$$$ $@
+$(C0_DESIGN): $(C0_TREE)/patched scripts/eco_design.py
+	$(PYTHON_EXE) scripts/eco_design.py $(C0_TREE) $@.$$$$ && mv $@.$$$$ $@
