@@ -57,9 +57,14 @@ EOF
   defines=$(bench defines | sed 's/^/+define+/' | tr '\n' ' ') || exit 1
   includes=$(bench inc | sed 's/^/+incdir+/' | tr '\n' ' ') || exit 1
   files=$(bench files | tr '\n' ' ') || exit 1
+
+  # An unknown value takes a random one, as in sign-off's workload run. The
+  # SRAM models drive their outputs unknown while disabled, which sets much
+  # of the activity behind the read data (0.53 mW of other logic on run 29's
+  # final A0 database).
   # shellcheck disable=SC2086
   if ! verilator --binary --timing --trace-saif --trace-underscore -j 4 --top-module "$top" --Mdir "$out/obj" -o bench \
-      --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $defines $includes \
+      --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style $defines $includes \
       "$out/models/trace.vlt" "$out/models/cells.v" $macro_models "$netlist" $files "$out/models/power_dump.sv" \
       > "$out/build.log" 2>&1; then
     grep -m 20 '%Error' "$out/build.log"
@@ -74,7 +79,7 @@ elif [ "$step" = run ]; then
   rm -f "$out/workload.saif" "$out/workload.log"
   workload=$(bench workload) || exit 1
   # shellcheck disable=SC2086
-  "$out/obj/bench" +power_saif="$out/workload.saif" $workload > "$out/workload.log" 2>&1
+  "$out/obj/bench" +verilator+seed+1 +power_saif="$out/workload.saif" $workload > "$out/workload.log" 2>&1
   status=$?
   grep -E 'BENCH|FIGURE|^test ' "$out/workload.log"
   if [ $status -ne 0 ] || [ "$(grep -v '^- ' "$out/workload.log" | tail -1)" != "BENCH PASS" ] \
