@@ -1025,6 +1025,24 @@ constraints unchanged.
 C0's RTL is B0's with a patch of its own (``c0/rtl.patch``), which make
 applies to a copy after B0's patches. Its flow settings and constraints live
 under ``c0/``, and every file that A0 and B0 read keeps its content. Its
-bench is B0's, unchanged. The gate checks run beside it as a simulation of
-our own (``make c0-gate-checks``), because the sign-off bench may not reach
-inside the design.
+bench is B0's, unchanged.
+
+Gate checks
+~~~~~~~~~~~
+
+A gate enable held open changes power and no output, so B0's bench cannot
+see it. The gates are therefore checked by a simulation of our own, because
+the sign-off bench cannot carry such checks: its design check refuses a
+``bind`` in a bench file, and its mutant runs drop assertions.
+``make c0-gate-checks`` builds C0's RTL with B0's bench, the SRAM models and
+``c0/gate_checks.sv`` in Verilator and runs every bench entry at 1.176 ns.
+The checker binds one group of assertions to each gate in the table above.
+At each falling clock edge it checks that the gated clock is high only in a
+cycle where the gate's registers load (or ``scan_en`` is high), that it is
+never low in a cycle that loads them, and that the registers behind it keep
+their value while the gate is shut. A run passes only when it ends with
+BENCH PASS and no assertion has failed, and a build error, missing file,
+crash or time-out is a failure. ``make test-c0-gate-checks`` shows the bench
+alone passing a copy with Vmax's gate held open while the checks fail it,
+and fails a gate that shuts on a load and a register clocked past its gate,
+each with its own message.
