@@ -577,19 +577,19 @@ netlist at zero delay, every pin counted (``make power-estimate``).
 group (mW, TT)           A0 sign-off     A0 estimate at CTS
 =======================  ==============  ==================
 clock network            5.51            5.60
-registers                4.05            4.00
-other logic              2.83            2.11
-standard cells           12.38           11.71
+registers                4.05            4.04
+other logic              2.83            2.65
+standard cells           12.38           12.28
 =======================  ==============  ==================
 
 The sign-off figures are run 28's and the estimate is that of run 29's
 clock tree database, which is the same build. By class, the estimate puts
 5.34 mW in 948 clock buffers (946 BUFx24), 0.22 mW in 576 dummy loads that
-the tree builder adds for balance, 0.04 mW in the 128 gates and 4.00 mW in
-the 7,328 flops. The estimate misses 0.67 mW of the cells' sign-off power,
-nearly all of it in the other logic, where extracted wire loads replace the
-placement's estimate. We take that step as the calibration of the estimate
-and nothing else.
+the tree builder adds for balance, 0.04 mW in the 128 gates and 4.04 mW in
+the 7,328 flops. The estimate misses 0.10 mW of the cells' sign-off power,
+in the other logic, where extracted wire loads replace the placement's
+estimate. We take that step as the calibration of the estimate and nothing
+else.
 
 Budget
 ~~~~~~
@@ -597,7 +597,7 @@ Budget
 C0 recovers the power at its causes: a planned clock tree, clock gates on
 every register bank that loads on an enable, and stage registers that load
 only in the frame slot whose value is used. The budget keeps 1.2 mW under
-the goal for the step from the estimate to sign-off, nearly twice A0's.
+the goal for the step from the estimate to sign-off, against 0.1 mW in A0.
 
 =======================  ==========  ==========
 group (mW, TT)           A0          C0 budget
@@ -613,7 +613,7 @@ no tree below a gate, registers assume that the 3,490 free-running flops
 are gated and load in a quarter of the cycles, and the other logic is held
 at A0's, since removing the hold muxes saves about what the extra gates'
 enables cost. The first C0 clock tree (run 30) came in far below the
-budget, at an estimate of 4.26 mW, so the margin is spent on the clock
+budget, at an estimate of 4.78 mW, so the margin is spent on the clock
 targets and timing rather than on further power.
 
 Clock tree

@@ -50,7 +50,8 @@ Estimate at the clock tree stage
 
 ``make power-estimate`` on run 29's clock tree database: the workload run
 on that stage's netlist at zero delay (Verilator, cell models from Liberty,
-activity written as SAIF), then OpenROAD's power at TT with parasitics
+activity written as SAIF, unknown values started at random as sign-off's
+gate simulation does), then OpenROAD's power at TT with parasitics
 estimated from the placement. Activity came from the simulation on 241,024
 of 241,024 pins.
 
@@ -58,20 +59,21 @@ of 241,024 pins.
 group (mW)               sign-off    estimate    difference
 =======================  ==========  ==========  ===========
 clock network            5.508       5.598       +0.090
-registers                4.050       3.997       -0.053
-other logic              2.827       2.111       -0.716
-standard cells           12.384      11.706      -0.678
+registers                4.050       4.039       -0.011
+other logic              2.827       2.645       -0.182
+standard cells           12.384      12.282      -0.102
 =======================  ==========  ==========  ===========
 
 By class the estimate gives 948 clock buffers (946 BUFx24) 5.336 mW, 576
 dummy loads 0.224, 128 gates 0.039, 7,328 flops (spare flops included)
-3.997, 1,389 hold cells 0.004 and other logic 2.105 mW. The tree is the one
-that sign-off sees, so the clock network agrees within 2%. The other logic
-gains 0.72 mW from the clock tree stage to sign-off. Part of that is the
-repair and hold cells added at global route and after routing, the rest is
-the extracted wire load against the placement's estimate. We use this
-difference as the calibration of the estimate, which should therefore come
-in 0.7 mW or more under the goal of 9.3 mW.
+4.039, 1,389 hold cells 0.005 and other logic 2.638 mW. The same estimate
+on run 29's final database, still with placement parasitics, gives
+12.288 mW, so the remaining 0.1 mW is the step from estimated to extracted
+parasitics, which we take as the estimate's calibration. The first version
+of the estimate started every unknown value at 0 and read 11.706 mW (other
+logic 2.111 mW). The SRAM models drive unknown read data while disabled,
+and sign-off's random start makes those bits toggle about six times as
+often, which the estimate now does too.
 
 Run times
 ---------
