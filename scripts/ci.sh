@@ -10,8 +10,8 @@ out=build/ci
 mkdir -p "$out"
 source scripts/steps.sh
 
-# Each flow gets four threads, so that A0's and C0's fit on 15 cores beside
-# the function checks.
+# Each flow and each function check gets four threads, so that A0's and
+# C0's fit on 15 cores side by side.
 export THREADS=4
 export C0=build/c0
 
@@ -20,11 +20,14 @@ export C0=build/c0
 start c0-sources make c0-design
 finish
 
-# limits, bench, mutants and coverage of both, beside synthesis and global placement
+# limits, bench, mutants and coverage of both, and C0's gate checks with
+# their failing forms, beside synthesis and global placement
 start lock signoff lock
-start function signoff run signoff/wfq_slice.toml --only lock,design,bench,mutants,coverage --out "$out/function"
-start c0-function signoff run signoff/wfq_slice_c0.toml -D c0=$C0 --only lock,design,bench,mutants,coverage \
+start function signoff run signoff/wfq_slice.toml -j 4 --only lock,design,bench,mutants,coverage --out "$out/function"
+start c0-function signoff run signoff/wfq_slice_c0.toml -D c0=$C0 -j 4 --only lock,design,bench,mutants,coverage \
   --out "$out/c0_function"
+start c0-gates make -k c0-gate-checks test-c0-gate-checks
+
 # The flow's per-stage metric reports are left out here: they take about
 # two minutes of the landing time and change nothing in the databases (at
 # 16daf35 the placed block had the same cells, places and connections with
@@ -32,7 +35,8 @@ start c0-function signoff run signoff/wfq_slice_c0.toml -D c0=$C0 --only lock,de
 start gplace env SKIP_REPORT_METRICS=1 make gplace
 start c0-gplace env SKIP_REPORT_METRICS=1 make c0-gplace
 finish
-grep -h -E '^(PASS|FAIL) |^figures' "$out/function.log" "$out/c0_function.log" || true
+grep -h -E '^(PASS|FAIL) |^figures' "$out/function.log" "$out/c0-function.log" || true
+grep -h -E '^(PASS|FAIL) gate-checks|as they must' "$out/c0-gates.log" || true
 grep -h -E '^(Database|Cells|Clock|Through|Into)' build/flow/gplace_timing.rpt $C0/flow/gplace_timing.rpt || true
 
 # both globally placed blocks: layout targets, own checks on bad inputs, early sign-off
