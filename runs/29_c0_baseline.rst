@@ -75,9 +75,20 @@ logic 2.111 mW). The SRAM models drive unknown read data while disabled,
 and sign-off's random start makes those bits toggle about six times as
 often, which the estimate now does too.
 
-Run times
----------
+Run times and B0
+----------------
 
-A0 reached GDS in 5,592 s, against 13,193 s in run 28. Its detailed route
-took 58 min 20 s with a peak of 26.3 GB (run 28: 2 h 36 min 30 s and
-27.7 GB) and gave the same violation counts after its first pass (20,874).
+The whole run took 2 h 18 min 37 s with a peak of 27.0 GB (run 28: 4 h
+46 min 32 s). A0 reached GDS in 5,592 s, against 13,193 s in run 28. Its
+detailed route took 58 min 20 s with a peak of 26.3 GB (run 28: 2 h 36 min
+30 s and 27.7 GB) and gave the same violation count after its first pass
+(20,874). The same commit's files took less than half the time, so the
+host, not the design, set run 28's time. A0's sign-off list took 1,076 s.
+
+B0's list took 2,726 s and gave SIGNOFF PASS with the release bars
+(``wfq_slice_b0``: 30 passed), with run 28's figures: setup +7.181 ps, hold
++4.498 ps, 70.904 mW. The ECO routed its 55 changed nets in 3 rounds with
+the checker clean (FLW-1034), and its three router sessions peaked at 6.1,
+5.2 and 7.0 GB. The committed LEF and Liberty of both revisions are
+byte-equal to the ones this run built. Run 28's GDS were no longer at hand,
+so no XOR against them was run.
