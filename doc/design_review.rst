@@ -215,7 +215,9 @@ The C0 section of the plan was reviewed before the C0 work by one reviewer
 who had the requirements, the plan with its C0 section, A0's release
 figures and C0's limits. Findings C1 to C5 came from that review and were
 fixed in the plan. The release review of 1.0 raised RR1 to RR4, which C0
-takes up.
+takes up. A second reviewer, who had no part in C0, then worked cases
+against the specification's C0 section, with C0's RTL and its first clock
+tree (run 30) at hand, and raised D1 to D6.
 
 .. list-table::
    :header-rows: 1
@@ -316,3 +318,69 @@ takes up.
      - Both run on A0, B0 and C0 from their views, with the results in the
        integration notes.
      - The integration notes. Result: open.
+   * - D1
+     - The loop's cycle 3 runs from the stage 2 registers through the root,
+       now with the tie-break, to the tag bank address. In C0 the launch
+       registers sit behind a gate and a leaf buffer, about 20 ps later
+       than A0's, while the SRAM clocks hang on the small free-running tree.
+       After the clock tree the path had -48.3 ps at SS, against +108.4 ps
+       in A0 at the same stage (run 30).
+     - serious
+     - Take the cycle-3 launch registers (stage 2, bypass and winner, about
+       137 flops) off their gates, and hold each tag bank's clock to those
+       registers rather than to the mean of the flops.
+     - Setup at SS of the stage 2 to tag bank address paths at the clock
+       tree stage and at sign-off. Result: open. Run 31's global route
+       repaired the path to +0.6 ps with the RTL unchanged; the RTL change
+       is being evaluated.
+   * - D2
+     - The ``clk`` port drives a BUFx12f 35 um from the pin, where A0's
+       drives a BUFx6f 12 um in. Timing models written at the clock tree
+       stage give 13.7 fF against A0's 8.3 fF at SS, so the pin grows by
+       several fF against the 0.5 fF allowed.
+     - serious
+     - C0's step after the tree sets the port buffer to A0's cell and
+       place, and later repair leaves it alone.
+     - ``make check-dropin`` on C0's views. Result: open.
+   * - D3
+     - At the clock tree stage C0's insertion against A0's is +5.3 and
+       +13.9 ps (early, late) at SS and -11.8 and -3.8 ps at FF. A root
+       delay moves every corner the same way, so no trim meets 10 ps at
+       both. The late figure is tag bank 6's clock, 49.6 ps after the flop
+       mean, so the 60 ps SRAM target alone lets the late insertion move
+       34 ps.
+     - serious
+     - Hold the SRAM clock pins and the earliest flops inside A0's window
+       at every corner, and trim only the common offset at the root.
+     - Timing models of the clock tree stage against A0's, then
+       ``make check-dropin`` on the release views. Result: open.
+   * - D4
+     - One leaf buffer at the centre of a spread gate group cannot drive
+       66 um of leaf wire within 60 ps. The tag update's read stage, 29
+       flops over 65.7 by 22.7 um behind a BUFx16f, reads 72.3 ps at TT,
+       and 50 pins exceed 60 ps (run 30).
+     - serious
+     - Split a gate group wider than 40 um into one gate for each
+       placement cluster, or keep its flops together in placement.
+     - ``make c0-clock-report`` at TT with no pin over 60 ps, and sign-off's
+       clock check. Result: open.
+   * - D5
+     - The specification gave the enables' margins with ideal clocks
+       (388.0 ps). With the built tree the intake tail gates have 55.6 to
+       83.7 ps at SS, because their enable runs through the command issue
+       cone and the gate clocks about 110 ps before the flops' mean.
+     - minor
+     - Give each tail gate the enable ``push & (count == 1)``, which takes
+       the issue out of it, and state enable margins with propagated
+       clocks.
+     - Setup slack at each gate's enable at SS at the clock tree stage and
+       global route, 50 ps or more, and sign-off's gating check. Result:
+       open, no enable fails.
+   * - D6
+     - The power figures in the specification rested on runs without a
+       record, and the budget's other logic was a sign-off figure while its
+       margin was meant for the step from the estimate to sign-off.
+     - minor
+     - Records 29 and 30, and the budget stated on the estimate's basis.
+     - The runs table and each recorded run's estimate. Result: records 29
+       and 30 written, and the budget is stated on the estimate's basis.

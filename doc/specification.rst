@@ -596,17 +596,19 @@ Budget
 
 C0 recovers the power at its causes: a planned clock tree, clock gates on
 every register bank that loads on an enable, and stage registers that load
-only in the frame slot whose value is used. The budget keeps 1.2 mW under
-the goal for the step from the estimate to sign-off, against 0.1 mW in A0.
+only in the frame slot whose value is used. The budget is set on the
+estimate's basis, since that is where C0 is judged before routing, and
+keeps 1.4 mW under the goal for the step from the estimate to sign-off,
+against 0.1 mW in A0.
 
-=======================  ==========  ==========
-group (mW, TT)           A0          C0 budget
-=======================  ==========  ==========
-clock network            5.51        3.0
-registers                4.05        2.3
-other logic              2.83        2.8
-standard cells           12.38       8.1
-=======================  ==========  ==========
+=======================  ==============  ==========
+group (mW, TT)           A0 estimate     C0 budget
+=======================  ==============  ==========
+clock network            5.60            3.0
+registers                4.04            2.3
+other logic              2.65            2.6
+standard cells           12.28           7.9
+=======================  ==============  ==========
 
 The clock network's budget assumes buffers of a third of BUFx24's size and
 no tree below a gate, registers assume that the 3,490 free-running flops
