@@ -235,8 +235,10 @@ tree (run 30) at hand, and raised D1 to D6.
        14.8, and skew reached 122.9 ps at global route (run 16).
      - serious
      - C0's whole tree stays on M4 to M6, as A0's.
-     - ``make c0-check-clock`` with sign-off's SS parasitics, and the layout
-       check's routing layers. Result: open, C0 not yet routed.
+     - ``make c0-check-clock`` with sign-off's SS parasitics. The layout
+       check holds every net below the top routing layer but does not hold
+       the clock nets to M4 to M6, so that part has no check of its own yet.
+       Result: open, C0 not yet routed.
    * - C2
      - 30 ``SDFHx1`` clock pins are about 14.7 fF. An ICGx2 gives 53.3 ps
        at 11.5 fF and 103.5 ps at 23 fF at TT, so about 67 ps on the pins
