@@ -262,6 +262,28 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 8,898.9 cells (sign-off)
      - 65,810
      - 14.9%
+   * - 29 clean sign-off build of both revisions, C0's baseline
+     - 2bcd228 (afa1097's build files)
+     - GDS and B0 ECO, sign-off (both PASS, release bars)
+     - +7.2 (sign-off, SS; B0 +7.18)
+     - 0
+     - +4.5 (sign-off, FF; B0 +4.50)
+     - 0
+     - 0 (both)
+     - 8,898.9 cells (sign-off)
+     - 65,810
+     - 14.9%
+   * - 30 C0's first clock tree
+     - b29ff05 (RTL 7556870)
+     - clock tree, power estimate 4.778 mW in the cells
+     - -48.3 (after the tree; placed -69.7)
+     - -319.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 60,732 (placed)
+     - 14.2% (placed)
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's
