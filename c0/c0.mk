@@ -11,3 +11,4 @@ include c0/route_cost.mk
 include c0/route.mk
 include c0/signoff.mk
 include c0/checks.mk
+include c0/integration.mk
