@@ -319,7 +319,10 @@ tree (run 30) at hand, and raised D1 to D6.
      - minor
      - Both run on A0, B0 and C0 from their views, with the results in the
        integration notes.
-     - The integration notes. Result: open.
+     - ``make port-checks`` on each revision's views, with the results in
+       the integration notes. Result: A0 and B0 pass on run 29's views
+       (every port within 0.0054 ps, no port to SRAM path); C0 not yet
+       routed.
    * - D1
      - The loop's cycle 3 runs from the stage 2 registers through the root,
        now with the tie-break, to the tag bank address. In C0 the launch

@@ -95,10 +95,23 @@ the clock at the ``clk`` pin, one file for each corner. An input's maximum
 delay there is its budget plus the late arrival at that register, its
 minimum is the early arrival, and an output's delays are its budget less the
 same arrivals. For example, at SS in ``func`` the events' 470 ps becomes
-802.30 ps and an output's 590 ps becomes 257.70 ps. On run 13's block, in
-``func`` at SS and FF and in ``shift`` at SS, the worst setup and hold
-slack of every port came out within 0.006 ps of those under the committed
-constraints; that comparison was not repeated on run 24's.
+802.30 ps and an output's 590 ps becomes 257.70 ps.
+
+``make port-checks PORT_REVISION=a0`` (or ``b0``, ``c0``) compares the two
+sets of constraints on a revision's views. For each mode and corner, in a
+session with that corner alone, the routed block is timed with the
+committed constraints and with the standalone ones, and every port's worst
+setup and hold slack must agree within 0.01 ps. On run 29's A0 and B0 every
+mode and corner agreed within 0.0054 ps (A0's largest difference at
+``cfg_valid`` in ``shift`` at SS, B0's at ``rpl_data[26]``). Of the 336
+ports, 108 have no timed path under either set in ``func``: the unread and
+tied data bits, and ``scan_en``. In ``shift`` 28 scan ports more have none,
+because their chains start or end at flops behind clock gates, which the
+timer leaves unclocked in that mode, so they were not compared. A top-level
+timing run in shift mode will see those ports unconstrained too. B0's
+standalone constraints name a different reference register, so its numbers
+are 0.65 ps off A0's, and the table below is A0's. C0 has no routed block
+yet and was not checked.
 
 =====  ======  ==================  =================
 mode   corner  early arrival (ps)  late arrival (ps)
@@ -287,7 +300,9 @@ that rest on it are estimates:
 
 The port budgets and the port arcs of the timing models do not rest on
 them. No path runs from an input to an SRAM pin or from an SRAM to an
-output (checked at SS on run 13's block; not repeated on run 24's).
+output, constrained or not. ``make port-checks`` searches the views'
+netlist for one in ``func`` at SS, and found none on run 29's A0 and B0
+(185 inputs, 151 outputs and the ten SRAMs' 868 input and 768 output pins).
 
 A0 and B0
 ---------
