@@ -8,8 +8,8 @@ ROUTE_RESULTS = $(ROUTE_OUT)/orfs/results/asap7/wfq_slice/base
 
 .PHONY: route-first-pass
 
-# The flow's own detailed route, stopped after its first pass so that the
-# marker report holds that pass's violations
+# The flow's own detailed route for two passes, with a marker report after
+# each; the report of pass 0 holds the first pass's violations
 route-first-pass:
 	@test -s $(ROUTE_DB) || { echo "FAIL route-first-pass: no database $(ROUTE_DB)"; exit 1; }
 	rm -rf $(ROUTE_OUT)
@@ -17,6 +17,6 @@ route-first-pass:
 	cp $(ROUTE_DB) $(ROUTE_RESULTS)/5_1_grt.odb
 	cp $(ROUTE_SDC) $(ROUTE_RESULTS)/5_1_grt.sdc
 	/usr/bin/time -v -o $(ROUTE_OUT)/time.txt $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(ROUTE_CONFIG) WORK_HOME=$(CURDIR)/$(ROUTE_OUT)/orfs \
-	  DETAILED_ROUTE_ARGS="-droute_end_iter 1 -verbose 1" do-5_2_route > $(ROUTE_OUT)/route.log 2>&1 \
+	  DETAILED_ROUTE_ARGS="-droute_end_iter 1 -drc_report_iter_step 1 -verbose 1" do-5_2_route > $(ROUTE_OUT)/route.log 2>&1 \
 	  || { tail -20 $(ROUTE_OUT)/route.log; exit 1; }
 	@echo "first pass done: $(ROUTE_OUT)"
