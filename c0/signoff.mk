@@ -23,7 +23,8 @@ c0-sims:
 	$(MAKE) --no-print-directory -k scan-sim xcheck test-scan-sim test-xcheck NETLIST_DB=$(C0_FINAL) SIM=build/sim_c0
 
 c0-lef:
-	$(MAKE) --no-print-directory check-lef test-check-lef VIEWS_REVISION=c0 VIEWS_DB=$(C0_FINAL)
+	$(MAKE) --no-print-directory check-lef test-check-lef VIEWS_REVISION=c0 VIEWS_DB=$(C0_FINAL) \
+	  VIEWS_NETLIST=$(C0_FLOW)/final.v VIEWS_GDS=$(C0_FLOW)/final.gds
 
 # C0 alone from a clean checkout: GDS, sign-off and own checks
 c0-signoff:
