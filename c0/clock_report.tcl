@@ -1,4 +1,5 @@
-# Clock tree figures of a database at one corner, from placement parasitics
+# Clock tree figures of a database at one corner, from its global route or
+# its placement
 # usage: WFQ_DB=x.odb WFQ_CORNER=SS|TT|FF openroad -exit -no_init c0/clock_report.tcl
 
 set corner $::env(WFQ_CORNER)
@@ -21,15 +22,22 @@ set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(WFQ_SDC)] ? $::env(WFQ_SDC) : "constraints/wfq_slice_func.sdc"}]
 source flow/setup.tcl
 
-# The tree is routed on M4 to M6, so its wires are estimated with M5's
-# resistance, as the tree builder sizes them, not the platform's 51 ohm/um.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# Without a global route, the tree's wires are estimated with M5's
+# resistance, as the tree builder sizes them (the tree is routed on M4 to
+# M6), not the platform's 51 ohm/um.
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "global route parasitics"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement parasitics, clock wires as M5"
+}
 
 set slew_limit 60.0
 set sram_limit 60.0
 set block [ord::get_db_block]
-puts "Database $::env(WFQ_DB), corner $corner, placement parasitics, clock wires as M5"
+puts "Database $::env(WFQ_DB), corner $corner, $parasitics"
 
 # Clock network from the clock port: buffers, dummy loads, gates and sinks
 set buffers [dict create]

@@ -10,5 +10,8 @@ export WFQ_SDC = $(C0_FLOW)/flow.sdc
 # floorplan
 export PRE_FLOORPLAN_TCL = $(C0_FLOW)/floorplan.tcl
 
+# placement: chains in location order until the tree
+export POST_GLOBAL_PLACE_TCL = $(C0_FLOW)/post_global_place.tcl
+
 # clock tree
 include $(C0_FLOW)/cts.mk

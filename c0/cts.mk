@@ -17,3 +17,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_awa
 	-macro_clustering_size 8 \
 	-macro_clustering_max_diameter 50
 export POST_CTS_TCL = $(C0_FLOW)/cts_repair.tcl
+
+# Root trim below the clock port buffer (cts_repair.tcl). On run 1's tree
+# with SLVT above the gates, against A0's mean flop arrival on placement
+# parasitics, a BUFx4 read +12, -1 and -9 ps at SS, TT and FF, a BUFx8 -3,
+# -11 and -15: no one cell meets all three corners within 10 ps, since the
+# trim scales more from FF to SS than the gap does.
+export C0_ROOT_TRIM = BUFx4_ASAP7_75t_L

@@ -7,20 +7,22 @@ C0_FLOW_VARS = BUILD=$(C0_FLOW) \
 	FLOW_SDC=c0/flow.sdc \
 	SYNTH_EXTRA_INPUTS=flow/config.mk \
 	FLOORPLAN_EXTRA_INPUTS=c0/floorplan.tcl \
+	GPLACE_EXTRA_INPUTS="c0/post_global_place.tcl c0/scan_location.tcl" \
 	CTS_EXTRA_INPUTS="c0/cts.mk c0/cts.tcl c0/cts_repair.tcl" \
 	PLACE_REPORT=c0/report_place.tcl
 
-.PHONY: c0-synth c0-floorplan c0-gplace c0-place c0-cts c0-clock-report
+.PHONY: c0-synth c0-floorplan c0-gplace c0-place c0-cts c0-grt c0-clock-report
 
 c0-synth: $(C0_TREE)/patched
 c0-floorplan: c0-synth
 c0-gplace: c0-floorplan
 c0-place: c0-gplace
 c0-cts: c0-place
+c0-grt: c0-cts
 
 # Each stage leaves the time and peak memory of its last make in
 # $(C0_FLOW)/STAGE.time.
-c0-synth c0-floorplan c0-gplace c0-place c0-cts:
+c0-synth c0-floorplan c0-gplace c0-place c0-cts c0-grt:
 	mkdir -p $(C0_FLOW) && /usr/bin/time -v -o $(C0_FLOW)/$(@:c0-%=%).time $(MAKE) --no-print-directory $(C0_FLOW_VARS) $(@:c0-%=%)
 
 # Clock figures of a database with its tree, one session a corner, written

@@ -31,6 +31,9 @@ source [file dirname [info script]]/../flow/setup.tcl
 if {[info exists ::env(WFQ_SPEF)]} {
   read_spef $::env(WFQ_SPEF)
   set parasitics "extracted ($::env(WFQ_SPEF))"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "estimated from the global route"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
