@@ -284,6 +284,17 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - n/a
      - 60,732 (placed)
      - 14.2% (placed)
+   * - 31 C0's first full pass
+     - 5367dac (RTL 7556870)
+     - GDS, sign-off (FAIL: slack, clocks, rebuilt, record); cells 4.914 mW
+     - -27.3 (sign-off, SS)
+     - -42.6
+     - +7.2 (sign-off, FF)
+     - 0
+     - 0
+     - 8,453.6 cells (sign-off)
+     - 63,020
+     - 13.8%
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's
