@@ -238,7 +238,8 @@ tree (run 30) at hand, and raised D1 to D6.
      - ``make c0-check-clock`` with sign-off's SS parasitics. The layout
        check holds every net below the top routing layer but does not hold
        the clock nets to M4 to M6, so that part has no check of its own yet.
-       Result: open, C0 not yet routed.
+       Result: run 31 gave 79.3 ps of skew (A0 92.1 ps); open, since the
+       tree changes.
    * - C2
      - 30 ``SDFHx1`` clock pins are about 14.7 fF. An ICGx2 gives 53.3 ps
        at 11.5 fF and 103.5 ps at 23 fF at TT, so about 67 ps on the pins
@@ -249,7 +250,7 @@ tree (run 30) at hand, and raised D1 to D6.
        20 flops with their wire, and a larger group gets a larger gate or
        one leaf buffer below it.
      - Sign-off's clock check on C0, and the clock tree stage's slew report
-       at TT. Result: open.
+       at TT. Result: fails in run 31, 33 pins over 60 ps (see D4).
    * - C3
      - A new tree moves the insertion delay that the top level balances
        against. A C0 clocked 40 ps later than A0's models say sends
@@ -261,7 +262,8 @@ tree (run 30) at hand, and raised D1 to D6.
        A miss is listed, and the integration notes tell the top level to
        rebalance its tree.
      - The drop-in check of C0's LEF and Liberty against A0's committed
-       views. Result: open.
+       views. Result: run 31 passes every LEF item and fails the ``clk``
+       pin (+3.1 to +3.4 fF) and the insertion (24 to 30 ps early).
    * - C4
      - OpenSTA counts a clock pin without annotated activity at two
        transitions a cycle. Activity named from the RTL names no tree
@@ -274,7 +276,8 @@ tree (run 30) at hand, and raised D1 to D6.
        counted. A0's sign-off figures calibrate only the step from
        estimated to extracted parasitics.
      - A0's estimate at its clock tree stage beside its sign-off figures, by
-       group, in the baseline record. Result: open.
+       group, in the baseline record. Result: A0's estimate is 0.10 mW and
+       C0's 0.14 mW under sign-off (records 29 and 31).
    * - C5
      - A0 to GDS takes 3 h 40 min with a 27.7 GB detailed route. With C0
        one after the other, ``make signoff`` takes about 9 h. Side by side,
@@ -304,7 +307,10 @@ tree (run 30) at hand, and raised D1 to D6.
      - The cells and pins under the first pass's markers are found and the
        cause is fixed in C0, with route time, memory and first-pass count
        before and after.
-     - C0's detailed route against A0's (runs 28 and 29). Result: open.
+     - C0's detailed route against A0's (runs 28 and 29). Result: open. On
+       this host A0's route took 58 min and C0's 34 min, at 26.3 and
+       25.1 GB, with 20,874 and 19,814 violations after the first pass (runs
+       29 and 31). The study of the first pass's markers did not finish.
    * - RR3
      - The worst hold, +4.5 ps at FF, is a scan link from a gated leaf
        subtree into an ungated bank word. C0 has more gates, so more such
@@ -312,7 +318,8 @@ tree (run 30) at hand, and raised D1 to D6.
      - minor
      - C0 orders its chains by gate group, and its record states its worst
        hold and the path.
-     - C0's sign-off hold slack. Result: open.
+     - C0's sign-off hold slack. Result: +7.2 ps at FF in run 31, against
+       A0's +4.5 ps.
    * - RR4
      - The standalone constraints' port slacks and the check that no port
        reaches an SRAM pin were run on run 13's block only.
@@ -336,8 +343,9 @@ tree (run 30) at hand, and raised D1 to D6.
        registers rather than to the mean of the flops.
      - Setup at SS of the stage 2 to tag bank address paths at the clock
        tree stage and at sign-off. Result: open. Run 31's global route
-       repaired the path to +0.6 ps with the RTL unchanged; the RTL change
-       is being evaluated.
+       repaired the path to +0.6 ps, but sign-off read -27.3 ps on two
+       endpoints from ``bypass_key`` (run 31). The RTL change is being
+       evaluated.
    * - D2
      - The ``clk`` port drives a BUFx12f 35 um from the pin, where A0's
        drives a BUFx6f 12 um in. Timing models written at the clock tree
@@ -346,7 +354,8 @@ tree (run 30) at hand, and raised D1 to D6.
      - serious
      - C0's step after the tree sets the port buffer to A0's cell and
        place, and later repair leaves it alone.
-     - ``make check-dropin`` on C0's views. Result: open.
+     - ``make check-dropin`` on C0's views. Result: fails in run 31, 5.51
+       against 2.36 fF at SS.
    * - D3
      - At the clock tree stage C0's insertion against A0's is +5.3 and
        +13.9 ps (early, late) at SS and -11.8 and -3.8 ps at FF. A root
@@ -368,7 +377,7 @@ tree (run 30) at hand, and raised D1 to D6.
      - Split a gate group wider than 40 um into one gate for each
        placement cluster, or keep its flops together in placement.
      - ``make c0-clock-report`` at TT with no pin over 60 ps, and sign-off's
-       clock check. Result: open.
+       clock check. Result: fails in run 31, 82.7 ps worst at TT.
    * - D5
      - The specification gave the enables' margins with ideal clocks
        (388.0 ps). With the built tree the intake tail gates have 55.6 to
