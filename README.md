@@ -12,7 +12,10 @@ clock, power grid and closure scripts. Two revisions ship: A0, and B0, a
 metal-only respin with a tie-break at the root and a zero-length flag,
 built from spare cells. Release 1.0 is commit afa1097; both revisions give
 SIGNOFF PASS there with the release bars, from a fully clean `make
-signoff` (run 28, below).
+signoff` (run 28, below). A third stepping, C0, with B0's function and
+clock gates on every register bank, is in progress for release 1.1: its
+first full pass takes the standard cells from 12.38 to 4.91 mW, but it is
+not signed off yet (section C0 stepping).
 
 ![Routed block](runs/final.png)
 
@@ -44,31 +47,23 @@ counts as signed off.
 
 ## Test command
 
-`.ci/run` calls `make ci` (scripts/ci.sh). At 1bb8582 it passed 7 of 7
-steps in 12 min 49 s from a clean clone with an empty HOME, with a 2-minute
-timing report on 4 threads beside it. At c9bd1f5 it passed in 14 min 41 s
-on an otherwise idle machine. At 2469150 it passed in 21 min 59 s, while run 26's A0 build
-ran synthesis to the clock tree on 8 threads beside it. It had passed in 18 min 8 s at a36514d beside a sign-off run, and in
-19 min 10 s at 1e1ce58 beside a detailed route on 8 threads. The landing
-check's own machine took between 833 s and 1,231 s for the last landings.
-The flow's per-stage metric reports are left out in CI: they had cost the
-floorplan 1 min 34 s and global placement 46 s, and the placed block is the
-same with and without them (every cell's place and every connection
-compared, 16daf35). Before that, CI took 21 min 7 s at b709b20 on an
-otherwise idle machine, over the 20 minutes that it is given.
-Synthesis (about 5 min) and global placement (about 7 min 30 s) are most of
-the time. It runs:
-
-- `signoff lock`, and `signoff run signoff/wfq_slice.toml --only
-  lock,design,bench,mutants,coverage` beside the flow;
-- synthesis and the flow through global placement, with spares, scan chains
-  and a first legalization (`make gplace`), and timing in both modes, failing
-  on an unconstrained endpoint or a constraint that matches nothing;
-- `make check-layout` (floorplan, pins, macros, keep-outs, routing layers,
-  the M7 reservation, chains, spares, SLVT share, supplies),
-  `make test-check-layout` and `make test-check-sdc` (each own check must
-  fail on a bad input), and `make early` (`signoff run --early` on the
-  globally placed database).
+`.ci/run` calls `make ci` (scripts/ci.sh). It places both A0 and C0: for
+each, synthesis and the flow through global placement (`make gplace`,
+`make c0-gplace`) with spares, scan chains and a first legalization, and
+timing in both modes that fails on an unconstrained endpoint or a
+constraint that matches nothing. Beside the flows it runs `signoff lock`,
+`signoff run --only lock,design,bench,mutants,coverage` on
+`signoff/wfq_slice.toml` and on `signoff/wfq_slice_c0.toml`, and C0's gate
+checks with their failing forms (`make c0-gate-checks
+test-c0-gate-checks`). On each placed database it then runs the layout
+check (floorplan, pins, macros, keep-outs, routing layers, the M7
+reservation, chains, spares, SLVT share, supplies), its failing form, the
+constraint check's failing form and `signoff run --early`. At 6b0c6d1 it
+passed 15 of 15 steps in 10 min 53 s from a fresh clone with an empty
+HOME, on a machine busy with other runs. The flow's per-stage metric
+reports are left out in CI: they had cost the floorplan 1 min 34 s and
+global placement 46 s, and the placed block is the same with and without
+them (every cell's place and every connection compared, 16daf35).
 
 ## Other make targets
 
@@ -83,8 +78,17 @@ the time. It runs:
 | `views`, `check-lef`, `test-check-lef` | hand-off views of a revision into `build/views/REVISION` (GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, standalone SDC), and the abstract's check of the reserved M7 tracks with its failing form |
 | `eco-rtl`, `eco-bench`, `eco-gates` | the B0 patch applied to a copy, its bench, and its gate count per change |
 | `eco-b0`, `eco-b0-synth`, `eco-b0-timing`, `eco-xor`, `eco-design` and the `test-` forms | the B0 metal-only ECO on the routed A0 database, its resynthesized netlist, its timing, the layer XOR against A0 and its sign-off design file (see eco/README.rst) |
-| `signoff` | A0 rebuilt to GDS, then two lists side by side: A0's views, `signoff run --release` in every mode and corner and every own check of the routed block; and the B0 bench and gate counts, the B0 ECO on the routed A0, its views, `signoff run --release` on `signoff/wfq_slice_b0.toml` and B0's own checks (XOR, spares, scan shift, four-state run, abstract). Run 28: 4 h 47 min from a clean checkout on 8 threads (3 h 40 min to GDS), outside CI |
+| `signoff` | A0 rebuilt to GDS beside C0's stages to global route, then three lists side by side: A0's views, `signoff run --release` in every mode and corner and every own check of the routed block; the B0 bench and gate counts, the B0 ECO on the routed A0, its views, `signoff run --release` on `signoff/wfq_slice_b0.toml` and B0's own checks (XOR, spares, scan shift, four-state run, abstract); and C0's detailed route, which starts after A0's, its views, sign-off and own checks. Run 29 took A0 and B0 through in 2 h 19 min on 8 threads; the three levels together have not run yet |
 | `picture` | the layout picture of a stage's database (`STAGE=place` or `final`) |
+| `c0-rtl`, `c0-design` | C0's patch on a copy with B0's patches, and its sign-off design file |
+| `c0-synth` to `c0-cts`, `c0-route`, `c0-eco`, `c0-final` | C0's flow stage by stage to GDS in `build/c0/flow`, with C0's settings from `c0/` |
+| `c0-clock-report`, `power-estimate`, `c0-power-estimate` | clock figures of a tree at SS, TT and FF with placement parasitics, and the power of a stage's database with the workload run on its own netlist |
+| `c0-gate-checks`, `test-c0-gate-checks`, `c0-function` | C0's gate enable checks in our own simulation and their failing forms, and the command's function checks on C0 |
+| `c0-views`, `c0-check-clock`, `c0-check-layout`, `c0-sims`, `c0-lef` and the `test-` forms | C0's views and own checks of its routed block |
+| `check-dropin`, `test-check-dropin` | a revision's abstract and timing models against A0's committed ones (outline, pins, supply straps, M7, `clk` capacitance, insertion) |
+| `port-checks`, `test-port-checks` | per mode and corner, each port's slack under the standalone constraints of a revision's views against the committed ones, and no path between a port and an SRAM |
+| `c0-signoff` | C0 alone to GDS, `signoff run` on `signoff/wfq_slice_c0.toml` and C0's own checks |
+| `route-first-pass` | the flow's detailed route of a globally routed database for two passes with a marker report after each, for the route cost study |
 
 ## Targets and measured results
 
@@ -139,6 +143,87 @@ flop from groups 3 and 4 beside the response pins, with 193.33 um. Left
 after B0: 2,162 of A0's 2,193 (405 INVx1, 413 BUFx2, 406 NAND2x1, 403
 NOR2x1, 409 AO21x1, 126 SDFHx1) and a TIELOx1 in each of the 64 groups.
 Wallisite-WFQ integration, Spare cells, gives them by group.
+
+## C0 stepping
+
+C0 has B0's function, with the tie-break and the zero-length flag built in
+the RTL, and A0's clock, loop, throughput and limits, and it must be a
+drop-in for A0 and B0. Its job is power: the standard cells must take at
+most 9.3 mW (`cell_power_mw`) and the block at most 70.9 mW. Its RTL is a
+patch of its own (`c0/rtl.patch`) on B0's, which puts 251 clock gates on
+every register bank that loads on an enable (7,077 of 7,206 flops, where
+A0 gates 3,840), and its flow settings live in `c0/`: a clock tree from
+LVT BUFx4 to BUFx12 instead of BUFx24, no tree below a gate, and the
+root timed at the period. The specification's C0 section gives the gating
+table and the budget, and the design review's C1 to C5, RR1 to RR4 and D1
+to D6 the faults found in the plan and in C0's first pass.
+
+Run 31 is C0's first full pass (5367dac, `make c0-final` from a fresh
+clone, 1 h 5 min to GDS), signed off without the release bars. It is not
+signed off: setup, clock-pin slew, the SRAM clocks and the drop-in's
+`clk` pin and insertion miss, as listed in signoff/pending.
+
+Power at TT on the workload run, by sign-off (runs 29 and 31):
+
+| group (mW) | A0 | C0 |
+|---|---|---|
+| clock network | 5.508 | 1.557 |
+| registers | 4.050 | 1.104 |
+| other logic | 2.827 | 2.254 |
+| standard cells (goal at most 9.3) | 12.384 | 4.914 |
+| SRAMs, typical-only views and budgets | 58.526 | 58.541 |
+| block (goal at most 70.9) | 70.911 | 63.455 |
+
+| class (mW) | A0 | C0 |
+|---|---|---|
+| clock buffers | 948, 5.244 (946 BUFx24) | 307, 1.293 (273 BUFx8) |
+| clock dummy loads | 576, 0.224 | 57, 0.125 |
+| clock gates | 128, 0.039 | 251, 0.139 |
+| flops | 7,200, 3.913 | 7,206, 0.966 |
+| hold cells | 1,510, 0.006 | 1,799, 0.014 |
+| spare cells (128 spare flops among them) | 2,257, 0.139 | 2,237, 0.140 |
+| other logic | 53,298, 2.819 | 51,270, 2.238 |
+
+The estimate at the clock tree stage (`make power-estimate`, the workload
+run on that stage's netlist) read 12.282 mW for A0 and 4.778 mW for C0
+(runs 29 and 30), 0.10 and 0.14 mW under sign-off.
+
+| target | A0 (run 29) | C0 (run 31) |
+|---|---|---|
+| sustained grants, at least 141 per us | 141.72 | 141.72 |
+| all tag flows in one bank | 121.85 | 121.85 |
+| mutants, at least 26/30 and 14/20 | 30/30, 20/20 | 30/30, 20/20 |
+| coverage, at least 90% | 100% | 100% of 589 lines and 262 branches |
+| setup and hold, both modes, SS/TT/FF | +7.2 ps, +4.5 ps | -27.3 ps (2 endpoints, cycle 3), +7.2 ps |
+| clock-pin slew at most 60 ps at TT | passes | 82.7 ps, 33 pins over |
+| clock skew at most 100 ps | 92.1 ps | 79.3 ps (`make c0-check-clock`) |
+| SRAM clocks within 60 ps | 53.7 ps | 60.3 ps |
+| clock insertion at most 550 ps | 379.7 ps | 357.2 ps |
+| drop-in: outline, pins, straps, M7 | (reference) | all equal |
+| drop-in: `clk` within 0.5 fF | 2.36 to 2.61 fF | 5.51 to 6.00 fF |
+| drop-in: insertion within 10 ps | 225.9/332.0 ps at SS | 201.9/305.9 ps at SS, 24 to 30 ps early at every corner |
+| routing, DRC, LVS, IR, equivalence | pass | pass |
+| scan chains of at most 420 flops | 18, longest 409 | 18, longest 409, all shift |
+| SLVT share at most 35% | 14.9% | 13.8% |
+| spare cells 2 to 3% within 20 um | passes (`make check-layout`) | 2.39%, 16.9 um |
+
+Open for C0 (signoff/pending and the design review):
+
+- Setup at SS in cycle 3, from the bypass and stage 2 registers through
+  the root to the tag bank address (D1): the gated launch registers clock
+  later than A0's while the SRAMs hang on the small free-running tree.
+- 33 clock pins over 60 ps at TT, behind gate groups spread over 60 um or
+  more (D4), and SRAM clocks at 60.3 ps.
+- The `clk` pin is 3.1 to 3.4 fF heavier, from the port buffer's size and
+  place (D2), and the insertion 24 to 30 ps earlier at every corner (D3).
+  Until both are closed, a top level that takes C0 must rebalance its tree
+  against C0's timing models.
+- The route cost study (RR2): C0's detailed route took 34 min and 25.1 GB
+  on this host, A0's 58 min and 26.3 GB, with about 20,000 violations
+  after the first pass in both. Which cells and pins they sit on has not
+  been traced, so two routes side by side still do not fit in 48 GB.
+- C0's views are not committed and the release run of all three levels has
+  not been made.
 
 ## Closed and open
 
@@ -202,5 +287,9 @@ passed 4 of 4 for each revision. The run took 4 h 46 min 32 s (A0 to GDS
 3 h 39 min 53 s). Run 27, at afa1097 itself on run 26's build, had given
 the same two lines of PASS in 36 min 25 s (record 26).
 
-signoff/pending is empty. Later commits add this README's text and the
+At the release signoff/pending was empty. Later commits add this README's text and the
 records, and change no file that a build or a check reads.
+
+## Release 1.1
+
+Release 1.1 has not been made: C0 is not signed off yet.
