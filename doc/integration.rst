@@ -334,6 +334,31 @@ line but for the revision in its first line (compared with diff). Its timing mod
 loads lengthen the response nets, so the setup and hold constraints of
 ``deq_data[13]`` to ``deq_data[17]`` differ from A0's by a few ps.
 
+C0
+--
+
+C0 has B0's behaviour at the ports and registers, and nothing beyond B0's
+changes differs there. Its registers load on clock gates, which are open in
+shift through ``scan_en`` as A0's leaf gates are, so scan and the reset
+sequence are A0's. It is rebuilt on all layers with ``make c0-final`` (run
+31: 1 h 5 min to GDS on 8 threads), its views with ``make c0-views`` into
+``build/views/c0``, and ``make check-dropin`` compares them with A0's.
+
+C0 is not signed off, and its views are not committed. On run 31's build
+the abstract matched A0's in the outline, every pin, the supply straps and
+the M7 reservation, and ``make port-checks`` found every port within
+0.0049 ps of the committed constraints and no path between a port and an
+SRAM. Two things differ from A0's timing models, so a top level that takes
+run 31's C0 must rebalance its tree against C0's models:
+
+======  ====================  ====================  ==================
+corner  insertion early (ps)  insertion late (ps)   ``clk`` (fF)
+======  ====================  ====================  ==================
+SS      201.9 (A0 225.9)      305.9 (A0 332.0)      5.51 (A0 2.36)
+TT      151.3 (A0 175.3)      236.6 (A0 264.9)      5.70 (A0 2.46)
+FF      123.1 (A0 147.0)      197.7 (A0 227.2)      6.00 (A0 2.61)
+======  ====================  ====================  ==================
+
 Spare cells
 -----------
 
