@@ -45,6 +45,9 @@ test-c0-gate-checks:
 	$(call c0_gate_fault,enable_stuck,time_vmax gate open in a cycle with no load of its registers)
 	$(call c0_gate_fault,enable_narrow,grant_count gate shut in a cycle that loads its registers)
 	$(call c0_gate_fault,register_ungated,time_v registers changed while their gate was shut)
+	$(call c0_gate_fault,stage2_unstable,stage2 registers changed in a cycle with no load)
+	$(call c0_gate_fault,tail_open,deq_tail gate open in a cycle with no load of its registers)
+	$(call c0_gate_fault,push_full,deq push at a count of 2)
 	@if $(call c0_gate_case,enable_stuck) C0_GATE_CHECKS= C0_GATES=$(C0)/enable_stuck/bench_alone \
 	    > $(C0)/enable_stuck_bench_alone.log 2>&1; then \
 	  tail -1 $(C0)/enable_stuck_bench_alone.log; echo "B0's bench alone passed the enable_stuck copy"; \

@@ -45,6 +45,32 @@ module wfq_gate_check #(
 
 endmodule
 
+// Registers on the free clock that must change only after a cycle of their
+// load condition, sampled as in the gate check
+module wfq_hold_check #(
+  parameter string NAME  = "",
+  parameter        WIDTH = 1
+) (
+  input wire             clk,
+  input wire             reset,
+  input wire             loads,
+  input wire [WIDTH-1:0] registers
+);
+
+  reg reset_seen = 1'b0;
+  reg armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | reset;
+    armed <= reset_seen;
+  end
+
+  held_without_load: assert property (@(negedge clk) disable iff (!armed)
+    !$past(loads) |-> $stable(registers))
+    else $error("%s registers changed in a cycle with no load", NAME);
+
+endmodule
+
 // intake skid buffers and order queue
 module wfq_intake_gate_checks (
   input wire        clk,
@@ -86,13 +112,36 @@ module wfq_intake_gate_checks (
   wire cfg_tail_loads = cfg_push & (((cfg_count == 2'd1) & ~cfg_pop) | ((cfg_count == 2'd2) & cfg_pop));
   wire order_loads = command_valid | deq_push | evt_push | entry_push;
 
+  // A tail gate also opens on a push at a count of 1 with a pop, whose tail
+  // is never read. That holds only while no push comes at a count of 2.
+  wire deq_tail_allowed = deq_push & (deq_count == 2'd1);
+  wire evt_tail_allowed = evt_push & (evt_count == 2'd1);
+  wire cfg_tail_allowed = cfg_push & (cfg_count == 2'd1);
+
+  reg reset_seen = 1'b0;
+  reg armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | reset;
+    armed <= reset_seen;
+  end
+
+  deq_push_with_room: assert property (@(posedge clk) disable iff (!armed) deq_push |-> (deq_count != 2'd2))
+    else $error("deq push at a count of 2");
+
+  evt_push_with_room: assert property (@(posedge clk) disable iff (!armed) evt_push |-> (evt_count != 2'd2))
+    else $error("evt push at a count of 2");
+
+  cfg_push_with_room: assert property (@(posedge clk) disable iff (!armed) cfg_push |-> (cfg_count != 2'd2))
+    else $error("cfg push at a count of 2");
+
   wfq_gate_check #(.NAME("deq_head"), .WIDTH(27)) u_deq_head (
     .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (deq_head_clk),
     .loads (deq_head_loads), .allowed (deq_head_loads), .registers (deq_head));
 
   wfq_gate_check #(.NAME("deq_tail"), .WIDTH(27)) u_deq_tail (
     .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (deq_tail_clk),
-    .loads (deq_tail_loads), .allowed (deq_tail_loads), .registers (deq_tail));
+    .loads (deq_tail_loads), .allowed (deq_tail_allowed), .registers (deq_tail));
 
   wfq_gate_check #(.NAME("evt_head"), .WIDTH(26)) u_evt_head (
     .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (evt_head_clk),
@@ -100,7 +149,7 @@ module wfq_intake_gate_checks (
 
   wfq_gate_check #(.NAME("evt_tail"), .WIDTH(26)) u_evt_tail (
     .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (evt_tail_clk),
-    .loads (evt_tail_loads), .allowed (evt_tail_loads), .registers (evt_tail));
+    .loads (evt_tail_loads), .allowed (evt_tail_allowed), .registers (evt_tail));
 
   wfq_gate_check #(.NAME("order_source"), .WIDTH(12)) u_order (
     .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (order_clk),
@@ -117,7 +166,7 @@ module wfq_intake_gate_checks (
 
       wfq_gate_check #(.NAME("cfg_tail"), .WIDTH(20)) u_tail (
         .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (cfg_part[part].tail_clk),
-        .loads (cfg_tail_loads), .allowed (cfg_tail_loads), .registers (cfg_part[part].tail));
+        .loads (cfg_tail_loads), .allowed (cfg_tail_allowed), .registers (cfg_part[part].tail));
     end
   endgenerate
 
@@ -364,9 +413,6 @@ module wfq_select_gate_checks #(
   input wire              compare_valid,
   input wire [GROUPS/32-1:0] offset_clk,
   input wire [GROUPS/4-1:0]  tree_offset,
-  input wire              bypass_clk,
-  input wire              bypass_key_clk,
-  input wire              winner_clk,
   input wire              read_clk,
   input wire              compare_clk,
   input wire              compare_leaf_clk,
@@ -413,10 +459,11 @@ module wfq_select_gate_checks #(
         .registers ({stage1[item].valid, stage1[item].key, stage1[item].index}));
     end
 
+    // Stage 2 loads in every cycle on the free clock and must still change
+    // only after cycle 2, which rests on stage 1's gate.
     for (item = 0; item < 2; item = item + 1) begin : half
-      wfq_gate_check #(.NAME("stage2"), .WIDTH(36)) u_stage2 (
-        .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (stage2[item].stage_clk),
-        .loads (stage2_loads), .allowed (stage2_loads),
+      wfq_hold_check #(.NAME("stage2"), .WIDTH(36)) u_stage2 (
+        .clk (clk), .reset (reset), .loads (stage2_loads),
         .registers ({stage2[item].valid, stage2[item].key, stage2[item].index}));
     end
 
@@ -437,17 +484,15 @@ module wfq_select_gate_checks #(
     end
   endgenerate
 
-  wfq_gate_check #(.NAME("bypass"), .WIDTH(16)) u_bypass (
-    .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (bypass_clk),
-    .loads (bypass_loads), .allowed (bypass_loads), .registers (bypass));
+  // bypass and winner, on the free clock with load muxes
+  wfq_hold_check #(.NAME("bypass"), .WIDTH(16)) u_bypass (
+    .clk (clk), .reset (reset), .loads (bypass_loads), .registers (bypass));
 
-  wfq_gate_check #(.NAME("bypass_key"), .WIDTH(24)) u_bypass_key (
-    .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (bypass_key_clk),
-    .loads (frame[0]), .allowed (frame[0]), .registers (bypass_key));
+  wfq_hold_check #(.NAME("bypass_key"), .WIDTH(24)) u_bypass_key (
+    .clk (clk), .reset (reset), .loads (frame[0]), .registers (bypass_key));
 
-  wfq_gate_check #(.NAME("winner"), .WIDTH(49)) u_winner (
-    .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (winner_clk),
-    .loads (winner_loads), .allowed (winner_loads), .registers (winner));
+  wfq_hold_check #(.NAME("winner"), .WIDTH(49)) u_winner (
+    .clk (clk), .reset (reset), .loads (winner_loads), .registers (winner));
 
   wfq_gate_check #(.NAME("merge read"), .WIDTH(36)) u_read (
     .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (read_clk),
@@ -473,7 +518,6 @@ bind wfq_select wfq_select_gate_checks #(.GROUPS(GROUPS)) u_gate_checks (
   .merge_valid (merge_valid), .pool_valid (pool_valid), .pool_ready (pool_ready),
   .read_valid (read_valid), .compare_valid (compare_valid),
   .offset_clk (offset_clk), .tree_offset (tree_offset),
-  .bypass_clk (bypass_clk), .bypass_key_clk (bypass_key_clk), .winner_clk (winner_clk),
   .read_clk (read_clk), .compare_clk (compare_clk), .compare_leaf_clk (compare_leaf_clk),
   .write_back_clk (write_back_clk),
   .bypass ({bypass_half_valid, bypass_tag_high, bypass_group, bypass_index}),

@@ -681,12 +681,14 @@ flow's synthesis is usually shallower.
      - 2 x 26-27
    * - intake
      - ``deq_tail`` (27), ``evt_tail`` (26)
-     - port push that fills the second entry, 13 to 14
+     - ``push & (count == 1)``, from the count flops and the port's valid,
+       2 (a tail loaded on a push with a pop is never read)
      - ICGx5
      - 2 x 26-27
    * - intake
      - ``cfg_head``, ``cfg_tail`` (40 each, two halves)
-     - as the other buffers, with the reply push as pop, 11 to 12
+     - heads as the other heads, with the reply push as pop, 11 to 12;
+       tails ``push & (count == 1)``, 2
      - ICGx4
      - 4 x 20
    * - intake
@@ -793,23 +795,6 @@ flow's synthesis is usually shallower.
      - ICGx5
      - 16 x 33
    * - selection
-     - stage 2 register, per half (36)
-     - ``reset | frame[1]``, 2
-     - ICGx5
-     - 2 x 36
-   * - selection
-     - ``bypass_key`` (24), and ``bypass_half_valid``,
-       ``bypass_tag_high``, ``bypass_group``, ``bypass_index`` (16)
-     - ``frame[0]`` (1) and ``reset | frame[0]`` (2)
-     - ICGx4, ICGx2
-     - 2 x 16-24
-   * - selection
-     - ``win_flow`` (12), ``prev_valid`` (1), ``prev_flow`` (12),
-       ``win_tag`` (24, removed by synthesis)
-     - ``reset | win_take``, 3
-     - ICGx5
-     - 1 x 25
-   * - selection
      - merge pool, per slot (36)
      - push to the lowest free slot, flops, 2 to 4
      - ICGx5
@@ -893,8 +878,15 @@ arrival and with wires.
 Registers left on the free clock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-131 flops of the RTL stay on ``clk`` (129 of the 7,206 in the flat
-netlist, where synthesis merges two):
+268 flops of the RTL stay on ``clk``:
+
+- The launch registers of the loop's cycle 3 (137): stage 2 (72 flops),
+  the bypass registers (40) and the winner registers (25). They feed the
+  root and the tag bank address, and behind a gate they clocked about
+  20 ps after the SRAMs that capture that cycle, which cost the path its
+  margin (design review D1). Stage 2 loads every cycle as in B0 and
+  changes only after cycle 2, and the bypass and winner registers keep
+  B0's load muxes on ``frame[0]`` and ``win_take``.
 
 - ``wfq_sync`` (2). The reset synchronizer must clock while the reset is
   held.
@@ -928,8 +920,7 @@ Reset handling
 takes the synchronous ``reset``. A synchronous reset needs a clock edge, so
 every gate that drives such a register has ``reset`` in its enable: the
 sweep and scrub addresses, the scrub flags, the rescan and stage valid bits,
-the key offset copies, the bypass valid bits, ``win_flow``, ``win_tag`` and
-``prev_valid``, V, Vmax and the key base, and the counters. Registers
+the key offset copies, V, Vmax and the key base, and the counters. Registers
 without a reset keep none. Where one shares a gate with a reset register
 (``scrub_write_address``, ``prev_flow``, the stage keys and indices), it also
 loads during reset, and its value is used only once a valid bit or flag set
@@ -985,8 +976,17 @@ mutants and 20 of 20 control mutants caught. The flow's synthesis of C0
 gives 60,297 cells, 15,797.9 um2 and 7,206 flops, against 62,356 cells,
 15,865.4 um2 and 7,200 flops in A0's. The sign-off command's gate-level
 simulation passed every bench run on that synthesized netlist from all four
-starts. The final netlist, the scan shift simulation and any timing with a
-clock tree have not been run on C0.
+starts. Run 31 took that patch (7556870) to GDS and ran the final netlist's
+simulations and timing (record 31).
+
+The table is the first patch's. The present patch takes the 137 launch
+registers of cycle 3 off their gates and gives the tail gates their
+count-based enables (design review D1 and D5). It has 246 gates (21 ICGx2,
+22 ICGx4 and 203 ICGx5) and 6,940 flops behind them in the flat netlist.
+Its bench passed at the same rates, with 30 of 30 and 20 of 20 mutants
+caught and 588 of 588 lines and 267 of 267 branches covered, and at the
+clock tree stage cycle 3 went from -33.7 ps to -0.6 ps at SS and the tail
+enables from 55 ps to 625 ps of slack (placement parasitics).
 
 Drop-in
 ~~~~~~~
