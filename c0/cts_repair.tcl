@@ -46,13 +46,16 @@ set db [ord::get_db]
 # Leaf buffers under the gates
 #
 # A gate drives its group directly while the slew at its flops stays within
-# 70 ps at SS, which reads under 50 ps at TT against sign-off's 60, and its
-# flops lie within 40 um. A group beyond that gets a BUFx8 at the centre of
+# 60 ps at SS on placement parasitics, and its flops lie within 40 um. At
+# 70 ps, which reads under 55 ps at TT, global route left 36 flops over
+# sign-off's 60 ps at TT (run 3 of C0). A group beyond that gets a BUFx8 at the centre of
 # its flops, and a group spread wider is cut along its long side into
 # slices of up to 40 um, each with its own BUFx8. In the first tree the
 # grant queue and read registers of the tag update spread over 66 um, and
-# one BUFx16f left them at 72 ps at TT.
-set slew_limit 70
+# one BUFx16f left them at 72 ps at TT. An ICGx2 keeps one buffer: driving
+# two slices 40 um apart it took 67 ps at SS and made the latest flops
+# (run 3 of C0).
+set slew_limit 60
 set slice_span 40.0
 set leaf_buffers {}
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
@@ -69,6 +72,9 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
     continue
   }
   set slices [expr {max(1, int(ceil($span / $slice_span)))}]
+  if {[string match ICGx2* [get_property $gate ref_name]]} {
+    set slices 1
+  }
   set sinks [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set size [expr {int(ceil(double([llength $sinks]) / $slices))}]
   for {set first 0} {$first < [llength $sinks]} {incr first $size} {
@@ -199,15 +205,18 @@ estimate_parasitics -placement
 # Nearly every flop is clocked through a gate and a leaf buffer, and the
 # free-running register tree has few sinks left, so A0's SRAM buffers on
 # that tree hung all eight tag banks on one branch and tag bank 1 came 30 ps
-# early. Each SRAM here gets one buffer beside the nearest clock gate, fed
-# from the gate's net, which stands in for the gate and its leaf buffer,
-# and it drives the wire to the SRAM's clock pin. Standing beside the SRAM
-# instead, three buffers hung 14 to 48 um of feed wire on one gate-level
-# net, whose gates then saw 79 ps of slew at SS and came 20 ps late (run 1
-# of C0). The buffer size is chosen by the offset from the flop mean, the
+# early. Each SRAM here gets one buffer fed from the net of the nearest
+# clock gate, which stands in for the gate and its leaf buffer. Beside the
+# SRAM, buffers 14 to 48 um from their gate hung that feed wire on one
+# gate-level net, whose gates then saw 79 ps of slew at SS (run 1 of C0).
+# Beside the gate, a BUFx6f left 93 ps at TT on a 48 um wire to the SRAM
+# (run 3). An SRAM clock pin is 25 fF, and global route gave up to 110 ps
+# at SS where placement read under 70. So a buffer stands beside the SRAM
+# only where the gate is within 20 um, and else beside the gate, and its
+# place and size are the first of these within 5 ps of the flop mean (the
 # worse of the slow corner's latest and the fast corner's earliest
-# arrivals: the first of BUFx4, BUFx6f and BUFx8 within 5 ps, or else the
-# best.
+# arrivals) with the pin's slew within 50 ps at SS, or else the best.
+set sram_slew_limit 50
 set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == CLK"]
 set late_mean [flop_mean_arrival arrival_max_rise]
 set early_mean [flop_mean_arrival arrival_min_rise]
@@ -242,20 +251,35 @@ foreach entry $::wfq_sram_clocks {
   $buffer setLocation {*}$gate_place
   $buffer setPlacementStatus PLACED
 
+  set macro [$sram getBBox]
+  if {$x < ([$macro xMin] + [$macro xMax]) / 2} {
+    set beside_pin [list [expr {[$macro xMin] - 3 * [$master getWidth]}] [$box yMin]]
+  } else {
+    set beside_pin [list [expr {[$macro xMax] + 2 * [$master getWidth]}] [$box yMin]]
+  }
+  set candidates [list $gate_place BUFx12_ASAP7_75t_L $gate_place BUFx16f_ASAP7_75t_L]
+  if {$gate_distance <= 20 * $dbu} {
+    set candidates [list $beside_pin BUFx8_ASAP7_75t_L $beside_pin BUFx12_ASAP7_75t_L {*}$candidates]
+  }
   set best ""
-  foreach size {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+  foreach {place size} $candidates {
     if {$best eq "" || [lindex $best 0] > 5.0} {
+      $buffer setLocation {*}$place
       replace_cell [get_cells sram_clkbuf_$index] $size
       estimate_parasitics -placement
       set sram_pin [get_pins $name/clk]
       set offset [expr {max(abs([get_property $sram_pin arrival_max_rise] - $late_mean),
                             abs([get_property $sram_pin arrival_min_rise] - $early_mean))}]
+      if {[get_property $sram_pin slew_max] > $sram_slew_limit} {
+        set offset [expr {$offset + 1000.0}]
+      }
       if {$best eq "" || $offset < [lindex $best 0]} {
-        set best [list $offset $size]
+        set best [list $offset $place $size]
       }
     }
   }
-  lassign $best offset size
+  lassign $best offset place size
+  $buffer setLocation {*}$place
   replace_cell [get_cells sram_clkbuf_$index] $size
   utl::info FLW 976 [format "%s clocked by %s (%s) from %s, %.1f um from the gate, %.1f ps from the flop mean" \
     $name [$buffer getName] $size [$feed getName] [expr {double($gate_distance) / $dbu}] $offset]
