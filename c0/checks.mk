@@ -9,8 +9,13 @@ C0_CHECKS = $(C0)/checks
 .PHONY: c0-check-layout test-c0-check-layout c0-test-check-sdc c0-early
 
 # floorplan and scan targets with C0's settings
+# C0 keeps A0's frozen outline for the drop-in while gating removes the hold
+# muxes, so its utilization may fall below A0's 46%. The floor catches a
+# synthesis that lost logic.
+C0_UTILIZATION = WFQ_UTILIZATION_BAND="40 46.5"
+
 c0-check-layout: $(C0_PLACED)
-	PLACED=$(C0_PLACED) SYNTH=$(C0_FLOW)/synth.odb CONFIG=c0/config.mk \
+	$(C0_UTILIZATION) PLACED=$(C0_PLACED) SYNTH=$(C0_FLOW)/synth.odb CONFIG=c0/config.mk \
 	  $(OPENROAD) -exit -no_init scripts/check_layout.tcl
 
 # The check must fail on C0's database with a functional pin moved to the
@@ -19,7 +24,7 @@ test-c0-check-layout: $(C0_PLACED)
 	@mkdir -p $(C0_CHECKS)
 	PLACED=$(C0_PLACED) OUT=$(C0_CHECKS)/moved_pin.odb $(OPENROAD) -exit -no_init tests/cases/moved_pin.tcl \
 	  > $(C0_CHECKS)/moved_pin.log 2>&1 || { cat $(C0_CHECKS)/moved_pin.log; exit 1; }
-	@if PLACED=$(C0_CHECKS)/moved_pin.odb SYNTH=$(C0_FLOW)/synth.odb CONFIG=c0/config.mk \
+	@if $(C0_UTILIZATION) PLACED=$(C0_CHECKS)/moved_pin.odb SYNTH=$(C0_FLOW)/synth.odb CONFIG=c0/config.mk \
 	    $(OPENROAD) -exit -no_init scripts/check_layout.tcl > $(C0_CHECKS)/moved_pin_check.log 2>&1; then \
 	  echo "check_layout passed C0's database with a moved pin"; exit 1; \
 	elif [ "$$(grep '^FAIL' $(C0_CHECKS)/moved_pin_check.log | cut -d: -f1)" = "FAIL pin sides" ]; then \

@@ -995,7 +995,10 @@ C0 replaces A0 or B0 at the top level with no change there. It keeps A0's
 outline (217.998 by 167.670 um), every pin's name, place, layer and size,
 the port budgets, the M8 and M9 supply straps and every third M7 track free.
 The macros stay where A0 has them. Spare cells stay at 2 to 3% of the cell
-area within 20 um of any point, for C0's own later changes.
+area within 20 um of any point, for C0's own later changes. With the hold
+muxes gone C0's synthesis takes 45.3% of A0's core rather than 46%, so its
+floorplan accepts 40 to 47% and its layout check 40 to 46.5%, where the
+floor catches a synthesis that lost logic.
 
 The top level balances its tree against the insertion delay in the block's
 timing models and drives the ``clk`` pin, so those must not move either.

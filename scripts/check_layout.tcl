@@ -104,8 +104,11 @@ item utilization {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set start [expr {100.0 * $synth_area / $core_area}]
   set placed [expr {100.0 * ([area $cells] + [area $macros]) / $core_area}]
-  result utilization [expr {abs($start - 46.0) <= 0.5}] \
-    [format "synthesized cells and macros %.1f um2 on a core of %.1f um2 = %.2f%% (target 46%%); placed %.1f%%" \
+  # C0 keeps A0's outline with fewer cells, so it gives its own band
+  lassign [expr {[info exists ::env(WFQ_UTILIZATION_BAND)] ? $::env(WFQ_UTILIZATION_BAND) : {45.5 46.5}}] low high
+  set target [expr {[info exists ::env(WFQ_UTILIZATION_BAND)] ? "$low to $high%%" : "46%%"}]
+  result utilization [expr {$start >= $low && $start <= $high}] \
+    [format "synthesized cells and macros %.1f um2 on a core of %.1f um2 = %.2f%% (target $target); placed %.1f%%" \
       $synth_area $core_area $start $placed]
 }
 
