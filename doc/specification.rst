@@ -624,14 +624,24 @@ Clock tree
 The tree builder gets LVT buffers from BUFx4 to BUFx12 for the levels and a
 BUFx16f at the root. Flops that share no gate are clustered 30 to a leaf
 within 40 um, which keeps their clock pins within sign-off's 60 ps at TT.
-Gates are clustered eight to a buffer within 50 um. The builder builds no
-tree below a gate. The gate drives its flops directly, and where a gate's
-flops are spread so far that its pins see more than sign-off's 60 ps, one
-leaf buffer is placed at their centre. The whole tree stays on M4 to M6, as
-in A0, because a tree held to M5 and M6 detours round the bank stacks
-(runs 16 and 19). The SRAM clock pins are taken off the clock net before
-the tree is built and hung on it afterwards, clocked with the flops near
-them, as in A0.
+Gates are clustered eight to a buffer within 50 um, and the buffers above
+the gates are SLVT. The builder builds no tree below a gate. A gate drives
+its flops through one leaf buffer, and a gate whose flops spread over more
+than 40 um gets one buffer for each 40 um slice of them, since a single
+buffer at the centre of a 66 um group read 72.3 ps at TT (run 30). The
+whole tree stays on M4 to M6, as in A0, because a tree held to M5 and M6
+detours round the bank stacks (runs 16 and 19).
+
+Most flops now sit behind a gate, so the free-running part of the tree is
+small, and the SRAMs cannot hang on a free-running leaf as in A0: there
+they arrived up to 49.6 ps from the flop mean (run 30). Each SRAM clock pin
+instead gets a buffer of its own, fed from the nearest net that drives
+gates, and sized and placed so that it arrives with the gated flops. The
+``clk`` port drives a BUFx6f where A0's does, about 12 um in, and kept from
+repair, so that the pin's load is A0's. A BUFx4 below it trims the
+insertion. The scan chains are stitched by location alone before the tree,
+because A0's stitching by gate group left 116 links over 50 um among C0's
+many small gates, one of which loaded a leaf flop in the loop.
 
 Clock gating
 ~~~~~~~~~~~~
