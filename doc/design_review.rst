@@ -316,8 +316,10 @@ tree (run 30) at hand, and raised D1 to D6.
        subtree into an ungated bank word. C0 has more gates, so more such
        links.
      - minor
-     - C0 orders its chains by gate group, and its record states its worst
-       hold and the path.
+     - C0's chains were ordered by gate group in run 31. With C0's many
+       small gates that left 116 links over 50 um, so from f724aca they are
+       stitched by location before the tree and regrouped by leaf net after
+       it. Each record states the worst hold and its path.
      - C0's sign-off hold slack. Result: +7.2 ps at FF in run 31, against
        A0's +4.5 ps.
    * - RR4
@@ -344,8 +346,9 @@ tree (run 30) at hand, and raised D1 to D6.
      - Setup at SS of the stage 2 to tag bank address paths at the clock
        tree stage and at sign-off. Result: open. Run 31's global route
        repaired the path to +0.6 ps, but sign-off read -27.3 ps on two
-       endpoints from ``bypass_key`` (run 31). The RTL change is being
-       evaluated.
+       endpoints from ``bypass_key`` (run 31). 22e7e42 takes the 137
+       registers off their gates, and at the clock tree stage the path went
+       from -33.7 to -0.6 ps. Not yet routed.
    * - D2
      - The ``clk`` port drives a BUFx12f 35 um from the pin, where A0's
        drives a BUFx6f 12 um in. Timing models written at the clock tree
@@ -389,7 +392,10 @@ tree (run 30) at hand, and raised D1 to D6.
        clocks.
      - Setup slack at each gate's enable at SS at the clock tree stage and
        global route, 50 ps or more, and sign-off's gating check. Result:
-       open, no enable fails.
+       22e7e42 gives the tail gates ``push & (count == 1)``, and their
+       enable slack at the clock tree stage went from 55 to 625 ps. The head
+       gates keep the issue cone (47 to 175 ps), since a head is live at
+       counts 1 and 2.
    * - D6
      - The power figures in the specification rested on runs without a
        record, and the budget's other logic was a sign-off figure while its
