@@ -295,6 +295,17 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 8,453.6 cells (sign-off)
      - 63,020
      - 13.8%
+   * - 32 C0 with cycle 3 on the free clock and the reworked tree
+     - 7c2bece
+     - global route, estimate 4.926 mW in the cells; detailed route stopped (skew 125.6 ps)
+     - +0.04 (flow, global route)
+     - 0
+     - +15.0 (flow, global route)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's
