@@ -58,9 +58,9 @@ checks with their failing forms (`make c0-gate-checks
 test-c0-gate-checks`). On each placed database it then runs the layout
 check (floorplan, pins, macros, keep-outs, routing layers, the M7
 reservation, chains, spares, SLVT share, supplies), its failing form, the
-constraint check's failing form and `signoff run --early`. At 6b0c6d1 it
-passed 15 of 15 steps in 10 min 53 s from a fresh clone with an empty
-HOME, on a machine busy with other runs. The flow's per-stage metric
+constraint check's failing form and `signoff run --early`. At ca3862f it
+passed 15 of 15 steps in 9 min 25 s from a fresh clone with an empty HOME,
+beside a C0 build on 8 threads (6b0c6d1: 10 min 53 s). The flow's per-stage metric
 reports are left out in CI: they had cost the floorplan 1 min 34 s and
 global placement 46 s, and the placed block is the same with and without
 them (every cell's place and every connection compared, 16daf35).
@@ -161,7 +161,12 @@ to D6 the faults found in the plan and in C0's first pass.
 Run 31 is C0's first full pass (5367dac, `make c0-final` from a fresh
 clone, 1 h 5 min to GDS), signed off without the release bars. It is not
 signed off: setup, clock-pin slew, the SRAM clocks and the drop-in's
-`clk` pin and insertion miss, as listed in signoff/pending.
+`clk` pin and insertion miss, as listed in signoff/pending. The figures
+below are run 31's. Since then 22e7e42 put the loop's cycle-3 launch
+registers back on the free clock and the tree was reworked (record 32):
+at global route in run 32 the SRAM clocks arrive within 8.9 ps of the
+flops and the cells estimate 4.926 mW, but skew reads 125.6 ps at SS, so
+that run was not routed.
 
 Power at TT on the workload run, by sign-off (runs 29 and 31):
 
@@ -210,12 +215,18 @@ run on that stage's netlist) read 12.282 mW for A0 and 4.778 mW for C0
 Open for C0 (signoff/pending and the design review):
 
 - Setup at SS in cycle 3, from the bypass and stage 2 registers through
-  the root to the tag bank address (D1): the gated launch registers clock
-  later than A0's while the SRAMs hang on the small free-running tree.
-- 33 clock pins over 60 ps at TT, behind gate groups spread over 60 um or
-  more (D4), and SRAM clocks at 60.3 ps.
+  the root to the tag bank address (D1): -27.3 ps in run 31. 22e7e42
+  moves those registers back to the free clock (-0.6 ps at the clock tree
+  stage), not yet routed.
+- 33 clock pins over 60 ps at TT in run 31 (D4) and SRAM clocks at
+  60.3 ps. The reworked tree fixes the spread groups and the SRAM offset,
+  but run 32's global route has 125.6 ps of skew at SS from one late key
+  offset copy and SRAM pins at up to 98.7 ps of slew (record 32).
 - The `clk` pin is 3.1 to 3.4 fF heavier, from the port buffer's size and
-  place (D2), and the insertion 24 to 30 ps earlier at every corner (D3).
+  place (D2; the port buffer is now A0's, not yet routed), and the
+  insertion 24 to 30 ps earlier at every corner (D3). A cell delay at the
+  root scales with the corner and C0's tree has less wire than A0's, so a
+  trim has not closed all three corners (record 32).
   Until both are closed, a top level that takes C0 must rebalance its tree
   against C0's timing models.
 - The route cost study (RR2): C0's detailed route took 34 min and 25.1 GB
