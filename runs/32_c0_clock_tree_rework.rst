@@ -96,4 +96,13 @@ route (``make power-estimate`` on its database) gives 4.926 mW in the
 cells (clock 1.640, registers 1.213, other logic 2.073) and 63.142 mW in
 all, so moving 137 flops back to the free clock cost about 0.1 mW.
 
-The next run takes 08227f3 and the cause of the late key offset copy.
+The late flop's clock path, read from run 32's global route database:
+``clk_port_buffer`` (BUFx6f_SL at 12.2 um) to the BUFx4 trim, the SLVT
+trunk, leaf buffer ``clkbuf_leaf_27_clk``, the ICGx2 of
+``u_select.offset_gate[3]`` at (79.3, 31.1), and one BUFx8 leaf buffer at
+(64.5, 34.8) that drives the copy's flops at (37.3, 30.0). The key offset
+copies exist to be spread among the leaves, so a gate over four copies
+drives flops 40 um and more apart from one buffer, and its flops come
+last. Taking the 32 copy flops off their gates (they load once a frame)
+or giving each copy its own leaf buffer is the next step, with 08227f3's
+SRAM buffers.
