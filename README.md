@@ -88,7 +88,7 @@ them (every cell's place and every connection compared, 16daf35).
 | `check-dropin`, `test-check-dropin` | a revision's abstract and timing models against A0's committed ones (outline, pins, supply straps, M7, `clk` capacitance, insertion) |
 | `port-checks`, `test-port-checks` | per mode and corner, each port's slack under the standalone constraints of a revision's views against the committed ones, and no path between a port and an SRAM |
 | `c0-signoff` | C0 alone to GDS, `signoff run` on `signoff/wfq_slice_c0.toml` and C0's own checks |
-| `route-first-pass` | the flow's detailed route of a globally routed database for two passes with a marker report after each, for the route cost study |
+| `route-first-pass` | the flow's detailed route of a globally routed database for two passes, for the route cost study. On A0's global route its first pass gave 20,874 violations again in 20 min on 6 threads, but the router wrote no marker report after that pass, so the study is open |
 
 ## Targets and measured results
 
