@@ -8,8 +8,9 @@ ROUTE_RESULTS = $(ROUTE_OUT)/orfs/results/asap7/wfq_slice/base
 
 .PHONY: route-first-pass
 
-# The flow's own detailed route for two passes, with a marker report after
-# each; the report of pass 0 holds the first pass's violations
+# The flow's own detailed route for two passes. With a report step of 1 the
+# router wrote no marker report after pass 0 on A0's block, so the study
+# still needs another way to keep that pass's markers.
 route-first-pass:
 	@test -s $(ROUTE_DB) || { echo "FAIL route-first-pass: no database $(ROUTE_DB)"; exit 1; }
 	rm -rf $(ROUTE_OUT)
