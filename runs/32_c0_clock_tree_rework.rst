@@ -106,3 +106,24 @@ drives flops 40 um and more apart from one buffer, and its flops come
 last. Taking the 32 copy flops off their gates (they load once a frame)
 or giving each copy its own leaf buffer is the next step, with 08227f3's
 SRAM buffers.
+
+Run 33
+------
+
+Run 33 is ``make c0-grt THREADS=6`` in a fresh clone of 4cba49c, which
+has 08227f3's SRAM buffers and 22e7e42's RTL, judged at global route. It
+repeated trial 4: no overflow, setup +1.0 ps and hold +15.0 ps by the
+flow's figures, and ``make c0-clock-report``:
+
+::
+
+    SS: Skew at the flops: 84.5 ps
+    SS: SRAM offset: worst 27.4 ps over 10 pins (limit 60)
+    TT: Clock pin slew: worst 94.4 ps at g_weight_bank[0].u_weight_bank.u_macro/clk, 13 of 7344 pins over 60 ps
+    TT: Insertion at the flops: earliest 245.7 ps, latest 307.7 ps, mean 279.1 ps
+
+With one leaf buffer for each ICGx2 the key offset copies no longer come
+last (the latest flop is a bank queue entry at 420.9 ps at SS), and skew
+is inside sign-off's 100 ps. The SRAM pins still read up to 94.4 ps of
+slew at TT, so the SRAM buffer needs a second stage before C0 is routed
+again.

@@ -306,6 +306,17 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - n/a
      - n/a
      - n/a
+   * - 33 C0 with the SRAM buffers of 08227f3
+     - 4cba49c
+     - global route; skew 84.5 ps at SS, 13 SRAM clock pins over 60 ps at TT
+     - +1.0 (flow, global route)
+     - 0
+     - +15.0 (flow, global route)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's

@@ -166,7 +166,9 @@ below are run 31's. Since then 22e7e42 put the loop's cycle-3 launch
 registers back on the free clock and the tree was reworked (record 32):
 at global route in run 32 the SRAM clocks arrive within 8.9 ps of the
 flops and the cells estimate 4.926 mW, but skew reads 125.6 ps at SS, so
-that run was not routed.
+that run was not routed. Run 33 (4cba49c) brought skew to 84.5 ps at
+global route, and 13 SRAM clock pins still read up to 94.4 ps of slew at
+TT.
 
 Power at TT on the workload run, by sign-off (runs 29 and 31):
 
