@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 # The patched copy's design JSON with its paths named from the project's root
-# usage: eco_design.py TREE OUT [BENCH_FILE...]
+# usage: eco_design.py TREE OUT
 
 import json
 import sys
 
 tree, out = sys.argv[1:3]
-extra_bench = sys.argv[3:]
 with open(f"{tree}/design.json") as source:
     design = json.load(source)
 
@@ -26,7 +25,6 @@ bench = design.get("bench", {})
 for key in ("files", "inc", "data"):
     if key in bench:
         bench[key] = moved(bench[key])
-bench["files"] = bench.get("files", []) + extra_bench
 flow = design.get("flow", {})
 for key in ("config", "sdc"):
     if key in flow:
