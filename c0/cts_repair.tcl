@@ -55,8 +55,15 @@ set db [ord::get_db]
 # one BUFx16f left them at 72 ps at TT. An ICGx2 keeps one buffer: driving
 # two slices 40 um apart it took 67 ps at SS and made the latest flops
 # (run 3 of C0).
+#
+# A slice also holds at most 20 flops. Placement reads the leaf nets at
+# 30 to 37 ps at TT, global route at 45 to 64 for 30 to 36 flops behind one
+# BUFx8 or BUFx12, and a larger buffer does not help where the wire is the
+# load (run 33 of C0: the 32 grant count flops, 11 by 8 um, at 64.2 ps
+# behind a BUFx8 whose output read 32 ps).
 set slew_limit 60
 set slice_span 40.0
+set slice_flops 20
 set leaf_buffers {}
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
   set net [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]
@@ -71,7 +78,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
   if {$span <= $slice_span && [sink_slew $net] <= $slew_limit} {
     continue
   }
-  set slices [expr {max(1, int(ceil($span / $slice_span)))}]
+  set slices [expr {max(1, int(ceil($span / $slice_span)), int(ceil(double([llength $sinks]) / $slice_flops)))}]
   if {[string match ICGx2* [get_property $gate ref_name]]} {
     set slices 1
   }
@@ -89,12 +96,15 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
   }
 }
 
-# Leaf buffers whose flops still see more than the limit grow to BUFx12 and
-# then BUFx16f.
+# Leaf buffers whose flops still see more than 50 ps at SS grow to BUFx12
+# and then BUFx16f. At 60 ps, global route left the ten flops of the grant
+# count behind one BUFx8 at 64.2 ps at TT (run 33 of C0), since placement
+# reads the wire shorter than global route does.
+set leaf_slew_limit 50
 estimate_parasitics -placement
 foreach master {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
   foreach buffer $leaf_buffers {
-    if {[sink_slew [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]] > $slew_limit} {
+    if {[sink_slew [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]] > $leaf_slew_limit} {
       replace_cell $buffer $master
     }
   }
@@ -205,18 +215,20 @@ estimate_parasitics -placement
 # Nearly every flop is clocked through a gate and a leaf buffer, and the
 # free-running register tree has few sinks left, so A0's SRAM buffers on
 # that tree hung all eight tag banks on one branch and tag bank 1 came 30 ps
-# early. Each SRAM here gets one buffer fed from the net of the nearest
-# clock gate, which stands in for the gate and its leaf buffer. Beside the
-# SRAM, buffers 14 to 48 um from their gate hung that feed wire on one
-# gate-level net, whose gates then saw 79 ps of slew at SS (run 1 of C0).
-# Beside the gate, a BUFx6f left 93 ps at TT on a 48 um wire to the SRAM
-# (run 3). An SRAM clock pin is 25 fF, and global route gave up to 110 ps
-# at SS where placement read under 70. So a buffer stands beside the SRAM
-# only where the gate is within 20 um, and else beside the gate, and its
-# place and size are the first of these within 5 ps of the flop mean (the
-# worse of the slow corner's latest and the fast corner's earliest
-# arrivals) with the pin's slew within 50 ps at SS, or else the best.
-set sram_slew_limit 50
+# early. Each SRAM here is fed from the net of the nearest clock gate, which
+# stands in for the gate and its leaf buffer. Beside the SRAM, buffers 14
+# to 48 um from their gate hung that feed wire on one gate-level net, whose
+# gates then saw 79 ps of slew at SS (run 1 of C0). Beside the gate, one
+# buffer drives the wire to the SRAM's 25 fF pin: a BUFx16f 47 um away left
+# 90.4 ps at SS and 86.0 at TT at global route, a BUFx12 42 um away 94.4 at
+# TT (run 33), against sign-off's 60. So an SRAM within 20 um of its gate
+# gets one buffer beside its pin, and one further away two: a small one
+# beside the gate, which keeps the wire off the gate-level net, and one
+# beside the pin, which drives the pin alone. Sizes are the first of these
+# within 5 ps of the flop mean (the worse of the slow corner's latest and
+# the fast corner's earliest arrivals) with the pin's slew within 40 ps at
+# SS, or else the best.
+set sram_slew_limit 40
 set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == CLK"]
 set late_mean [flop_mean_arrival arrival_max_rise]
 set early_mean [flop_mean_arrival arrival_min_rise]
@@ -241,30 +253,45 @@ foreach entry $::wfq_sram_clocks {
   }
   set feed [$block findNet [get_full_name [get_nets -of_objects $gate]]]
 
-  set master [$db findMaster BUFx4_ASAP7_75t_L]
-  set buffer [odb::dbInst_create $block $master "sram_clkbuf_$index"]
-  set output [odb::dbNet_create $block "sram_clk_$index"]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $output
-  $pin connect $output
-  $buffer setLocation {*}$gate_place
-  $buffer setPlacementStatus PLACED
-
   set macro [$sram getBBox]
+  set master [$db findMaster BUFx8_ASAP7_75t_L]
   if {$x < ([$macro xMin] + [$macro xMax]) / 2} {
     set beside_pin [list [expr {[$macro xMin] - 3 * [$master getWidth]}] [$box yMin]]
   } else {
     set beside_pin [list [expr {[$macro xMax] + 2 * [$master getWidth]}] [$box yMin]]
   }
-  set candidates [list $gate_place BUFx12_ASAP7_75t_L $gate_place BUFx16f_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master "sram_clkbuf_$index"]
+  set output [odb::dbNet_create $block "sram_clk_$index"]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $buffer setLocation {*}$beside_pin
+  $buffer setPlacementStatus PLACED
   if {$gate_distance <= 20 * $dbu} {
-    set candidates [list $beside_pin BUFx8_ASAP7_75t_L $beside_pin BUFx12_ASAP7_75t_L {*}$candidates]
+    [$buffer findITerm A] connect $feed
+    set candidates {{} BUFx8_ASAP7_75t_L {} BUFx12_ASAP7_75t_L}
+  } else {
+    set first [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] "sram_clkfeed_$index"]
+    set wire [odb::dbNet_create $block "sram_clk_feed_$index"]
+    $wire setSigType CLOCK
+    [$first findITerm A] connect $feed
+    [$first findITerm Y] connect $wire
+    [$buffer findITerm A] connect $wire
+    $first setLocation {*}$gate_place
+    $first setPlacementStatus PLACED
+    set candidates {}
+    foreach first_size {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+      foreach size {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+        lappend candidates $first_size $size
+      }
+    }
   }
   set best ""
-  foreach {place size} $candidates {
+  foreach {first_size size} $candidates {
     if {$best eq "" || [lindex $best 0] > 5.0} {
-      $buffer setLocation {*}$place
+      if {$first_size ne ""} {
+        replace_cell [get_cells sram_clkfeed_$index] $first_size
+      }
       replace_cell [get_cells sram_clkbuf_$index] $size
       estimate_parasitics -placement
       set sram_pin [get_pins $name/clk]
@@ -274,15 +301,20 @@ foreach entry $::wfq_sram_clocks {
         set offset [expr {$offset + 1000.0}]
       }
       if {$best eq "" || $offset < [lindex $best 0]} {
-        set best [list $offset $place $size]
+        set best [list $offset $first_size $size]
       }
     }
   }
-  lassign $best offset place size
-  $buffer setLocation {*}$place
+  lassign $best offset first_size size
+  if {$first_size ne ""} {
+    replace_cell [get_cells sram_clkfeed_$index] $first_size
+    set stages "$first_size beside the gate and $size"
+  } else {
+    set stages $size
+  }
   replace_cell [get_cells sram_clkbuf_$index] $size
   utl::info FLW 976 [format "%s clocked by %s (%s) from %s, %.1f um from the gate, %.1f ps from the flop mean" \
-    $name [$buffer getName] $size [$feed getName] [expr {double($gate_distance) / $dbu}] $offset]
+    $name [$buffer getName] $stages [$feed getName] [expr {double($gate_distance) / $dbu}] $offset]
   incr index
 }
 set ::wfq_sram_clocks {}
