@@ -46,7 +46,7 @@ GPLACE_INPUTS = $(strip $(BUILD)/floorplan.inputs flow/place.mk flow/post_global
 	flow/scan_stitch.tcl flow/scan_procs.tcl $(GPLACE_EXTRA_INPUTS))
 PLACE_INPUTS = $(strip $(BUILD)/gplace.inputs flow/detail_place.tcl $(PLACE_EXTRA_INPUTS))
 
-.PHONY: all synth floorplan gplace place cts grt route eco final test-floorplan check-clock test-check-clock test-check-m7 signoff check-layout test-check-layout test-check-sdc early ci picture clean FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco final test-floorplan check-clock test-check-clock test-check-m7 signoff signoff-a0b0 check-layout test-check-layout test-check-sdc early ci picture clean FORCE
 
 all: place
 
@@ -309,6 +309,11 @@ ci:
 # the block rebuilt to GDS, the sign-off command and the own checks
 signoff:
 	scripts/signoff.sh
+
+# A0 and B0 without C0: A0 to GDS, the B0 ECO, both sign-off runs and their
+# own checks
+signoff-a0b0:
+	scripts/signoff.sh a0b0
 
 # constraints and taps of the placed block against the sign-off limits
 early: $(PLACED)

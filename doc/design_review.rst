@@ -238,8 +238,9 @@ tree (run 30) at hand, and raised D1 to D6.
      - ``make c0-check-clock`` with sign-off's SS parasitics. The layout
        check holds every net below the top routing layer but does not hold
        the clock nets to M4 to M6, so that part has no check of its own yet.
-       Result: run 31 gave 79.3 ps of skew (A0 92.1 ps); open, since the
-       tree changes.
+       Result: run 31 gave 79.3 ps of skew (A0 92.1 ps), and run 34, with
+       the reworked tree, 89.6 ps and the SRAM clocks within 18.7 ps of the
+       flop mean; sign-off's clock check passed in run 34.
    * - C2
      - 30 ``SDFHx1`` clock pins are about 14.7 fF. An ICGx2 gives 53.3 ps
        at 11.5 fF and 103.5 ps at 23 fF at TT, so about 67 ps on the pins
@@ -250,7 +251,9 @@ tree (run 30) at hand, and raised D1 to D6.
        20 flops with their wire, and a larger group gets a larger gate or
        one leaf buffer below it.
      - Sign-off's clock check on C0, and the clock tree stage's slew report
-       at TT. Result: fails in run 31, 33 pins over 60 ps (see D4).
+       at TT. Result: failed in run 31, 33 pins over 60 ps (see D4). Run 34
+       passed sign-off's clock check: leaf buffers drive at most 20 flops,
+       and global route read 54.4 ps at worst at TT (record 34).
    * - C3
      - A new tree moves the insertion delay that the top level balances
        against. A C0 clocked 40 ps later than A0's models say sends
@@ -262,8 +265,11 @@ tree (run 30) at hand, and raised D1 to D6.
        A miss is listed, and the integration notes tell the top level to
        rebalance its tree.
      - The drop-in check of C0's LEF and Liberty against A0's committed
-       views. Result: run 31 passes every LEF item and fails the ``clk``
-       pin (+3.1 to +3.4 fF) and the insertion (24 to 30 ps early).
+       views. Result: run 31 passed every LEF item and failed the ``clk``
+       pin (+3.1 to +3.4 fF) and the insertion (24 to 30 ps early). Run 34
+       passes every LEF item, the ``clk`` pin at every corner (+0.02 fF)
+       and the insertion at SS, and fails the late insertion at TT
+       (-23.8 ps) and FF (-29.1 ps); listed, see D3.
    * - C4
      - OpenSTA counts a clock pin without annotated activity at two
        transitions a cycle. Activity named from the RTL names no tree
@@ -330,8 +336,8 @@ tree (run 30) at hand, and raised D1 to D6.
        integration notes.
      - ``make port-checks`` on each revision's views, with the results in
        the integration notes. Result: A0 and B0 pass on run 29's views
-       (every port within 0.0054 ps, no port to SRAM path); C0 not yet
-       routed.
+       (every port within 0.0054 ps, no port to SRAM path); C0 in run 34,
+       see the integration notes.
    * - D1
      - The loop's cycle 3 runs from the stage 2 registers through the root,
        now with the tie-break, to the tag bank address. In C0 the launch
@@ -348,7 +354,8 @@ tree (run 30) at hand, and raised D1 to D6.
        repaired the path to +0.6 ps, but sign-off read -27.3 ps on two
        endpoints from ``bypass_key`` (run 31). 22e7e42 takes the 137
        registers off their gates, and at the clock tree stage the path went
-       from -33.7 to -0.6 ps. Not yet routed.
+       from -33.7 to -0.6 ps. Run 34 routed it: sign-off's setup is
+       +1.0 ps at SS, and the slack check passed.
    * - D2
      - The ``clk`` port drives a BUFx12f 35 um from the pin, where A0's
        drives a BUFx6f 12 um in. Timing models written at the clock tree
@@ -357,8 +364,9 @@ tree (run 30) at hand, and raised D1 to D6.
      - serious
      - C0's step after the tree sets the port buffer to A0's cell and
        place, and later repair leaves it alone.
-     - ``make check-dropin`` on C0's views. Result: fails in run 31, 5.51
-       against 2.36 fF at SS.
+     - ``make check-dropin`` on C0's views. Result: failed in run 31, 5.51
+       against 2.36 fF at SS. Run 34 passes at every corner, 2.380 against
+       2.360 fF at SS.
    * - D3
      - At the clock tree stage C0's insertion against A0's is +5.3 and
        +13.9 ps (early, late) at SS and -11.8 and -3.8 ps at FF. A root
@@ -370,7 +378,15 @@ tree (run 30) at hand, and raised D1 to D6.
      - Hold the SRAM clock pins and the earliest flops inside A0's window
        at every corner, and trim only the common offset at the root.
      - Timing models of the clock tree stage against A0's, then
-       ``make check-dropin`` on the release views. Result: open.
+       ``make check-dropin`` on the release views. Result: fails, listed.
+       Run 34's SRAM clocks are within 18.7 ps of the flop mean, and its
+       early insertion is within 10 ps at every corner (-1.9, -6.7 and
+       -9.3 ps), but its late insertion is 6.8, 23.8 and 29.1 ps earlier
+       than A0's at SS, TT and FF. A0's latest flop is a spare flop at the
+       end of a long leaf, and C0's tree is about 20 ps narrower at TT, so
+       no delay at the root brings both within 10 ps: a delay that closes
+       FF's late figure puts SS's early one 17 ps late (record 34). The
+       integration notes tell the top level to rebalance.
    * - D4
      - One leaf buffer at the centre of a spread gate group cannot drive
        66 um of leaf wire within 60 ps. The tag update's read stage, 29
@@ -380,7 +396,9 @@ tree (run 30) at hand, and raised D1 to D6.
      - Split a gate group wider than 40 um into one gate for each
        placement cluster, or keep its flops together in placement.
      - ``make c0-clock-report`` at TT with no pin over 60 ps, and sign-off's
-       clock check. Result: fails in run 31, 82.7 ps worst at TT.
+       clock check. Result: failed in run 31, 82.7 ps worst at TT. Groups
+       over 40 um are sliced, each slice with its own leaf buffer (record
+       32), and run 34 passed sign-off's clock check.
    * - D5
      - The specification gave the enables' margins with ideal clocks
        (388.0 ps). With the built tree the intake tail gates have 55.6 to

@@ -628,7 +628,10 @@ Gates are clustered eight to a buffer within 50 um, and the buffers above
 the gates are SLVT. The builder builds no tree below a gate. A gate drives
 its flops through one leaf buffer, and a gate whose flops spread over more
 than 40 um gets one buffer for each 40 um slice of them, since a single
-buffer at the centre of a 66 um group read 72.3 ps at TT (run 30). The
+buffer at the centre of a 66 um group read 72.3 ps at TT (run 30). A slice
+holds at most 20 flops: global route read 30 to 36 flops behind one BUFx8
+or BUFx12 at 45 to 64 ps at TT where placement read under 40, and a larger
+buffer does not help where the wire is the load (record 34). The
 whole tree stays on M4 to M6, as in A0, because a tree held to M5 and M6
 detours round the bank stacks (runs 16 and 19).
 
@@ -636,7 +639,11 @@ Most flops now sit behind a gate, so the free-running part of the tree is
 small, and the SRAMs cannot hang on a free-running leaf as in A0: there
 they arrived up to 49.6 ps from the flop mean (run 30). Each SRAM clock pin
 instead gets a buffer of its own, fed from the nearest net that drives
-gates, and sized and placed so that it arrives with the gated flops. The
+gates, and sized and placed so that it arrives with the gated flops. An
+SRAM more than 20 um from that gate gets two: a BUFx4 or BUFx6f beside the
+gate, which keeps the wire off the gate-level net, and a BUFx8 or BUFx12
+beside the pin, which drives the 25 fF pin alone. One buffer beside the
+gate left up to 94.4 ps at the pin at TT (record 32). The
 ``clk`` port drives a BUFx6f where A0's does, about 12 um in, and kept from
 repair, so that the pin's load is A0's. A BUFx4 below it trims the
 insertion. The scan chains are stitched by location alone before the tree,

@@ -37,3 +37,23 @@ wfq_slice_b0,setup_slack_ns,0.007192
 wfq_slice_b0,synth_cells,64817
 wfq_slice_b0,timed_endpoints,31274
 wfq_slice_b0,wire_length_um,412257
+wfq_slice_c0,bench_cycles,18000
+wfq_slice_c0,bench_grants_per_us,141.72
+wfq_slice_c0,bench_one_bank_grants_per_us,121.85
+wfq_slice_c0,bench_reply_stall_grants_per_us,141.72
+wfq_slice_c0,bench_steady_end_ns,25238.1
+wfq_slice_c0,bench_steady_start_ns,4070.1
+wfq_slice_c0,cell_area_um2,8246.86
+wfq_slice_c0,cell_power_mw,5.11383
+wfq_slice_c0,core_area_um2,34904.3
+wfq_slice_c0,die_area_um2,36551.7
+wfq_slice_c0,excepted_endpoints,4
+wfq_slice_c0,exceptions,6
+wfq_slice_c0,hold_slack_ns,0.007795
+wfq_slice_c0,max_delays_ns,1.176
+wfq_slice_c0,period_ns,1.176
+wfq_slice_c0,power_mw,63.6617
+wfq_slice_c0,setup_slack_ns,0.001001
+wfq_slice_c0,synth_cells,59028
+wfq_slice_c0,timed_endpoints,31530
+wfq_slice_c0,wire_length_um,398562

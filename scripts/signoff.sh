@@ -43,6 +43,24 @@ all)
   summary signoff
   ;;
 
+a0b0)
+  # A0 and B0 alone, for a release whose three levels run as two targets
+  # ('make signoff-a0b0' and 'make c0-signoff')
+  start final make final
+  finish
+  [ -s build/flow/final.gds ] || { echo "no GDS, nothing to sign off"; summary signoff; exit 1; }
+  start eco-prep make eco-rtl eco-libs
+  finish
+  start revision-a0 scripts/signoff.sh a0
+  start revision-b0 scripts/signoff.sh b0
+  finish
+  for revision in a0 b0; do
+    echo "== $revision:"
+    sed -n '/^---\|^figures:\|^SIGNOFF\|^signoff/p' "$out/revision-$revision.log"
+  done
+  summary signoff
+  ;;
+
 a0)
   # hand-off views, which sign-off compares with the committed ones
   start views make views
@@ -108,7 +126,7 @@ c0)
   ;;
 
 *)
-  echo "usage: scripts/signoff.sh [a0|b0|c0]"
+  echo "usage: scripts/signoff.sh [all|a0b0|a0|b0|c0]"
   exit 2
   ;;
 esac
