@@ -304,7 +304,17 @@ tree (run 30) at hand, and raised D1 to D6.
      - C0's tree has a buffer list and leaf clusters planned from the loads,
        on M4 to M6. The causes of the skew and SRAM clock margins are traced
        in C0's run record.
-     - C0's clock tree stage and sign-off's clock checks. Result: open.
+     - C0's clock tree stage and sign-off's clock checks. Result: C0's
+       tree passed sign-off's clock checks in run 34 with 540 clock buffers,
+       501 of them BUFx8, at 1.414 mW. Causes read on the global route of
+       A0's run 29 (``make c0-clock-report``): A0's latest flop at every
+       corner is a spare flop, ``spare_55_sdfh_1``, at the end of a long
+       leaf, which sets its skew (92.4 ps at SS), and its SRAM buffers hang
+       beside free-running leaves chosen by distance, not by arrival, which
+       left them 53.6 ps from the flop mean. In C0 each SRAM buffer is
+       placed and sized by its arrival (record 32), and run 34 read 18.7 ps.
+       The skew margin did not grow as much: 89.6 ps in run 34, from a
+       free-running sweep address flop to a gated bank flag.
    * - RR2
      - Global route uses 16.6% of the resources (M2 28.9%), yet detailed
        route takes over 2 hours and about 26 GB, and its first pass ends
@@ -326,8 +336,9 @@ tree (run 30) at hand, and raised D1 to D6.
        small gates that left 116 links over 50 um, so from f724aca they are
        stitched by location before the tree and regrouped by leaf net after
        it. Each record states the worst hold and its path.
-     - C0's sign-off hold slack. Result: +7.2 ps at FF in run 31, against
-       A0's +4.5 ps.
+     - C0's sign-off hold slack. Result: +7.2 ps at FF in run 31, and
+       +7.8 ps in run 34, a scan link from ``u_grant.reply_entry[3].high[9]``
+       into ``spare_6_sdfh_1``, against A0's +4.5 ps.
    * - RR4
      - The standalone constraints' port slacks and the check that no port
        reaches an SRAM pin were run on run 13's block only.

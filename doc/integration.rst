@@ -110,8 +110,11 @@ because their chains start or end at flops behind clock gates, which the
 timer leaves unclocked in that mode, so they were not compared. A top-level
 timing run in shift mode will see those ports unconstrained too. B0's
 standalone constraints name a different reference register, so its numbers
-are 0.65 ps off A0's, and the table below is A0's. C0 has no routed block
-yet and was not checked.
+are 0.65 ps off A0's, and the table below is A0's. On run 34's C0 every
+mode and corner agreed within 0.0044 ps, and no path joins a port and an
+SRAM. In ``shift`` 302 ports have no timed path in C0, since nearly every
+chain starts or ends behind a gate there, so a top-level timing run in
+shift mode sees most of C0's scan ports unconstrained.
 
 =====  ======  ==================  =================
 mode   corner  early arrival (ps)  late arrival (ps)
@@ -344,20 +347,33 @@ sequence are A0's. It is rebuilt on all layers with ``make c0-final`` (run
 31: 1 h 5 min to GDS on 8 threads), its views with ``make c0-views`` into
 ``build/views/c0``, and ``make check-dropin`` compares them with A0's.
 
-C0 is not signed off, and its views are not committed. On run 31's build
-the abstract matched A0's in the outline, every pin, the supply straps and
-the M7 reservation, and ``make port-checks`` found every port within
-0.0049 ps of the committed constraints and no path between a port and an
-SRAM. Two things differ from A0's timing models, so a top level that takes
-run 31's C0 must rebalance its tree against C0's models:
+C0 is signed off (run 34, ``SIGNOFF PASS wfq_slice_c0`` with the views
+committed) and its LEF and timing models are committed under ``views/c0``.
+Its abstract matches A0's in the outline, every pin, the supply straps and
+the M7 reservation, its ``clk`` pin is within 0.02 fF of A0's at every
+corner, and ``make port-checks PORT_REVISION=c0`` found every port within
+0.0044 ps of the committed constraints and no path between a port and an
+SRAM. The insertion is within 10 ps of A0's at SS, and early at every
+corner, but the late insertion is 23.8 ps earlier at TT and 29.1 ps at FF:
 
 ======  ====================  ====================  ==================
 corner  insertion early (ps)  insertion late (ps)   ``clk`` (fF)
 ======  ====================  ====================  ==================
-SS      201.9 (A0 225.9)      305.9 (A0 332.0)      5.51 (A0 2.36)
-TT      151.3 (A0 175.3)      236.6 (A0 264.9)      5.70 (A0 2.46)
-FF      123.1 (A0 147.0)      197.7 (A0 227.2)      6.00 (A0 2.61)
+SS      224.0 (A0 225.9)      325.2 (A0 332.0)      2.380 (A0 2.360)
+TT      168.5 (A0 175.3)      241.1 (A0 264.9)      2.476 (A0 2.457)
+FF      137.7 (A0 147.0)      198.1 (A0 227.2)      2.626 (A0 2.606)
 ======  ====================  ====================  ==================
+
+A0's late insertion is set by one spare flop at the end of a long leaf,
+and C0's tree is about 20 ps narrower, so no delay at C0's root brings
+both figures within 10 ps at every corner (record 34). A top level
+balanced against A0's models and given C0 must therefore balance its tree
+again against C0's models at TT and FF. With A0's balance, C0's latest
+registers are clocked up to 29.1 ps earlier than the top expects, which
+takes up to that much from setup into C0 and from hold at the top's
+registers that C0's outputs feed. C0's port arcs in its committed models
+carry its own clock arrivals, so a top level that times C0 from those
+models sees the difference.
 
 Spare cells
 -----------
@@ -404,6 +420,8 @@ A0          ``make final``, or ``make signoff`` for both            ``make views
 B0          ``make eco-b0`` on A0's routed database (42 min with    ``make views VIEWS_REVISION=b0 VIEWS_DB=...
             B0's synthesis, run 26)                                 VIEWS_NETLIST=... VIEWS_GDS=...``, into
                                                                     ``build/views/b0``
+C0          ``make c0-final``, or ``make c0-signoff`` with its      ``make c0-views``, into ``build/views/c0``
+            sign-off and own checks, from a clean checkout
 ==========  ======================================================  =====================================================
 
 ``make views`` starts no build of the block. It reads the revision's routed

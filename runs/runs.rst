@@ -318,6 +318,18 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - n/a
      - n/a
 
+   * - 34 C0 with two-stage SRAM clocks and 20-flop leaf slices
+     - 9a361a7
+     - GDS, sign-off PASS once the views were committed (bfe400f); cells 5.114 mW
+     - +1.0 (sign-off, SS)
+     - 0
+     - +7.8 (sign-off, FF)
+     - 0
+     - 0
+     - 8,246.9 cells (sign-off)
+     - 61,104
+     - 16.3%
+
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's
 layout), not by hand.

@@ -13,9 +13,10 @@ metal-only respin with a tie-break at the root and a zero-length flag,
 built from spare cells. Release 1.0 is commit afa1097; both revisions give
 SIGNOFF PASS there with the release bars, from a fully clean `make
 signoff` (run 28, below). A third stepping, C0, with B0's function and
-clock gates on every register bank, is in progress for release 1.1: its
-first full pass takes the standard cells from 12.38 to 4.91 mW, but it is
-not signed off yet (section C0 stepping).
+clock gates on every register bank, takes the standard cells from 12.38 to
+5.11 mW and is signed off (run 34, section C0 stepping); it is a drop-in
+for A0 but for its late clock insertion at TT and FF, which a top level
+must rebalance. Release 1.1 adds C0 (section Release 1.1).
 
 ![Routed block](runs/final.png)
 
@@ -87,7 +88,8 @@ them (every cell's place and every connection compared, 16daf35).
 | `c0-views`, `c0-check-clock`, `c0-check-layout`, `c0-sims`, `c0-lef` and the `test-` forms | C0's views and own checks of its routed block |
 | `check-dropin`, `test-check-dropin` | a revision's abstract and timing models against A0's committed ones (outline, pins, supply straps, M7, `clk` capacitance, insertion) |
 | `port-checks`, `test-port-checks` | per mode and corner, each port's slack under the standalone constraints of a revision's views against the committed ones, and no path between a port and an SRAM |
-| `c0-signoff` | C0 alone to GDS, `signoff run` on `signoff/wfq_slice_c0.toml` and C0's own checks |
+| `c0-signoff` | C0 alone to GDS, its views, `signoff run --release` on `signoff/wfq_slice_c0.toml` and C0's own checks (run 34 took 2,357 s from global route to GDS and its checks about 20 min more) |
+| `signoff-a0b0` | A0 to GDS and the B0 ECO, without C0: the A0 and B0 lists of `make signoff` |
 | `route-first-pass` | the flow's detailed route of a globally routed database for two passes, for the route cost study. On A0's global route its first pass gave 20,874 violations again in 20 min on 6 threads, but the router wrote no marker report after that pass, so the study is open |
 
 ## Targets and measured results
@@ -150,93 +152,83 @@ C0 has B0's function, with the tie-break and the zero-length flag built in
 the RTL, and A0's clock, loop, throughput and limits, and it must be a
 drop-in for A0 and B0. Its job is power: the standard cells must take at
 most 9.3 mW (`cell_power_mw`) and the block at most 70.9 mW. Its RTL is a
-patch of its own (`c0/rtl.patch`) on B0's, which puts 251 clock gates on
-every register bank that loads on an enable (7,077 of 7,206 flops, where
-A0 gates 3,840), and its flow settings live in `c0/`: a clock tree from
-LVT BUFx4 to BUFx12 instead of BUFx24, no tree below a gate, and the
+patch of its own (`c0/rtl.patch`) on B0's, which puts 246 clock gates on
+every register bank that loads on an enable (6,940 of 7,206 flops, where
+A0 gates 3,840; the loop's cycle-3 launch registers stay on the free
+clock), and its flow settings live in `c0/`: a clock tree from LVT BUFx4
+to BUFx12 instead of BUFx24, no tree below a gate, leaf buffers of at most
+20 flops under the gates, a buffer of its own for each SRAM clock, and the
 root timed at the period. The specification's C0 section gives the gating
-table and the budget, and the design review's C1 to C5, RR1 to RR4 and D1
-to D6 the faults found in the plan and in C0's first pass.
+table, the budget and the tree, and the design review's C1 to C5, RR1 to
+RR4 and D1 to D6 the faults found in the plan and in C0's passes.
 
-Run 31 is C0's first full pass (5367dac, `make c0-final` from a fresh
-clone, 1 h 5 min to GDS), signed off without the release bars. It is not
-signed off: setup, clock-pin slew, the SRAM clocks and the drop-in's
-`clk` pin and insertion miss, as listed in signoff/pending. The figures
-below are run 31's. Since then 22e7e42 put the loop's cycle-3 launch
-registers back on the free clock and the tree was reworked (record 32):
-at global route in run 32 the SRAM clocks arrive within 8.9 ps of the
-flops and the cells estimate 4.926 mW, but skew reads 125.6 ps at SS, so
-that run was not routed. Run 33 (4cba49c) brought skew to 84.5 ps at
-global route, and 13 SRAM clock pins still read up to 94.4 ps of slew at
-TT.
+Run 34 (9a361a7, record 34) took C0 to GDS, and with its views committed
+(bfe400f) the sign-off command gave `SIGNOFF PASS wfq_slice_c0: 28
+passed`. Runs 31 (record 31) and 33 (record 32) were the passes before
+it. The figures below are run 34's.
 
-Power at TT on the workload run, by sign-off (runs 29 and 31):
+Power at TT on the workload run, by sign-off (runs 29 and 34):
 
 | group (mW) | A0 | C0 |
 |---|---|---|
-| clock network | 5.508 | 1.557 |
-| registers | 4.050 | 1.104 |
-| other logic | 2.827 | 2.254 |
-| standard cells (goal at most 9.3) | 12.384 | 4.914 |
-| SRAMs, typical-only views and budgets | 58.526 | 58.541 |
-| block (goal at most 70.9) | 70.911 | 63.455 |
+| clock network | 5.508 | 1.667 |
+| registers | 4.050 | 1.212 |
+| other logic | 2.827 | 2.235 |
+| standard cells (goal at most 9.3) | 12.384 | 5.114 |
+| SRAMs, typical-only views and budgets | 58.526 | 58.548 |
+| block (goal at most 70.9) | 70.911 | 63.662 |
 
-| class (mW) | A0 | C0 |
+| class (count, mW) | A0 | C0 |
 |---|---|---|
-| clock buffers | 948, 5.244 (946 BUFx24) | 307, 1.293 (273 BUFx8) |
-| clock dummy loads | 576, 0.224 | 57, 0.125 |
-| clock gates | 128, 0.039 | 251, 0.139 |
-| flops | 7,200, 3.913 | 7,206, 0.966 |
-| hold cells | 1,510, 0.006 | 1,799, 0.014 |
-| spare cells (128 spare flops among them) | 2,257, 0.139 | 2,237, 0.140 |
-| other logic | 53,298, 2.819 | 51,270, 2.238 |
+| clock buffers | 948, 5.244 (946 BUFx24) | 540, 1.414 (501 BUFx8) |
+| clock dummy loads | 576, 0.224 | 56, 0.121 |
+| clock gates | 128, 0.039 | 246, 0.132 |
+| flops | 7,200, 3.913 | 7,206, 1.074 |
+| hold cells | 1,510, 0.006 | 1,097, 0.005 |
+| spare cells (128 spare flops among them) | 2,257, 0.139 | 2,182, 0.140 |
+| other logic | 53,298, 2.819 | 49,884, 2.228 |
 
-The estimate at the clock tree stage (`make power-estimate`, the workload
-run on that stage's netlist) read 12.282 mW for A0 and 4.778 mW for C0
-(runs 29 and 30), 0.10 and 0.14 mW under sign-off.
+The estimate (`make power-estimate`, the workload run on a stage's own
+netlist) read 12.282 mW for A0 at the clock tree stage and 4.990 mW for C0
+at global route (run 29 and trial 6 of record 34), 0.10 and 0.12 mW under
+sign-off.
 
-| target | A0 (run 29) | C0 (run 31) |
+| target | A0 (run 29) | C0 (run 34) |
 |---|---|---|
 | sustained grants, at least 141 per us | 141.72 | 141.72 |
 | all tag flows in one bank | 121.85 | 121.85 |
 | mutants, at least 26/30 and 14/20 | 30/30, 20/20 | 30/30, 20/20 |
-| coverage, at least 90% | 100% | 100% of 589 lines and 262 branches |
-| setup and hold, both modes, SS/TT/FF | +7.2 ps, +4.5 ps | -27.3 ps (2 endpoints, cycle 3), +7.2 ps |
-| clock-pin slew at most 60 ps at TT | passes | 82.7 ps, 33 pins over |
-| clock skew at most 100 ps | 92.1 ps | 79.3 ps (`make c0-check-clock`) |
-| SRAM clocks within 60 ps | 53.7 ps | 60.3 ps |
-| clock insertion at most 550 ps | 379.7 ps | 357.2 ps |
+| coverage, at least 90% | 100% | 100% |
+| setup and hold, both modes, SS/TT/FF | +7.2 ps, +4.5 ps | +1.0 ps (SS, win_flow to merge_tag), +7.8 ps (FF, a scan link) |
+| clock-pin slew at most 60 ps at TT | passes | 56.4 ps, none over |
+| clock skew at most 100 ps | 92.1 ps | 89.6 ps (`make c0-check-clock`) |
+| SRAM clocks within 60 ps | 53.7 ps | 18.7 ps |
+| clock insertion at most 550 ps | 379.7 ps | 378.2 ps |
 | drop-in: outline, pins, straps, M7 | (reference) | all equal |
-| drop-in: `clk` within 0.5 fF | 2.36 to 2.61 fF | 5.51 to 6.00 fF |
-| drop-in: insertion within 10 ps | 225.9/332.0 ps at SS | 201.9/305.9 ps at SS, 24 to 30 ps early at every corner |
+| drop-in: `clk` within 0.5 fF | 2.36 to 2.61 fF | +0.02 fF at every corner |
+| drop-in: insertion within 10 ps | 225.9/332.0 ps at SS | passes at SS; late 23.8 ps early at TT and 29.1 ps at FF |
+| port checks and no port-SRAM path | pass (run 29) | pass, every port within 0.0044 ps |
 | routing, DRC, LVS, IR, equivalence | pass | pass |
 | scan chains of at most 420 flops | 18, longest 409 | 18, longest 409, all shift |
-| SLVT share at most 35% | 14.9% | 13.8% |
-| spare cells 2 to 3% within 20 um | passes (`make check-layout`) | 2.39%, 16.9 um |
+| SLVT share at most 35% | 14.9% | 16.3% |
+| spare cells 2 to 3% within 20 um | passes (`make check-layout`) | 2.40%, 16.9 um |
 
 Open for C0 (signoff/pending and the design review):
 
-- Setup at SS in cycle 3, from the bypass and stage 2 registers through
-  the root to the tag bank address (D1): -27.3 ps in run 31. 22e7e42
-  moves those registers back to the free clock (-0.6 ps at the clock tree
-  stage), not yet routed.
-- 33 clock pins over 60 ps at TT in run 31 (D4) and SRAM clocks at
-  60.3 ps. The reworked tree fixes the spread groups and the SRAM offset,
-  but run 32's global route has 125.6 ps of skew at SS from one late key
-  offset copy and SRAM pins at up to 98.7 ps of slew (record 32).
-- The `clk` pin is 3.1 to 3.4 fF heavier, from the port buffer's size and
-  place (D2; the port buffer is now A0's, not yet routed), and the
-  insertion 24 to 30 ps earlier at every corner (D3). A cell delay at the
-  root scales with the corner and C0's tree has less wire than A0's, so a
-  trim has not closed all three corners (record 32).
-  Until both are closed, a top level that takes C0 must rebalance its tree
-  against C0's timing models.
-- The route cost study (RR2): C0's detailed route took 34 min and 25.1 GB
-  on this host, A0's 58 min and 26.3 GB, with about 20,000 violations
-  after the first pass in both. Which cells and pins they sit on has not
-  been traced, so two routes side by side still do not fit in 48 GB.
-- C0's views are not committed and the release run of all three levels has
-  not been made.
+- The drop-in's late insertion at TT and FF (D3, C3). A0's late insertion
+  is set by one spare flop at the end of a long leaf, and C0's tree is
+  about 20 ps narrower, so no delay at the root brings early and late
+  within 10 ps at every corner. Listed in signoff/pending; the integration
+  notes tell a top level that takes C0 to rebalance its tree against C0's
+  models.
+- The route cost study (RR2): C0's detailed route took 29 min 29 s at
+  24.8 GB (run 34), A0's 58 min at 26.3 GB (run 29), with about 19,000 and
+  20,874 violations after the first pass. Which cells and pins they sit on
+  has not been traced, so two detailed routes side by side still do not
+  fit in 48 GB.
+- In shift mode 302 of C0's ports have no timed path (A0 and B0: 136),
+  since nearly every chain starts or ends behind a gate, which the timer
+  leaves unclocked in that mode (integration notes).
 
 ## Closed and open
 
