@@ -294,7 +294,12 @@ tree (run 30) at hand, and raised D1 to D6.
        Where the three levels do not fit a session, the A0 and B0 target and
        the C0 target each run clean from a fresh clone of one commit.
      - The release run's record, with the elapsed time and peak memory of
-       each stage. Result: open.
+       each stage. Result: release 1.1 ran as the two targets, runs 35 (C0,
+       1 h 28 min, 25.4 GB) and 36 (A0 and B0, 2 h 8 min, 26.4 GB), the
+       second started so that the detailed routes did not overlap (record
+       35). A C0 route trial beside the A0 and B0 lists was stopped by the
+       memory limit at 19.9 GB. The route cost did not fall, so ``make
+       signoff`` still runs the two detailed routes one after the other.
    * - RR1
      - A0's tree builder got no buffer list, so all 933 clock buffers are
        BUFx24, driving 11 to 13 fF each, and take 4.97 mW. The skew margin

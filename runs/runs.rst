@@ -330,6 +330,29 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 61,104
      - 16.3%
 
+   * - 35 release 1.1, C0 (``make c0-signoff``)
+     - bfe400f
+     - GDS, SIGNOFF PASS with --release, 1 h 28 min; own checks 8 of 9 (drop-in insertion listed)
+     - +1.0 (sign-off, SS)
+     - 0
+     - +7.8 (sign-off, FF)
+     - 0
+     - 0
+     - 8,246.9 cells (sign-off)
+     - 61,104
+     - 16.3%
+   * - 36 release 1.1, A0 and B0 (``make signoff-a0b0``)
+     - bfe400f
+     - GDS, SIGNOFF PASS with --release at both, 2 h 8 min; own checks 10 of 10 and 8 of 8
+     - +7.2 (sign-off, SS)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0
+     - 8,898.9 cells (sign-off)
+     - n/a
+     - n/a
+
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's
 layout), not by hand.

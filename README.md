@@ -79,7 +79,7 @@ them (every cell's place and every connection compared, 16daf35).
 | `views`, `check-lef`, `test-check-lef` | hand-off views of a revision into `build/views/REVISION` (GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, standalone SDC), and the abstract's check of the reserved M7 tracks with its failing form |
 | `eco-rtl`, `eco-bench`, `eco-gates` | the B0 patch applied to a copy, its bench, and its gate count per change |
 | `eco-b0`, `eco-b0-synth`, `eco-b0-timing`, `eco-xor`, `eco-design` and the `test-` forms | the B0 metal-only ECO on the routed A0 database, its resynthesized netlist, its timing, the layer XOR against A0 and its sign-off design file (see eco/README.rst) |
-| `signoff` | A0 rebuilt to GDS beside C0's stages to global route, then three lists side by side: A0's views, `signoff run --release` in every mode and corner and every own check of the routed block; the B0 bench and gate counts, the B0 ECO on the routed A0, its views, `signoff run --release` on `signoff/wfq_slice_b0.toml` and B0's own checks (XOR, spares, scan shift, four-state run, abstract); and C0's detailed route, which starts after A0's, its views, sign-off and own checks. Run 29 took A0 and B0 through in 2 h 19 min on 8 threads; the three levels together have not run yet |
+| `signoff` | A0 rebuilt to GDS beside C0's stages to global route, then three lists side by side: A0's views, `signoff run --release` in every mode and corner and every own check of the routed block; the B0 bench and gate counts, the B0 ECO on the routed A0, its views, `signoff run --release` on `signoff/wfq_slice_b0.toml` and B0's own checks (XOR, spares, scan shift, four-state run, abstract); and C0's detailed route, which starts after A0's, its views, sign-off and own checks. Run 29 took A0 and B0 through in 2 h 19 min on 8 threads; the three levels together have not run yet (release 1.1 ran `signoff-a0b0` and `c0-signoff`, runs 35 and 36) |
 | `picture` | the layout picture of a stage's database (`STAGE=place` or `final`) |
 | `c0-rtl`, `c0-design` | C0's patch on a copy with B0's patches, and its sign-off design file |
 | `c0-synth` to `c0-cts`, `c0-route`, `c0-eco`, `c0-final` | C0's flow stage by stage to GDS in `build/c0/flow`, with C0's settings from `c0/` |
@@ -88,8 +88,8 @@ them (every cell's place and every connection compared, 16daf35).
 | `c0-views`, `c0-check-clock`, `c0-check-layout`, `c0-sims`, `c0-lef` and the `test-` forms | C0's views and own checks of its routed block |
 | `check-dropin`, `test-check-dropin` | a revision's abstract and timing models against A0's committed ones (outline, pins, supply straps, M7, `clk` capacitance, insertion) |
 | `port-checks`, `test-port-checks` | per mode and corner, each port's slack under the standalone constraints of a revision's views against the committed ones, and no path between a port and an SRAM |
-| `c0-signoff` | C0 alone to GDS, its views, `signoff run --release` on `signoff/wfq_slice_c0.toml` and C0's own checks (run 34 took 2,357 s from global route to GDS and its checks about 20 min more) |
-| `signoff-a0b0` | A0 to GDS and the B0 ECO, without C0: the A0 and B0 lists of `make signoff` |
+| `c0-signoff` | C0 alone to GDS, its views, `signoff run --release` on `signoff/wfq_slice_c0.toml` and C0's own checks (run 35: 1 h 28 min from a clean checkout) |
+| `signoff-a0b0` | A0 to GDS and the B0 ECO, without C0: the A0 and B0 lists of `make signoff` (run 36: 2 h 8 min) |
 | `route-first-pass` | the flow's detailed route of a globally routed database for two passes, for the route cost study. On A0's global route its first pass gave 20,874 violations again in 20 min on 6 threads, but the router wrote no marker report after that pass, so the study is open |
 
 ## Targets and measured results
@@ -297,4 +297,31 @@ records, and change no file that a build or a check reads.
 
 ## Release 1.1
 
-Release 1.1 has not been made: C0 is not signed off yet.
+Release 1.1 is commit bfe400f, and adds C0. The three levels do not fit one
+session, so release 1.1 ran as two targets, each from a fresh clone of
+bfe400f with an empty HOME and an empty `build/`, on 8 threads (record
+35):
+
+- Run 35, `make c0-signoff`: 1 h 27 min 52 s, peak 25.4 GB.
+  `SIGNOFF PASS wfq_slice_c0: 29 passed` with `--release`; own checks `c0:
+  8 passed, 1 failed (c0-dropin)`, the drop-in's late insertion at TT and
+  FF, which signoff/pending lists. The views it built equal the committed
+  ones, and its GDS shows no XOR difference from run 34's.
+- Run 36, `make signoff-a0b0`: 2 h 8 min 27 s, peak 26.4 GB. `SIGNOFF PASS
+  wfq_slice: 29 passed` and `SIGNOFF PASS wfq_slice_b0: 30 passed`, both
+  with `--release`; own checks `a0: 10 passed, 0 failed`, `b0: 8 passed, 0
+  failed`. Every sign-off figure equals release 1.0's, and both GDS show no
+  XOR difference from run 29's, a rebuild of release 1.0 (run 28's GDS
+  were no longer at hand).
+
+Run 36 started when run 35's detailed route reached its third pass, so
+that the two detailed routes did not overlap. `make signoff`, which runs
+all three levels in one go, has not run at this commit.
+
+At the release signoff/pending held one row, the drop-in's insertion
+(`c0-dropin`), which is the project's own and not a sign-off check. Later
+commits add this README's text and the records, and the route cost
+study's script and targets (`c0/route_cost.mk`, which the Makefile
+includes); they change no recipe or input of the release's builds and
+checks. CI passed 15 of 15 steps in 11 min 30 s at 18c9856 from a fresh
+clone with an empty HOME, beside A0's detailed route of run 36.
