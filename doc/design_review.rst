@@ -331,7 +331,11 @@ tree (run 30) at hand, and raised D1 to D6.
      - C0's detailed route against A0's (runs 28 and 29). Result: open. On
        this host A0's route took 58 min and C0's 34 min, at 26.3 and
        25.1 GB, with 20,874 and 19,814 violations after the first pass (runs
-       29 and 31). The study of the first pass's markers did not finish.
+       29 and 31). Run 37 kept the first pass's 19,193 markers on C0:
+       13,836 on M2, 27% on the followpin rails, mostly over logic cells
+       and scan flops (SDFHx1 4,317, OA211x2 2,966), few over hold cells
+       (120) or spares (333). No fix has been tried, so the route cost is
+       unchanged (record 37).
    * - RR3
      - The worst hold, +4.5 ps at FF, is a scan link from a gated leaf
        subtree into an ungated bank word. C0 has more gates, so more such

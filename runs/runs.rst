@@ -353,6 +353,18 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - n/a
      - n/a
 
+   * - 37 route cost: C0's first detailed route pass
+     - 9a361a7 (script 18c9856)
+     - first pass of the detailed route, 19,193 markers, 13,836 on M2
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 19,193 (first pass)
+     - n/a
+     - n/a
+     - n/a
+
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's
 layout), not by hand.

@@ -90,7 +90,7 @@ them (every cell's place and every connection compared, 16daf35).
 | `port-checks`, `test-port-checks` | per mode and corner, each port's slack under the standalone constraints of a revision's views against the committed ones, and no path between a port and an SRAM |
 | `c0-signoff` | C0 alone to GDS, its views, `signoff run --release` on `signoff/wfq_slice_c0.toml` and C0's own checks (run 35: 1 h 28 min from a clean checkout) |
 | `signoff-a0b0` | A0 to GDS and the B0 ECO, without C0: the A0 and B0 lists of `make signoff` (run 36: 2 h 8 min) |
-| `route-first-pass` | the flow's detailed route of a globally routed database for two passes, for the route cost study. On A0's global route its first pass gave 20,874 violations again in 20 min on 6 threads, but the router wrote no marker report after that pass, so the study is open |
+| `route-first-pass`, `route-markers`, `test-route-markers` | the flow's detailed route of a globally routed database stopped after its first pass, and the cells, rails and layers under its markers (run 37 on C0: 19,193 markers in 13 min, 23.6 GB) |
 
 ## Targets and measured results
 
@@ -222,10 +222,16 @@ Open for C0 (signoff/pending and the design review):
   notes tell a top level that takes C0 to rebalance its tree against C0's
   models.
 - The route cost study (RR2): C0's detailed route took 29 min 29 s at
-  24.8 GB (run 34), A0's 58 min at 26.3 GB (run 29), with about 19,000 and
-  20,874 violations after the first pass. Which cells and pins they sit on
-  has not been traced, so two detailed routes side by side still do not
-  fit in 48 GB.
+  24.8 GB (run 34), A0's 58 min at 26.3 GB (run 29), with 19,193 and
+  20,874 violations after the first pass. Run 37 kept C0's first-pass
+  markers: 13,836 of 19,193 on M2, 27% on the followpin rails, mostly over
+  logic and scan flops (SDFHx1, then OA211x2), few over hold cells or
+  spares (record 37). No fix has been tried, so two detailed routes side
+  by side still do not fit in 48 GB.
+- C0's synthesis names 78 nets after a function in the bank sequencer
+  with the absolute path of the patched source in the name, so C0's
+  netlist and database differ between checkouts in different folders
+  (runs 34 and 35). Their layout, views and figures were the same.
 - In shift mode 302 of C0's ports have no timed path (A0 and B0: 136),
   since nearly every chain starts or ends behind a gate, which the timer
   leaves unclocked in that mode (integration notes).
