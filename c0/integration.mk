@@ -100,3 +100,55 @@ test-port-checks:
 	    cat $$log; tail -5 $$out.make.log; echo "the port checks failed on the $$name copy for another reason"; exit 1; \
 	  fi; \
 	done
+
+# Scan timing of the routed block in each mode and corner with the kit's own
+# cell views: every register clocked, every chain link timed for setup and
+# hold, every scan port timed (scan_en only in shift), no clock arc of a gate
+# disabled
+SCAN_TIMING = $(foreach mode,$(PORT_MODES),$(foreach corner,$(PORT_CORNERS),$(PORT_OUT)/scan_$(mode)_$(corner).txt))
+
+.PHONY: scan-timing test-scan-timing
+.PRECIOUS: $(PORT_OUT)/scan_%.txt.inputs
+
+scan-timing:
+	-@$(MAKE) --no-print-directory -k -j $(PORT_JOBS) $(SCAN_TIMING)
+	@status=0; for mode in $(PORT_MODES); do for corner in $(PORT_CORNERS); do \
+	  file=$(PORT_OUT)/scan_$${mode}_$$corner.txt; \
+	  grep -h '^registers\|^chain links\|^scan ports\|^worst' $$file 2>/dev/null | sed "s/^/$$mode $$corner /"; \
+	  grep '^PASS scan timing\|^FAIL scan timing' $$file 2>/dev/null || { echo "FAIL scan timing $$mode $$corner: no result"; status=1; }; \
+	  grep -q '^PASS scan timing' $$file 2>/dev/null || status=1; \
+	done; done; \
+	if [ $$status -eq 0 ]; then echo "PASS scan timing of $(PORT_REVISION)"; \
+	else echo "FAIL scan timing of $(PORT_REVISION)"; exit 1; fi
+
+$(PORT_OUT)/scan_%.txt.inputs: FORCE
+	$(call stamp,$(PORT_DB) $(call port_spef,x_$*) constraints/wfq_slice_$(call port_word,$*,1).sdc flow/views/corner.tcl scripts/scan_timing.tcl)
+
+$(PORT_OUT)/scan_%.txt: $(PORT_OUT)/scan_%.txt.inputs
+	@mkdir -p $(PORT_OUT)/logs
+	@rm -f $@
+	WFQ_MODE=$(call port_word,$*,1) WFQ_CORNER=$(call port_word,$*,2) WFQ_DB=$(PORT_DB) WFQ_SPEF=$(call port_spef,x_$*) \
+	  WFQ_SDC=constraints/wfq_slice_$(call port_word,$*,1).sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init -threads 1 scripts/scan_timing.tcl > $(PORT_OUT)/logs/scan_$*.log 2>&1; \
+	  scripts/check_sdc_log.sh $(PORT_OUT)/logs/scan_$*.log > $(PORT_OUT)/logs/scan_$*_sdc.log \
+	  && grep -q '^PASS scan timing\|^FAIL scan timing' $(PORT_OUT)/logs/scan_$*.log \
+	  && cp $(PORT_OUT)/logs/scan_$*.log $@ || { cat $(PORT_OUT)/logs/scan_$*_sdc.log; tail -5 $(PORT_OUT)/logs/scan_$*.log; exit 1; }
+
+# The check must fail on shift constraints that hold the scan_en port at 1,
+# which the timer carries to the gates' test enables.
+test-scan-timing:
+	@mkdir -p $(PORT_OUT)/cases
+	sed '/^set scan_flops/d; s/^set_case_analysis 1 .*lib_pin_name == SE.*/set_case_analysis 1 [get_ports scan_en]/' \
+	  constraints/wfq_slice_shift.sdc > $(PORT_OUT)/cases/port_held.sdc
+	@grep -q '^set_case_analysis 1 \[get_ports scan_en\]' $(PORT_OUT)/cases/port_held.sdc || { echo "no port-held copy made"; exit 1; }
+	@log=$(PORT_OUT)/cases/port_held.log; \
+	WFQ_MODE=shift WFQ_CORNER=SS WFQ_DB=$(PORT_DB) WFQ_SPEF=$(PORT_VIEWS)/wfq_slice_SS.spef \
+	  WFQ_SDC=$(PORT_OUT)/cases/port_held.sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init -threads 1 scripts/scan_timing.tcl > $$log 2>&1; \
+	if grep -q '^PASS scan timing' $$log; then \
+	  grep '^PASS' $$log; echo "the scan timing check passed a held scan_en port"; exit 1; \
+	elif grep -Eq '^FAIL scan timing shift SS: [1-9][0-9]* registers without a clock, .* [1-9] gate clock arcs disabled' $$log; then \
+	  grep '^disabled\|^registers\|^chain\|^scan ports\|^FAIL' $$log; echo "the scan timing check failed as it must"; \
+	else \
+	  tail -20 $$log; echo "the scan timing check failed for another reason"; exit 1; \
+	fi

@@ -8,9 +8,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# The chains shift in this mode. Every flop takes its scan input and every
-# clock gate is held open by its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# The chains shift in this mode: scan_en is held at 1, so every flop takes
+# its scan input and every clock gate is open through its test enable. The
+# case analysis sits on the flops' scan enables and not on the port, because
+# a constant test enable makes the timer disable the gates' clock arcs and
+# leave every flop behind a gate unclocked. The gates' enables stay timed
+# from scan_en.
+set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
