@@ -26,12 +26,15 @@ PLACE_REPORT ?= flow/report_place.tcl
 # to a DFFHQN flop, which the floorplan swaps for SDFHx1.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# RTL as synthesis reads it
+SYNTH_RTL ?= $(abspath $(RTL))
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
 	FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(THREADS) \
-	VERILOG_FILES="$(abspath $(RTL))" \
+	VERILOG_FILES="$(SYNTH_RTL)" \
 	DONT_USE_CELLS="$(DONT_USE)"
 RESULTS = $(BUILD)/orfs/results/asap7/wfq_slice/base
 

@@ -1,11 +1,17 @@
 # C0 flow: the Makefile's stages on the patched copy, with C0's settings
 
 C0_FLOW = $(C0)/flow
+C0_RTL = $(sort $(wildcard $(C0_TREE)/rtl/*.v))
+
+# Synthesis reads the copy by its path from the checkout, where yosys runs.
+# Yosys puts the path it read into net names and src attributes, so an
+# absolute path would make the netlist differ from one checkout to another.
 C0_FLOW_VARS = BUILD=$(C0_FLOW) \
-	RTL="$(sort $(wildcard $(C0_TREE)/rtl/*.v))" \
+	RTL="$(C0_RTL)" \
+	SYNTH_RTL="$(C0_RTL)" \
 	FLOW_CONFIG=c0/config.mk \
 	FLOW_SDC=c0/flow.sdc \
-	SYNTH_EXTRA_INPUTS=flow/config.mk \
+	SYNTH_EXTRA_INPUTS="flow/config.mk c0/flow.mk" \
 	FLOORPLAN_EXTRA_INPUTS=c0/floorplan.tcl \
 	GPLACE_EXTRA_INPUTS="c0/post_global_place.tcl c0/scan_location.tcl" \
 	CTS_EXTRA_INPUTS="c0/cts.mk c0/cts.tcl c0/cts_repair.tcl" \
