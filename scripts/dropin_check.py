@@ -3,13 +3,17 @@
 # usage: dropin_check.py REFERENCE_DIR CANDIDATE_DIR --tech-lef TECH.lef --tracks make_tracks.tcl
 
 import argparse
+import bisect
 import collections
+import itertools
+import math
 import os
 import re
 import sys
 
 CORNERS = ("SS", "TT", "FF")
 INSERTION_LIMIT_PS = 10.0
+PORT_ARC_LIMIT_PS = 10.0
 CLOCK_CAPACITANCE_LIMIT_FF = 0.5
 CLOCK_PIN = "clk"
 SUPPLIES = ("VDD", "VSS")
@@ -440,6 +444,121 @@ def arcs(model):
     return found
 
 
+# Port arcs
+
+JUDGED_TABLES = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")
+VARIABLE_NAMES = {
+    "total_output_net_capacitance": "load",
+    "input_net_transition": "input slew",
+    "related_pin_transition": "clock slew",
+    "constrained_pin_transition": "data slew",
+}
+UNIT_SCALES = {"fs": 0.001, "ps": 1.0, "ns": 1000.0, "us": 1e6, "ff": 1.0, "pf": 1000.0}
+
+
+def unit_scale(text, kinds, what):
+    match = re.fullmatch(r"\s*([0-9.]+)\s*([a-zA-Z]+)\s*", text or "")
+    if not match or match.group(2).lower() not in kinds:
+        raise ReadError(f"{what} is {text!r}, not a unit this check knows")
+    return number(match.group(1), what) * UNIT_SCALES[match.group(2).lower()]
+
+
+def variable_scale(variable, picoseconds, femtofarads):
+    if "capacitance" in variable:
+        return femtofarads
+    if "transition" in variable:
+        return picoseconds
+    raise ReadError(f"table variable {variable!r} is neither a capacitance nor a transition")
+
+
+def port_arcs(model, corner):
+    """(pin, related pin, timing type, table) to its sense, axes and values,
+    for every delay and constraint table of the ports, in ps and fF."""
+    library = model["library"]
+    picoseconds = unit_scale(library.attribute("time_unit"), ("fs", "ps", "ns", "us"), f"time_unit at {corner}")
+    load = library.attribute("capacitive_load_unit")
+    femtofarads = unit_scale("".join(load) if isinstance(load, list) else load, ("ff", "pf"),
+                             f"capacitive_load_unit at {corner}")
+    templates = {group.arguments[0]: group for group in library.children("lu_table_template") if group.arguments}
+    found = {}
+    pins, _ = liberty_pins(model)
+    for name, (_, _, _, group) in pins.items():
+        for timing in group.children("timing"):
+            kind = timing.attribute("timing_type")
+            if name == CLOCK_PIN and kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                continue
+            for table in timing.groups:
+                if table.name not in JUDGED_TABLES:
+                    continue
+                key = (name, timing.attribute("related_pin"), kind, table.name)
+                what = f"{name} from {key[1]} {kind} {table.name} at {corner}"
+                if key in found:
+                    raise ReadError(f"{what} a second time")
+                template = table.arguments[0] if table.arguments else None
+                axes = []
+                if template != "scalar":
+                    if template not in templates:
+                        raise ReadError(f"{what} uses the unknown template {template}")
+                    for dimension in ("1", "2"):
+                        variable = templates[template].attribute(f"variable_{dimension}")
+                        index = table.attribute(f"index_{dimension}") or templates[template].attribute(f"index_{dimension}")
+                        if variable is None and index is None:
+                            continue
+                        if variable is None or not index:
+                            raise ReadError(f"{what} has index_{dimension} without its variable, or the reverse")
+                        scale = variable_scale(variable, picoseconds, femtofarads)
+                        points = [number(value, what) * scale for text in index for value in text.replace(",", " ").split()]
+                        if any(b <= a for a, b in zip(points, points[1:])):
+                            raise ReadError(f"{what} index_{dimension} does not rise")
+                        axes.append((variable, points))
+                values = [value * picoseconds for value in numbers(table, what)]
+                if len(values) != math.prod(len(points) for _, points in axes):
+                    raise ReadError(f"{what} has {len(values)} values for an index of "
+                                    f"{' by '.join(str(len(points)) for _, points in axes) or 'one point'}")
+                if not all(math.isfinite(value) for value in values):
+                    raise ReadError(f"{what} has a value that is not finite")
+                found[key] = {"sense": timing.attribute("timing_sense"), "axes": axes, "values": values}
+    return found
+
+
+# Linear along each axis in turn, which is bilinear on a two-dimensional
+# table; beyond the end points the end segment is extended.
+def evaluate(table, point):
+    axes, values = table["axes"], table["values"]
+
+    def along(dimension, offset):
+        if dimension == len(axes):
+            return values[offset]
+        variable, points = axes[dimension]
+        stride = math.prod(len(later) for _, later in axes[dimension + 1:])
+        if len(points) == 1:
+            return along(dimension + 1, offset)
+        at = min(max(bisect.bisect_right(points, point[variable]) - 1, 0), len(points) - 2)
+        low, high = along(dimension + 1, offset + at * stride), along(dimension + 1, offset + (at + 1) * stride)
+        return low + (high - low) * (point[variable] - points[at]) / (points[at + 1] - points[at])
+
+    return along(0, 0)
+
+
+# The reference's index points, and the candidate's along a variable that
+# only the candidate's table has.
+def operating_points(theirs, ours):
+    axes = dict(theirs["axes"])
+    for variable, points in ours["axes"]:
+        axes.setdefault(variable, points)
+    names = sorted(axes)
+    return [dict(zip(names, values)) for values in itertools.product(*(axes[name] for name in names))]
+
+
+def point_text(point, table):
+    parts = []
+    for variable, value in sorted(point.items()):
+        unit = "fF" if "capacitance" in variable else "ps"
+        parts.append(f"{value:g} {unit} {VARIABLE_NAMES.get(variable, variable)}")
+    outside = any(point[variable] < points[0] or point[variable] > points[-1] for variable, points in table["axes"])
+    return (" at " + ", ".join(parts) + (", extrapolated" if outside else "")) if parts else ""
+
+
 # The check
 
 def compare_views(reference_dir, candidate_dir, tech_lef, tracks):
@@ -755,8 +874,54 @@ def compare_views(reference_dir, candidate_dir, tech_lef, tracks):
 
         item(f"{corner} insertion", clock_insertion)
 
-        # Port budgets are timed at sign-off, and a new tree moves every arc,
-        # so the arcs and the other pins' capacitances are listed, not judged.
+        # The top level times the block through these arcs. A revision may
+        # index its tables at other loads, so both tables are read at the
+        # reference's index points and the largest difference is judged.
+        # Transitions are listed with the other arcs below.
+        def judged_port_arcs(corner=corner):
+            ours = port_arcs(liberty("candidate", corner), corner)
+            theirs = port_arcs(liberty("reference", corner), corner)
+
+            def arc(key):
+                pin, related, kind, table = key
+                return f"{pin} from {related} {kind} {table}"
+
+            missing = [f"{arc(key)} is missing" for key in sorted(set(theirs) - set(ours))]
+            missing += [f"{arc(key)} is not in the reference" for key in sorted(set(ours) - set(theirs))]
+            senses = [f"{arc(key)} {ours[key]['sense']} against {theirs[key]['sense']}"
+                      for key in sorted(set(ours) & set(theirs)) if ours[key]["sense"] != theirs[key]["sense"]]
+            judged = []
+            for key in sorted(set(ours) & set(theirs)):
+                worst = None
+                for point in operating_points(theirs[key], ours[key]):
+                    our_value, their_value = evaluate(ours[key], point), evaluate(theirs[key], point)
+                    if worst is None or abs(our_value - their_value) > abs(worst[0] - worst[1]):
+                        worst = (our_value, their_value, point)
+                our_value, their_value, point = worst
+                judged.append((abs(our_value - their_value), key,
+                               f"{arc(key)}, {our_value:.1f} ps against {their_value:.1f} "
+                               f"({our_value - their_value:+.1f}){point_text(point, ours[key])}"))
+            if not judged and not missing:
+                raise ReadError(f"neither model has a port arc at {corner}")
+            judged.sort(key=lambda entry: (-entry[0], entry[1]))
+            beyond = [text for difference, _, text in judged if difference > PORT_ARC_LIMIT_PS]
+            detail = f"{len(judged)} arcs judged at the reference index points, limit {PORT_ARC_LIMIT_PS:.0f} ps"
+            notes = [f"{corner} {text}" for text in (beyond + missing + senses)[:LISTED]]
+            if not beyond and not missing and not senses:
+                return True, detail + f", none beyond it; the largest {judged[0][2]}", notes
+            detail += f", {len(beyond)} beyond it"
+            if beyond:
+                detail += "; the worst " + "; ".join(beyond[:3])
+            if missing:
+                detail += f"; {len(missing)} on one side only: " + "; ".join(missing[:3])
+            if senses:
+                detail += f"; {len(senses)} of another sense: " + "; ".join(senses[:3])
+            return False, detail, notes
+
+        item(f"{corner} port arcs", judged_port_arcs)
+
+        # Every table, the judged delays and constraints among them, and the
+        # other pins' capacitances are listed here, not judged.
         def other_arcs(corner=corner):
             ours, theirs = arcs(liberty("candidate", corner)), arcs(liberty("reference", corner))
             differences = []

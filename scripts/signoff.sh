@@ -73,6 +73,7 @@ a0)
   start test-layout make test-check-layout $final
   start test-m7 make test-check-m7 $final
   start lef make check-lef test-check-lef
+  start scan-timing make -k scan-timing test-scan-timing port-checks PORT_REVISION=a0
   start gate-sims make -k scan-sim xcheck test-scan-sim test-xcheck NETLIST_DB=build/flow/final.odb
   finish
 
@@ -98,6 +99,8 @@ b0)
     start b0-spares make test-eco-spare-count test-eco-spare-list
     start b0-sims make -k scan-sim xcheck test-scan-sim test-xcheck NETLIST_DB=$b0/final.odb SIM=build/sim_b0
     start b0-lef make check-lef test-check-lef VIEWS_REVISION=b0 VIEWS_DB=$b0/final.odb
+    start b0-scan-timing make -k scan-timing test-scan-timing port-checks PORT_REVISION=b0
+    start b0-dropin make check-dropin DROPIN_REVISION=b0
     finish
     tail -3 "$out/b0-signoff.log"
   fi
@@ -117,6 +120,7 @@ c0)
     start c0-sims make c0-sims
     start c0-lef make c0-lef
     start c0-dropin make -k check-dropin test-check-dropin DROPIN_REVISION=c0
+    start c0-scan-timing make -k scan-timing test-scan-timing port-checks PORT_REVISION=c0
     finish
     start c0-clock make -k c0-check-clock test-c0-check-clock
     finish

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Bad candidates for the drop-in check, made from a copy of the reference views
-# usage: dropin_case.py REFERENCE_DIR OUT_DIR moved-pin|late-insertion|m7-obstruction
+# usage: dropin_case.py REFERENCE_DIR OUT_DIR moved-pin|late-insertion|m7-obstruction|shifted-arc
 
 import os
 import re
@@ -12,6 +12,9 @@ M4_PITCH_UM = 0.048
 LATE_CORNER = "TT"
 LATE_PS = 15.0
 RESERVED_TRACK_UM = 100.816
+SHIFTED_PIN = "gnt_valid"
+SHIFTED_CORNER = "TT"
+SHIFTED_PS = 11.0
 
 reference, out, case = sys.argv[1:4]
 os.makedirs(out, exist_ok=True)
@@ -61,11 +64,30 @@ def m7_obstruction(text):
     return strip.subn(lambda found: f"RECT  {found.group(1)} 0.000 {RESERVED_TRACK_UM:.3f} 167.670 ;", text)
 
 
+# one output's clock-to-output rise later at one corner
+def shifted_arc(text):
+    start = text.find(f'    pin("{SHIFTED_PIN}") {{\n')
+    if start < 0:
+        return text, 0
+    end = text.find("\n    pin(", start + 1)
+    end = len(text) if end < 0 else end
+    table = re.compile(r'(        cell_rise\(\w+\) \{\n(?:          index_\d\("[^"]*"\);\n)*          values\(")([^"]*)"')
+
+    def shift(match):
+        values = ",".join(f"{float(value) + SHIFTED_PS:.5f}" for value in match.group(2).split(","))
+        return f'{match.group(1)}{values}"'
+
+    block, count = table.subn(shift, text[start:end])
+    return text[:start] + block + text[end:], count
+
+
 if case == "moved-pin":
     edit("wfq_slice.lef", moved_pin)
 elif case == "late-insertion":
     edit(f"wfq_slice_{LATE_CORNER}.lib", late_insertion)
 elif case == "m7-obstruction":
     edit("wfq_slice.lef", m7_obstruction)
+elif case == "shifted-arc":
+    edit(f"wfq_slice_{SHIFTED_CORNER}.lib", shifted_arc)
 else:
     sys.exit(f"dropin_case.py: unknown case {case}")
