@@ -442,3 +442,75 @@ tree (run 30) at hand, and raised D1 to D6.
      - Records 29 and 30, and the budget stated on the estimate's basis.
      - The runs table and each recorded run's estimate. Result: records 29
        and 30 written, and the budget is stated on the estimate's basis.
+
+Release 1.2
+-----------
+
+The hand-off at 9c9a9fe was read as a chip team's integration engineer
+would read it, and I1 to I3 came from that reading. I4 is RR2 taken up
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, result
+   * - I1
+     - The shift constraints held ``scan_en`` at 1 on the port, which also
+       reaches every clock gate's ``SE``. With the kit's cell views OpenSTA
+       then disables the gate's ``CLK`` to ``GCLK`` arc (``constant
+       SE=1``), so every flop behind a gate has no clock arrival in shift:
+       3,840 of 7,328 in A0 and B0, 6,940 of 7,334 in C0. Their chain links
+       and 28 (A0, B0) or 32 (C0) scan ports had no timed path, and a chip's
+       scan timing would see them unconstrained.
+     - serious
+     - The case analysis sits on the scan flops' ``SE`` pins, and no gate
+       pin is held, so the gates' clock arcs stay live and their test
+       enables are timed from ``scan_en``. The hardware is the same: in
+       shift every flop takes ``SI`` and every gate is open.
+     - ``make scan-timing`` (registers clocked, chain links and scan ports
+       timed, no gate arc disabled, per mode and corner) with its failing
+       form on a copy that holds the port. Result: on the routed databases
+       of runs 35 and 36 every register, chain link and scan port is timed
+       in both modes at SS, TT and FF (before: the counts above). The
+       sign-off command had timed the gated flops already, since its own
+       copy of the kit's sequential views keeps the gate's arc live: its
+       ``clock/shift`` item read "0 register clock pins have no clock" in
+       run 36, and its shift-mode slacks are the same before and after the
+       fix. Only its count of timed endpoints grew, by the gates' test
+       enables (A0 31,270 to 31,398, C0 31,530 to 31,776).
+   * - I2
+     - C0's netlist names six buses after a function in the bank sequencer,
+       with the absolute path of the patched source in the name (78 nets in
+       the database), so the netlist and database differ between checkouts
+       in different folders, and a hand-off netlist names a build folder.
+     - minor
+     - C0's synthesis reads its patched sources by their path from the
+       checkout, where yosys runs (``c0/flow.mk``), so names and source
+       attributes carry ``build/c0/tree/rtl``. A0 and B0 keep their flow.
+     - Two C0 syntheses in folders of different path length. Result: their
+       netlists, constraints and databases are byte-equal, and equal to run
+       35's netlist once its folder is taken out of the names, and the
+       global placement of the new netlist equals run 35's. A0's and B0's
+       netlists name no folder in any net or cell; their synthesized
+       netlists carry it in source attributes only, and their routed
+       netlists and GDS not at all.
+   * - I3
+     - The drop-in check judged the clock insertion, which one spare flop of
+       A0 sets, and only listed the port arcs, which are what a top level
+       times: ``gnt_valid`` leaves C0 about 90 ps later than A0's models say.
+     - serious
+     - A port arc item judges every setup, hold and clock-to-output table of
+       a revision's models against A0's at every corner, within 10 ps, each
+       read at A0's index points.
+     - ``make check-dropin`` and its failing form (``gnt_valid`` 11 ps later
+       at TT). Result: C0 fails on 540, 425 and 437 of 688 arcs at SS, TT
+       and FF (``cfg_data[61]`` setup +141.9 ps at SS), and B0 on 43, 32 and
+       30, all on the dequeue interface (``deq_data[12]`` setup +119.2 ps at
+       SS), where the zero-length flag adds logic. Both are listed in
+       signoff/pending, and the integration notes say what a top level must
+       redo.

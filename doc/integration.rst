@@ -105,16 +105,21 @@ setup and hold slack must agree within 0.01 ps. On run 29's A0 and B0 every
 mode and corner agreed within 0.0054 ps (A0's largest difference at
 ``cfg_valid`` in ``shift`` at SS, B0's at ``rpl_data[26]``). Of the 336
 ports, 108 have no timed path under either set in ``func``: the unread and
-tied data bits, and ``scan_en``. In ``shift`` 28 scan ports more have none,
-because their chains start or end at flops behind clock gates, which the
-timer leaves unclocked in that mode, so they were not compared. A top-level
-timing run in shift mode will see those ports unconstrained too. B0's
-standalone constraints name a different reference register, so its numbers
-are 0.65 ps off A0's, and the table below is A0's. On run 34's C0 every
-mode and corner agreed within 0.0044 ps, and no path joins a port and an
-SRAM. In ``shift`` 302 ports have no timed path in C0, since nearly every
-chain starts or ends behind a gate there, so a top-level timing run in
-shift mode sees most of C0's scan ports unconstrained.
+tied data bits, and ``scan_en``. B0's standalone constraints name a
+different reference register, so its numbers are 0.65 ps off A0's, and the
+table below is A0's. On run 34's C0 every mode and corner agreed within
+0.0044 ps, and no path joins a port and an SRAM.
+
+Up to release 1.1 the shift constraints held ``scan_en`` on the port. The
+timer carried that to every clock gate's test enable and, with the kit's
+cell views, disabled the gate's clock arc, so in shift the flops behind
+gates had no clock and 28 scan ports of A0 and B0 (32 of C0) had no timed
+path. From release 1.2 the constraints hold the scan flops' ``SE`` pins
+instead, and ``make scan-timing PORT_REVISION=a0`` (or ``b0``, ``c0``)
+shows every register clocked and every chain link and scan port timed in
+both modes at every corner. A top-level scan timing run should hold
+``scan_en`` the same way, on the flops' ``SE`` pins, or it sees the gated
+flops unclocked.
 
 =====  ======  ==================  =================
 mode   corner  early arrival (ps)  late arrival (ps)
@@ -217,6 +222,9 @@ mode                  ``scan_en``        clock                   use
 ====================  =================  ======================  ================================
 
 ``scan_en`` also holds every leaf clock gate open, so every flop shifts.
+The shift constraints state this on the scan flops' ``SE`` pins and leave
+the gates' test enables to be timed from the port, since a constant test
+enable makes the timer disable the gate's clock arc.
 There are 18 chains, from ``scan_in[i]`` to ``scan_out[i]``, with 7,328 scan
 flops (``SDFHx1``) in all. A scan flop passes its data on inverted (it has
 only QN), so a chain with an odd number of flops inverts.
@@ -333,9 +341,15 @@ cycle after reset B0's ports behave as A0's. In run 26 B0's setup and hold
 slack at sign-off equal A0's (+7.18 and +4.50 ps), and the root keeps
 64.9 ps with the tie-break in its path (139.3 ps in A0, ``make
 eco-b0-timing``, the flow's extraction). Its abstract is A0's line for
-line but for the revision in its first line (compared with diff). Its timing models are committed under ``views/b0/``; the flag's
-loads lengthen the response nets, so the setup and hold constraints of
-``deq_data[13]`` to ``deq_data[17]`` differ from A0's by a few ps.
+line but for the revision in its first line (compared with diff). Its
+timing models are committed under ``views/b0/``. The flag's logic sits on
+the response's length field, so the dequeue interface's arcs moved: the
+drop-in check's port arc item (release 1.2) finds 43 of 688 arcs more than
+10 ps from A0's at SS, 32 at TT and 30 at FF, all on ``deq_data`` and
+``deq_ready``, the worst ``deq_data[12]`` setup at 78.2 ps against A0's
+-41.1 ps at SS (+119.2 ps) and ``deq_ready`` clock to output +24.8 ps. A
+top level that takes B0 in A0's place must time the dequeue interface
+again with B0's models. Every other port is within 10 ps.
 
 C0
 --
@@ -371,9 +385,30 @@ balanced against A0's models and given C0 must therefore balance its tree
 again against C0's models at TT and FF. With A0's balance, C0's latest
 registers are clocked up to 29.1 ps earlier than the top expects, which
 takes up to that much from setup into C0 and from hold at the top's
-registers that C0's outputs feed. C0's port arcs in its committed models
-carry its own clock arrivals, so a top level that times C0 from those
-models sees the difference.
+registers that C0's outputs feed.
+
+The port arcs moved more. The drop-in check's port arc item (release 1.2)
+reads every setup, hold and clock-to-output table of C0's models at A0's
+index points and finds most of them more than 10 ps from A0's:
+
+======  =================  =================================================  ============================================
+corner  arcs beyond 10 ps  largest input constraint                           largest output change inside C0's loads
+======  =================  =================================================  ============================================
+SS      540 of 688         ``cfg_data[61]`` setup 221.5 ps (A0 79.5, +141.9)  ``gnt_data[30]`` 402.6 ps (A0 513.7, -111.0)
+TT      425 of 688         ``cfg_data[61]`` setup 122.7 ps (A0 25.2, +97.5)   ``gnt_data[30]`` 425.2 ps (A0 505.0, -79.9)
+FF      437 of 688         ``cfg_data[61]`` setup 70.2 ps (A0 -3.7, +73.9)    ``gnt_data[7]`` 272.6 ps (A0 339.4, -66.7)
+======  =================  =================================================  ============================================
+
+``gnt_valid`` is indexed up to 92.16 fF in C0's models and to 184.32 fF in
+A0's, and read at A0's largest load it leaves 233.1 ps later at SS; at
+loads that both models cover the difference is about 90 ps. C0's logic
+behind the ports and its tree are new, so its arcs are its own. C0 meets
+the specification's port budgets at sign-off in both modes at every
+corner, as A0 does. A top level that takes C0 in A0's place must
+therefore redo both: time its paths to and from C0 again with C0's models,
+which fits wherever the top gives C0 the specification's budgets and
+fails where it used A0's slack beyond them, and balance its tree again
+against C0's insertion at TT and FF.
 
 Spare cells
 -----------
@@ -432,3 +467,100 @@ files. ``make check-lef``
 checks the abstract against the database, and ``make test-check-lef`` shows
 that check failing on an abstract with an obstruction planted on a reserved
 track.
+
+Make targets
+------------
+
+Every stage and check is a make target, and a stage is redone only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it does
+   * - ``place``, ``cts``, ``grt``, ``route``, ``final``
+     - the flow stage by stage to GDS; each stage is redone only when the
+       content of its inputs changes
+   * - ``eco``
+     - threshold swaps on the routed block for setup and slew, chosen with
+       extracted parasitics; they need no new wires. On the way to GDS since
+       record 22. In run 24 it made one swap, from -2.7 to +5.7 ps with its
+       own extraction, and sign-off of that block read +7.2 ps (record 24)
+   * - ``check-clock``, ``test-check-clock``
+     - clock tree targets on the routed tree, timed with sign-off's SS SPEF
+       of that database (the placement estimate is printed beside them), and
+       the check failing on an SRAM clock pin taken off the tree and on a
+       missing SPEF
+   * - ``test-floorplan``
+     - the floorplan stopping on a synthesis that misses 46% utilization at
+       the frozen outline
+   * - ``test-check-m7``
+     - the layout check failing on a signal wire planted on a reserved M7
+       track of a routed database
+   * - ``scan-sim``, ``xcheck`` and their ``test-`` forms
+     - scan shift through every chain and a four-state reset simulation of a
+       netlist (``NETLIST_DB``)
+   * - ``views``, ``check-lef``, ``test-check-lef``
+     - hand-off views of a revision into ``build/views/REVISION`` (GDS, LEF,
+       Liberty at SS/TT/FF, netlist, SPEF, standalone SDC), and the
+       abstract's check of the reserved M7 tracks with its failing form
+   * - ``eco-rtl``, ``eco-bench``, ``eco-gates``
+     - the B0 patch applied to a copy, its bench, and its gate count per
+       change
+   * - ``eco-b0``, ``eco-b0-synth``, ``eco-b0-timing``, ``eco-xor``, ``eco-
+       design`` and the ``test-`` forms
+     - the B0 metal-only ECO on the routed A0 database, its resynthesized
+       netlist, its timing, the layer XOR against A0 and its sign-off design
+       file (see eco/README.rst)
+   * - ``signoff``
+     - A0 rebuilt to GDS beside C0's stages to global route, then three lists
+       side by side: A0's views, ``signoff run --release`` in every mode and
+       corner and every own check of the routed block; the B0 bench and gate
+       counts, the B0 ECO on the routed A0, its views, ``signoff run
+       --release`` on ``signoff/wfq_slice_b0.toml`` and B0's own checks; and
+       C0's detailed route, which starts after A0's, its views, sign-off and
+       own checks. Each list also runs ``scan-timing`` and ``port-checks`` on
+       its revision
+   * - ``picture``
+     - the layout picture of a stage's database (``STAGE=place`` or
+       ``final``)
+   * - ``c0-rtl``, ``c0-design``
+     - C0's patch on a copy with B0's patches, and its sign-off design file
+   * - ``c0-synth`` to ``c0-cts``, ``c0-route``, ``c0-eco``, ``c0-final``
+     - C0's flow stage by stage to GDS in ``build/c0/flow``, with C0's
+       settings from ``c0/``
+   * - ``c0-clock-report``, ``power-estimate``, ``c0-power-estimate``
+     - clock figures of a tree at SS, TT and FF with placement parasitics,
+       and the power of a stage's database with the workload run on its own
+       netlist
+   * - ``c0-gate-checks``, ``test-c0-gate-checks``, ``c0-function``
+     - C0's gate enable checks in our own simulation and their failing forms,
+       and the command's function checks on C0
+   * - ``c0-views``, ``c0-check-clock``, ``c0-check-layout``, ``c0-sims``,
+       ``c0-lef`` and the ``test-`` forms
+     - C0's views and own checks of its routed block
+   * - ``check-dropin``, ``test-check-dropin``
+     - a revision's abstract and timing models against A0's committed ones
+       (outline, pins, supply straps, M7, ``clk`` capacitance, insertion,
+       and every port arc within 10 ps), with its failing forms
+   * - ``port-checks``, ``test-port-checks``
+     - per mode and corner, each port's slack under the standalone
+       constraints of a revision's views against the committed ones, and no
+       path between a port and an SRAM
+   * - ``c0-signoff``
+     - C0 alone to GDS, its views, ``signoff run --release`` on
+       ``signoff/wfq_slice_c0.toml`` and C0's own checks (run 35: 1 h 28 min
+       from a clean checkout)
+   * - ``signoff-a0b0``
+     - A0 to GDS and the B0 ECO, without C0: the A0 and B0 lists of ``make
+       signoff`` (run 36: 2 h 8 min)
+   * - ``route-first-pass``, ``route-markers``, ``test-route-markers``
+     - the flow's detailed route of a globally routed database stopped after
+       its first pass, and the cells, rails and layers under its markers (run
+       37 on C0: 19,193 markers in 13 min, 23.6 GB)
+   * - ``scan-timing``, ``test-scan-timing``
+     - per mode and corner, with the kit's cell views, every register
+       clocked, every chain link and scan port timed and no clock gate's arc
+       disabled, on a revision's routed block (``PORT_REVISION``), and the
+       check failing on shift constraints that hold the ``scan_en`` port
