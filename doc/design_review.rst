@@ -464,9 +464,10 @@ again.
        reaches every clock gate's ``SE``. With the kit's cell views OpenSTA
        then disables the gate's ``CLK`` to ``GCLK`` arc (``constant
        SE=1``), so every flop behind a gate has no clock arrival in shift:
-       3,840 of 7,328 in A0 and B0, 6,940 of 7,334 in C0. Their chain links
-       and 28 (A0, B0) or 32 (C0) scan ports had no timed path, and a chip's
-       scan timing would see them unconstrained.
+       3,840 of 7,328 in A0 and B0, 6,940 of 7,334 in C0. Their chain
+       links and 28 (A0, B0) or 31 (C0) of the 36 scan inputs and outputs
+       had no timed path, and a chip's scan timing would see them
+       unconstrained.
      - serious
      - The case analysis sits on the scan flops' ``SE`` pins, and no gate
        pin is held, so the gates' clock arcs stay live and their test

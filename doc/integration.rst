@@ -113,13 +113,13 @@ table below is A0's. On run 34's C0 every mode and corner agreed within
 Up to release 1.1 the shift constraints held ``scan_en`` on the port. The
 timer carried that to every clock gate's test enable and, with the kit's
 cell views, disabled the gate's clock arc, so in shift the flops behind
-gates had no clock and 28 scan ports of A0 and B0 (32 of C0) had no timed
-path. From release 1.2 the constraints hold the scan flops' ``SE`` pins
-instead, and ``make scan-timing PORT_REVISION=a0`` (or ``b0``, ``c0``)
-shows every register clocked and every chain link and scan port timed in
-both modes at every corner. A top-level scan timing run should hold
-``scan_en`` the same way, on the flops' ``SE`` pins, or it sees the gated
-flops unclocked.
+gates had no clock and 28 of the 36 scan inputs and outputs of A0 and B0 (31
+of C0) had no timed path. From release 1.2 the constraints hold the scan
+flops' ``SE`` pins instead, and ``make scan-timing PORT_REVISION=a0`` (or
+``b0``, ``c0``) shows every register clocked and every chain link and scan
+port timed in both modes at every corner. A top-level scan timing run should
+hold ``scan_en`` the same way, on the flops' ``SE`` pins, or it sees the
+gated flops unclocked.
 
 =====  ======  ==================  =================
 mode   corner  early arrival (ps)  late arrival (ps)
