@@ -4,12 +4,14 @@
 # own checks of what the command does not measure.
 # Takes hours; runs outside CI.
 #
-# A0's flow to GDS runs beside C0's stages up to global route. Then A0's
-# sign-off, B0's ECO, views and sign-off, and C0's detailed route, views and
-# sign-off run side by side as three step lists ('scripts/signoff.sh a0',
-# '... b0' and '... c0'), each with its own logs and count. C0's detailed
-# route waits for A0's, since two routes side by side need more memory than
-# the machine has. 'make c0-signoff' runs the C0 list alone.
+# A0's flow to GDS runs beside C0's stages up to global route, and C0's
+# detailed route then runs alone. A0's sign-off, B0's ECO, views and
+# sign-off, and C0's GDS, views and sign-off then run side by side as three
+# step lists ('scripts/signoff.sh a0', '... b0' and '... c0'), each with its
+# own logs and count. C0's route needs about 25 GB, and beside A0's
+# sign-off and B0's ECO the machine's 48 GB ran out and killed it (run 38),
+# so it waits for A0's route and comes before the lists. 'make c0-signoff'
+# runs the C0 list alone.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff_run
@@ -28,10 +30,12 @@ all)
   start c0-grt make c0-grt
   finish
   [ -s build/flow/final.gds ] || { echo "no GDS, nothing to sign off"; summary signoff; exit 1; }
+  # C0's detailed route alone
+  start c0-route make c0-route
+  finish
   # the patched sources and Liberty copies that the lists read
   start eco-prep make eco-rtl eco-libs c0-design
   finish
-  # C0's detailed route starts once A0's has ended
   start revision-a0 scripts/signoff.sh a0
   start revision-b0 scripts/signoff.sh b0
   start revision-c0 scripts/signoff.sh c0
