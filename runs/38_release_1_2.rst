@@ -133,3 +133,89 @@ worst for C0 is ``gnt_valid``'s clock-to-output read at A0's largest load
 (+233.1 ps at SS), which lies beyond C0's index and is extrapolated; inside
 C0's loads it is about +90 ps. Both misses are listed in signoff/pending,
 and the integration notes say what a top level must redo.
+
+The release run
+---------------
+
+Run 38 is ``make signoff THREADS=8`` in a fresh clone of 20f39cd with an
+empty HOME and an empty ``build/``, started at 04:19:47 and ended after
+2 h 10 min 22 s. A0's flow to GDS took 87 min beside C0's stages to global
+route; A0's detailed route took 56 min 57 s at 26.3 GB. Then the three
+lists started. A0's and B0's ended as below, with both GDS free of any XOR
+difference from run 36's on all 44 layers (``scripts/gds_xor.py``, 0 XOR
+polygons each)::
+
+  == a0:
+  SIGNOFF PASS wfq_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+  a0: 10 passed, 0 failed
+  == b0:
+  SIGNOFF PASS wfq_slice_b0: 30 passed; not applicable: lock, antenna, levels, faults
+  b0: 9 passed, 1 failed (b0-dropin)
+
+Every sign-off figure of A0 and B0 equals run 36's but the count of timed
+endpoints (31,398 and 31,402), which grew by the gates' test enables. The
+new steps passed at both: ``scan-timing`` (every register clocked, every
+chain link and scan port timed, in both modes at SS, TT and FF, and the
+failing form) and ``port-checks``, which in shift now leaves 107 ports
+without a timed path, the unread and tied data bits, against 135 before.
+B0's drop-in fails on its port arcs alone, as listed.
+
+C0's list started its detailed route at the same time, beside A0's
+sign-off, A0's views and gate simulations, and B0's ECO. Ten minutes in,
+the machine's memory was full (47.8 GB used at 05:56:31, the route at
+20.2 GB, B0's ECO check at 6.9 GB and its edit at 2.2 GB, the sign-off
+command's own process at 3.5 GB, and views and simulations at about 1 GB
+each), and the kernel killed the route::
+
+  Out of memory: Killed process 26273 (openroad.bin) total-vm:20737392kB, anon-rss:20150020kB
+  Command terminated by signal 9
+  Elapsed time: 10:51.85[h:]min:sec. CPU time: user 3186.34 sys 360.66 (544%). Peak memory: 20237068KB.
+  c0: 0 passed, 1 failed (c0-build)
+
+=============================  =====================  ===========
+stage (run 38)                 elapsed                peak memory
+=============================  =====================  ===========
+A0 synthesis                   2 min 23 s             0.8 GB
+A0 floorplan                   1 min 39 s             1.1 GB
+A0 global placement            3 min 54 s             1.8 GB
+A0 detailed placement          3 min 29 s             1.3 GB
+A0 clock tree                  3 min 54 s             1.9 GB
+A0 global route                7 min 50 s             2.8 GB
+A0 detailed route              56 min 57 s            26.3 GB
+A0 fill, final report and GDS  4 min 49 s             3.2 GB
+C0 synthesis to global route   25 min 17 s            2.8 GB
+A0 list                        22 min 54 s            see above
+B0 list                        43 min 9 s             see above
+C0 detailed route              killed at 10 min 52 s  20.2 GB
+=============================  =====================  ===========
+
+The committed order therefore does not fit the machine: C0's route needs
+about 25 GB and the A0 and B0 lists about 20 GB more at their peak.
+7361168 runs C0's route alone, after A0's and before the lists, which adds
+about half an hour; that order has not run in full yet. Release 1.2 was
+finished as in 1.1, by two targets of one commit: run 38's A0 and B0
+lists, and run 39, ``make c0-signoff`` in run 38's checkout once run 38
+had ended, which redid C0 from its detailed route on the global route that
+run 38 had built.
+
+Run 39 started at 06:30:28 and took 1 h 7 min 9 s at a peak of 25.3 GB,
+which was C0's detailed route, alone on the machine::
+
+  SIGNOFF PASS wfq_slice_c0: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+  c0: 9 passed, 1 failed (c0-dropin)
+
+Every one of C0's 100 sign-off figures equals run 35's but the count of
+timed endpoints (31,530 to 31,776) and the bench's own run time, and its
+GDS shows no XOR difference from run 35's on any of the 44 layers. The
+views it built equal the committed ones (``rebuilt``). ``scan-timing`` and
+``port-checks`` passed as on A0. The drop-in fails on the late insertion
+at TT and FF (23.8 and 29.1 ps early, as in runs 34 and 35) and on the port
+arcs at every corner, both listed.
+
+``signoff run --only constrained --record`` on each level in run 38's
+checkout then wrote the new counts of timed endpoints to
+``runs/signoff.csv``. CI passed 15 of 15 steps at 20f39cd in 9 min 41 s
+from a fresh clone with an empty HOME, beside run 38's flows.
+
+Not run: ``make signoff`` in the order of 7361168, with C0's route alone.
+

@@ -176,3 +176,29 @@ scan chains of at most 420 flops       18, longest 409                 18, longe
 SLVT share at most 35%                 14.9%                           16.3%
 spare cells 2 to 3% within 20 um       passes (``make check-layout``)  2.40%, 16.9 um
 =====================================  ==============================  ==============================================================
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 20f39cd. It times shift mode through the clock gates
+at every level, takes the checkout's folder out of C0's netlist and judges
+the drop-in's port arcs (record 38). No function, outline, limit or layout
+changed: all three GDS show no XOR difference from release 1.1's (runs 35
+and 36).
+
+- Run 38, ``make signoff`` from a fresh clone of 20f39cd with an empty
+  HOME and an empty ``build/``, 8 threads, 2 h 10 min 22 s, peak 26.3 GB
+  in A0's detailed route. ``SIGNOFF PASS wfq_slice: 29 passed`` and
+  ``SIGNOFF PASS wfq_slice_b0: 30 passed``, both with ``--release``; own
+  checks ``a0: 10 passed, 0 failed`` and ``b0: 9 passed, 1 failed
+  (b0-dropin)``. C0's detailed route ran beside A0's sign-off and B0's
+  ECO, and the memory limit killed it.
+- Run 39, ``make c0-signoff`` in run 38's checkout after run 38 had ended,
+  from the global route that run 38 built: 1 h 7 min 9 s, peak 25.3 GB.
+  ``SIGNOFF PASS wfq_slice_c0: 29 passed`` with ``--release``; own checks
+  ``c0: 9 passed, 1 failed (c0-dropin)``.
+
+At the release signoff/pending held two rows, the drop-in's misses of B0
+and C0, which are the project's own checks. 7361168, after the release,
+runs C0's detailed route alone in ``make signoff``; that order has not run
+in full.

@@ -365,6 +365,29 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - n/a
      - n/a
 
+   * - 38 release 1.2 (``make signoff``)
+     - 20f39cd
+     - A0 and B0: GDS, SIGNOFF PASS with --release at both, own checks 10 of 10 and 9 of 10 (B0's port arcs listed); C0: detailed route killed by the memory limit, 2 h 10 min in all
+     - +7.2 (sign-off, SS)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0
+     - 8,898.9 cells (sign-off)
+     - n/a
+     - n/a
+   * - 39 release 1.2, C0 (``make c0-signoff`` in run 38's checkout)
+     - 20f39cd
+     - GDS, SIGNOFF PASS with --release, 1 h 7 min from the global route; own checks 9 of 10 (drop-in insertion and port arcs listed)
+     - +1.0 (sign-off, SS)
+     - 0
+     - +7.8 (sign-off, FF)
+     - 0
+     - 0
+     - 8,246.9 cells (sign-off)
+     - n/a
+     - 16.3%
+
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's
 layout), not by hand.
