@@ -8,19 +8,16 @@ interfaces on the west edge. The top level sees it through an abstract, a
 timing model for each corner and its supply straps on M8 and M9, and routes
 its descriptor bus over it on every third M7 track.
 
-Two revisions ship. B0 is a metal-only respin of A0 with two changes, made
-from spare cells. Both are signed off in release 1.0 (commit afa1097): run
-26 was ``make signoff`` from a clean checkout of 2469150, which rebuilt A0
-to GDS (RTL e000bd7) and built B0 by the ECO, and run 27 was ``make
-signoff`` of afa1097 on run 26's build; both revisions gave SIGNOFF PASS
-with the release bars there (record 26). Run 28 was a fully clean ``make
-signoff`` of 7a37952, which has afa1097's build files; it gave SIGNOFF
-PASS for both revisions with the release bars, GDS of both revisions
-without an XOR difference from run 26's on any layer, and views
-byte-equal to the committed ones (record 28). A0's layout repeats run
-24's in every figure that both recorded. Unless a line says otherwise, the figures
-here are from run 24's or run 26's routed block and from ``make views``
-run on it inside those builds.
+Three revisions ship. B0 is a metal-only respin of A0 with two changes,
+made from spare cells, and C0 is a new stepping with B0's function and
+clock gates on every register bank. Release 1.2 (commit 20f39cd) signs off
+all three with the release bars: run 38 was ``make signoff`` from a fresh
+clone, which gave SIGNOFF PASS at A0 and B0, and run 39 finished C0 in the
+same checkout after the memory limit had stopped C0's route in run 38
+(record 38). Their layouts equal release 1.1's, and A0's repeats run 24's
+in every figure that both recorded. Unless a line says otherwise, the
+figures here are from those runs, from run 24's or run 26's routed block,
+and from ``make views`` run on them.
 
 Hand-off views
 --------------
@@ -448,15 +445,16 @@ Rebuilding each revision
 ==========  ======================================================  =====================================================
 revision    layout                                                  views
 ==========  ======================================================  =====================================================
-A0          ``make final``, or ``make signoff`` for both            ``make views``, into ``build/views/a0``
-            revisions, from a clean checkout of release 1.0
-            (run 28, of 7a37952: 3 h 40 min to GDS on 8 threads,
-            4 h 47 min in all; run 26: 3 h 24 min and 4 h 33 min)
-B0          ``make eco-b0`` on A0's routed database (42 min with    ``make views VIEWS_REVISION=b0 VIEWS_DB=...
-            B0's synthesis, run 26)                                 VIEWS_NETLIST=... VIEWS_GDS=...``, into
+A0          ``make final``, or ``make signoff`` for every           ``make views``, into ``build/views/a0``
+            revision, from a clean checkout (run 38: 1 h 27 min
+            to GDS on 8 threads beside C0's stages to global
+            route, 2 h 10 min for A0 and B0 in all)
+B0          ``make eco-b0`` on A0's routed database (27 min with    ``make views VIEWS_REVISION=b0 VIEWS_DB=...
+            B0's synthesis, run 38)                                 VIEWS_NETLIST=... VIEWS_GDS=...``, into
                                                                     ``build/views/b0``
 C0          ``make c0-final``, or ``make c0-signoff`` with its      ``make c0-views``, into ``build/views/c0``
-            sign-off and own checks, from a clean checkout
+            sign-off and own checks (run 39: 1 h 7 min from the
+            global route, 25 min before it in run 38)
 ==========  ======================================================  =====================================================
 
 ``make views`` starts no build of the block. It reads the revision's routed
