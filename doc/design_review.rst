@@ -334,8 +334,9 @@ tree (run 30) at hand, and raised D1 to D6.
        29 and 31). Run 37 kept the first pass's 19,193 markers on C0:
        13,836 on M2, 27% on the followpin rails, mostly over logic cells
        and scan flops (SDFHx1 4,317, OA211x2 2,966), few over hold cells
-       (120) or spares (333). No fix has been tried, so the route cost is
-       unchanged (record 37).
+       (120) or spares (333). One fix was tried, padding the masters that
+       carry the most markers (I4, record 40); it was not adopted, so the
+       route cost is unchanged.
    * - RR3
      - The worst hold, +4.5 ps at FF, is a scan link from a gated leaf
        subtree into an ungated bank word. C0 has more gates, so more such
@@ -448,7 +449,7 @@ Release 1.2
 
 The hand-off at 9c9a9fe was read as a chip team's integration engineer
 would read it, and I1 to I3 came from that reading. I4 is RR2 taken up
-again.
+again, and I5 came from release 1.2's own run.
 
 .. list-table::
    :header-rows: 1
@@ -515,3 +516,30 @@ again.
        SS), where the zero-length flag adds logic. Both are listed in
        signoff/pending, and the integration notes say what a top level must
        redo.
+   * - I4
+     - C0's first detailed route pass leaves 19,193 markers, 13,836 of them
+       on M2, over scan flops and a few logic masters (``OA211x2``,
+       ``AO221x1`` at two to six times the block's markers per um of cell
+       width), and the route needs about 25 GB, so two routes do not fit
+       the machine side by side.
+     - minor
+     - Trial: one site of placement padding on each side of every
+       ``SDFHx1``, ``OA211x2`` and ``AO221x1`` before every legalisation of
+       C0's flow, adopted only if the first pass's markers and memory both
+       fall and timing at global route holds.
+     - ``make route-first-pass`` on the padded C0 (record 40). Result: not
+       adopted. Markers 18,844 (-1.8%), memory 23.7 GB (+0.13 GB), setup
+       at global route -1.0 ps (+0.3 ps before). Markers over unpadded
+       masters rose as well, so most lie in the cells' own M2 pin access
+       beside the rails. No second cause was tried.
+   * - I5
+     - ``make signoff`` ran C0's detailed route beside A0's sign-off and
+       B0's ECO. In run 38 the machine's 48 GB filled (47.8 GB used) and
+       the kernel killed the route at 20.2 GB.
+     - serious
+     - C0's route runs alone, after A0's route and before the three lists
+       (7361168).
+     - Run 38's A0 and B0 and run 39's C0 (``make c0-signoff`` in the same
+       checkout) gave release 1.2's SIGNOFF PASS. Result: the new order has
+       not run in full.
+

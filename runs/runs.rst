@@ -387,6 +387,17 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 8,246.9 cells (sign-off)
      - n/a
      - 16.3%
+   * - 40 route cost: C0 with padded scan flops, OA211x2 and AO221x1
+     - 20f39cd and a trial setting
+     - first pass of the detailed route, 18,844 markers (19,193 in 37), 23.7 GB; not adopted
+     - -1.0 (global route)
+     - -1.0
+     - +15.0 (global route, margin 15)
+     - 0
+     - 18,844 (first pass)
+     - n/a
+     - n/a
+     - n/a
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's

@@ -16,7 +16,7 @@ wfq_slice,period_ns,1.176
 wfq_slice,power_mw,70.9108
 wfq_slice,setup_slack_ns,0.0072
 wfq_slice,synth_cells,62346
-wfq_slice,timed_endpoints,31270
+wfq_slice,timed_endpoints,31398
 wfq_slice,wire_length_um,411743
 wfq_slice_b0,bench_cycles,18000
 wfq_slice_b0,bench_grants_per_us,141.72
@@ -35,7 +35,7 @@ wfq_slice_b0,period_ns,1.176
 wfq_slice_b0,power_mw,70.9035
 wfq_slice_b0,setup_slack_ns,0.007192
 wfq_slice_b0,synth_cells,64817
-wfq_slice_b0,timed_endpoints,31274
+wfq_slice_b0,timed_endpoints,31402
 wfq_slice_b0,wire_length_um,412257
 wfq_slice_c0,bench_cycles,18000
 wfq_slice_c0,bench_grants_per_us,141.72
@@ -55,5 +55,5 @@ wfq_slice_c0,period_ns,1.176
 wfq_slice_c0,power_mw,63.6617
 wfq_slice_c0,setup_slack_ns,0.001001
 wfq_slice_c0,synth_cells,59028
-wfq_slice_c0,timed_endpoints,31530
+wfq_slice_c0,timed_endpoints,31776
 wfq_slice_c0,wire_length_um,398562

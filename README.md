@@ -77,6 +77,8 @@ Open and weak points:
   ran C0's route beside A0's sign-off and B0's ECO, the memory limit killed
   it, and C0 was finished by `make c0-signoff` (run 39). 7361168 runs
   C0's route alone; that order has not run in full (record 38, design
+  review I5). Padding the masters under C0's first-pass markers cut them
+  by 1.8% and not the memory, so it was not adopted (record 40, design
   review RR2 and I4).
 - The SRAMs have typical-only views, so their paths and power are
   estimates.
