@@ -199,6 +199,8 @@ and 36).
   ``c0: 9 passed, 1 failed (c0-dropin)``.
 
 At the release signoff/pending held two rows, the drop-in's misses of B0
-and C0, which are the project's own checks. 7361168, after the release,
-runs C0's detailed route alone in ``make signoff``; that order has not run
-in full.
+and C0, which are the project's own checks. Later commits add the records
+and the README's text, renew ``runs/signoff.csv`` with the counts of timed
+endpoints that runs 38 and 39 gave (``signoff run --only constrained
+--record``), and make ``make signoff`` run C0's detailed route alone
+(7361168); that order has not run in full.
