@@ -227,6 +227,7 @@ module wfq_bank_seq_gate_checks (
   input wire        fetch_valid,
   input wire        check_valid,
   input wire [2:0]  check_bank,
+  input wire        check_context,
   input wire        update_valid,
   input wire [2:0]  update_bank,
   input wire [7:0]  context_ready,
@@ -241,8 +242,8 @@ module wfq_bank_seq_gate_checks (
   input wire [7:0]  sweep_address,
   input wire [15:0] scrub_addresses,
   input wire [15:0] scrub_flags,
-  input wire [25:0] fetch_stage,
-  input wire [25:0] check_stage,
+  input wire [26:0] fetch_stage,
+  input wire [26:0] check_stage,
   input wire [31:0] check_entry,
   input wire [31:0] check_other,
   input wire [35:0] merge_request
@@ -251,12 +252,13 @@ module wfq_bank_seq_gate_checks (
   genvar bank;
   genvar part;
 
-  // A bank has an update waiting while its queue is full and its context free.
+  // A bank has an update waiting while its queue holds one and a context
+  // is free.
   wire [7:0] waiting;
 
   generate
     for (bank = 0; bank < 8; bank = bank + 1) begin : waiting_bank
-      assign waiting[bank] = g_bank[bank].queue_full & ~g_bank[bank].busy;
+      assign waiting[bank] = (g_bank[bank].queue_count != 2'd0) & (g_bank[bank].busy != 2'b11);
     end
   endgenerate
 
@@ -289,11 +291,11 @@ module wfq_bank_seq_gate_checks (
     .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (scrub_flags_clk),
     .loads (scrub_flags_loads), .allowed (scrub_flags_loads), .registers (scrub_flags));
 
-  wfq_gate_check #(.NAME("fetch stage"), .WIDTH(26)) u_fetch (
+  wfq_gate_check #(.NAME("fetch stage"), .WIDTH(27)) u_fetch (
     .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (fetch_clk),
     .loads (fetch_loads), .allowed (fetch_allowed), .registers (fetch_stage));
 
-  wfq_gate_check #(.NAME("check stage"), .WIDTH(26)) u_check (
+  wfq_gate_check #(.NAME("check stage"), .WIDTH(27)) u_check (
     .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (check_clk),
     .loads (fetch_valid), .allowed (fetch_valid), .registers (check_stage));
 
@@ -309,29 +311,42 @@ module wfq_bank_seq_gate_checks (
     .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (merge_clk),
     .loads (merge_loads), .allowed (merge_allowed), .registers (merge_request));
 
-  // per bank: update queue, context address and write data
+  // per bank: update queue, context addresses and write data
   generate
     for (bank = 0; bank < 8; bank = bank + 1) begin : per_bank
-      wire queue_loads = update_valid & (update_bank == bank);
-      wire word_loads = check_valid & (check_bank == bank);
+      wire push = update_valid & (update_bank == bank);
+      wire [1:0] count = g_bank[bank].queue_count;
+      wire head_loads = (push & ((count == 2'd0) | ((count == 2'd1) & read_fire[bank]))) |
+                        (read_fire[bank] & (count == 2'd2));
+      wire head_allowed = push | ((count == 2'd2) & (g_bank[bank].busy != 2'b11));
+      wire [1:0] address_loads = {read_fire[bank] & g_bank[bank].busy[0], read_fire[bank] & ~g_bank[bank].busy[0]};
+      wire [1:0] address_allowed = {(count != 2'd0) & (g_bank[bank].busy == 2'b01), (count != 2'd0) & ~g_bank[bank].busy[0]};
 
       wfq_gate_check #(.NAME("queue_entry"), .WIDTH(31)) u_queue (
         .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (g_bank[bank].queue_clk),
-        .loads (queue_loads), .allowed (queue_loads), .registers (g_bank[bank].queue_entry));
+        .loads (head_loads), .allowed (head_allowed), .registers (g_bank[bank].queue_entry));
 
-      wfq_gate_check #(.NAME("context address"), .WIDTH(9)) u_address (
-        .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (g_bank[bank].address_clk),
-        .loads (read_fire[bank]), .allowed (waiting[bank]),
-        .registers ({g_bank[bank].address, g_bank[bank].half}));
+      wfq_gate_check #(.NAME("queue_tail"), .WIDTH(31)) u_tail (
+        .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (g_bank[bank].tail_clk),
+        .loads (push), .allowed (push), .registers (g_bank[bank].queue_tail));
 
-      wfq_gate_check #(.NAME("word_low"), .WIDTH(32)) u_word_low (
-        .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (g_bank[bank].word_low_clk),
-        .loads (word_loads), .allowed (word_loads), .registers (g_bank[bank].word_low));
+      for (part = 0; part < 2; part = part + 1) begin : slot
+        wire word_loads = check_valid & (check_bank == bank) & (check_context == part);
 
-      wfq_gate_check #(.NAME("word_high"), .WIDTH(33)) u_word_high (
-        .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (g_bank[bank].word_high_clk),
-        .loads (word_loads), .allowed (word_loads),
-        .registers ({g_bank[bank].word_high, g_bank[bank].eligible}));
+        wfq_gate_check #(.NAME("context address"), .WIDTH(9)) u_address (
+          .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (g_bank[bank].address_clk[part]),
+          .loads (address_loads[part]), .allowed (address_allowed[part]),
+          .registers ({g_bank[bank].g_context[part].context_address, g_bank[bank].g_context[part].context_half}));
+
+        wfq_gate_check #(.NAME("word_low"), .WIDTH(32)) u_word_low (
+          .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (g_bank[bank].word_low_clk[part]),
+          .loads (word_loads), .allowed (word_loads), .registers (g_bank[bank].g_context[part].word_low));
+
+        wfq_gate_check #(.NAME("word_high"), .WIDTH(33)) u_word_high (
+          .clk (clk), .reset (reset), .test_enable (scan_en), .gated_clk (g_bank[bank].word_high_clk[part]),
+          .loads (word_loads), .allowed (word_loads),
+          .registers ({g_bank[bank].g_context[part].word_high, g_bank[bank].g_context[part].context_eligible}));
+      end
     end
   endgenerate
 
@@ -341,15 +356,15 @@ bind wfq_bank_seq wfq_bank_seq_gate_checks u_gate_checks (
   .clk (clk), .reset (reset), .scan_en (scan_en), .frame (frame), .sweeping (sweeping),
   .winner_frame (winner_frame), .winner_row (win_flow[4]), .scrub_check (scrub_check),
   .read_fire (read_fire), .write_fire (write_fire), .fetch_valid (fetch_valid),
-  .check_valid (check_valid), .check_bank (check_bank),
+  .check_valid (check_valid), .check_bank (check_bank), .check_context (check_context),
   .update_valid (update_valid), .update_bank (update_flow[3:1]), .context_ready (context_ready),
   .sweep_clk (sweep_clk), .scrub_address_clk (scrub_address_clk), .scrub_flags_clk (scrub_flags_clk),
   .fetch_clk (fetch_clk), .check_clk (check_clk), .check_entry_clk (check_entry_clk),
   .check_other_clk (check_other_clk), .merge_clk (merge_clk),
   .sweep_address (sweep_address), .scrub_addresses ({scrub_address, scrub_write_address}),
   .scrub_flags (scrub_flags),
-  .fetch_stage ({fetch_bank, fetch_half, fetch_kind, fetch_empty, fetch_increment}),
-  .check_stage ({check_bank, check_half, check_kind, check_empty, check_increment}),
+  .fetch_stage ({fetch_bank, fetch_context, fetch_half, fetch_kind, fetch_empty, fetch_increment}),
+  .check_stage ({check_bank, check_context, check_half, check_kind, check_empty, check_increment}),
   .check_entry (check_entry), .check_other (check_other),
   .merge_request ({merge_group, merge_index, merge_tag}));
 
@@ -430,7 +445,16 @@ module wfq_select_gate_checks #(
 
   wire offset_loads = reset | frame[5];
   wire stage1_loads = reset | frame[0];
-  wire stage2_loads = reset | frame[1];
+  // Stage 2 also changes one cycle after a reset, since stage 1's gate
+  // passes the edge at which the reset ends, and in every cycle of shift,
+  // where scan_en holds stage 1's gate open.
+  reg  reset_before = 1'b0;
+  wire stage2_loads = reset | reset_before | frame[1] | scan_en;
+
+  always @(posedge clk) begin
+    reset_before <= reset;
+  end
+
   wire bypass_loads = reset | frame[0];
   wire winner_loads = reset | win_take;
   wire read_loads = (pool_ready != 8'd0);

@@ -2,8 +2,9 @@
 //
 // We run a six-cycle frame over the eight tag banks. Slots 3 and 4 carry the
 // loop's row reads and the winner's in-flight write follows in slot 5 or 6;
-// the other slots serve the scrub and one read-modify-write context per
-// bank, fed from a one-entry queue per bank. At most one update read and one
+// the other slots serve the scrub and two read-modify-write contexts per
+// bank, fed from a two-entry queue per bank, so that a bank can overlap one
+// update's read with another's write. At most one update read and one
 // update write go out a cycle over all banks, so a single tag-rule stage
 // serves every bank and at most one leaf merge leaves a cycle.
 
@@ -186,11 +187,10 @@ module wfq_bank_seq (
   wire        scrub_locked;
   wire        scrub_read;
   wire [15:0] scrub_stale;
-  wire [7:0]  context_busy;
-  wire [7:0]  context_at_scrub;
+  wire [7:0]  context_locked;
 
   assign scrub_tag = {time_vmax[29:26] - 4'd1, time_vmax[25:0]};
-  assign scrub_locked = |(context_busy & context_at_scrub);
+  assign scrub_locked = (context_locked != 8'd0);
   assign scrub_read = running & frame[0] & scrub_due & ~scrub_locked & (scrub_flags == 16'd0);
 
   always @(posedge clk) begin
@@ -257,12 +257,14 @@ module wfq_bank_seq (
   // read and rule stages, common to all banks
   reg         fetch_valid;
   reg  [2:0]  fetch_bank;
+  reg         fetch_context;
   reg         fetch_half;
   reg  [1:0]  fetch_kind;
   reg         fetch_empty;
   reg  [18:0] fetch_increment;
   reg         check_valid;
   reg  [2:0]  check_bank;
+  reg         check_context;
   reg         check_half;
   reg  [1:0]  check_kind;
   reg         check_empty;
@@ -272,6 +274,7 @@ module wfq_bank_seq (
   wire [63:0] check_word_next;
   wire [247:0] queue_entries;
   wire [22:0] read_entry;
+  wire [7:0]  read_targets;
 
   assign read_entry = queue_entries[31*read_index +: 23];
 
@@ -297,6 +300,7 @@ module wfq_bank_seq (
   always @(posedge clk) begin
     if (read_fire != 8'd0) begin
       fetch_bank <= read_index;
+      fetch_context <= read_targets[read_index];
       fetch_half <= read_entry[22];
       fetch_kind <= read_entry[21:20];
       fetch_empty <= read_entry[19];
@@ -304,6 +308,7 @@ module wfq_bank_seq (
     end
     if (fetch_valid) begin
       check_bank <= fetch_bank;
+      check_context <= fetch_context;
       check_half <= fetch_half;
       check_kind <= fetch_kind;
       check_empty <= fetch_empty;
@@ -347,41 +352,64 @@ module wfq_bank_seq (
 
   generate
     for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
-      // One queued update a bank. The bank is reserved from the issue of a
-      // command in the intake until its read, so the entry cannot be
-      // overwritten.
+      // Two queued updates a bank. A command reserves its place at issue
+      // and keeps it until its read, so the queue cannot overflow.
       reg  [30:0] queue_entry;
-      reg         queue_full;
-      reg         reserved;
+      reg  [30:0] queue_tail;
+      reg  [1:0]  queue_count;
+      reg  [1:0]  reserved;
       wire        push;
       wire        pop;
+      wire [30:0] incoming;
 
       assign push = update_valid & (update_flow[3:1] == bank);
       assign pop = read_fire[bank];
+      assign incoming = {update_flow[11:4], update_flow[0], update_kind, update_empty, update_increment};
 
       always @(posedge clk) begin
-        if (push) begin
-          queue_entry <= {update_flow[11:4], update_flow[0], update_kind, update_empty, update_increment};
+        if (reset) begin
+          queue_count <= 2'd0;
+          reserved <= 2'd0;
+        end else begin
+          queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
+          reserved <= reserved + {1'b0, command_issue & (command_bank == bank)} - {1'b0, pop};
         end
       end
 
-      // context
-      reg         busy;
-      reg         ready;
-      reg         eligible;
-      reg         half;
-      reg  [7:0]  address;
-      reg  [1:0]  carry;
-      reg  [63:0] word;
-      wire        winner_here;
-      wire        rescrub;
-      wire        rescrub_read;
-      wire        rescrub_write;
-      wire        scrub_hold;
-      wire        taken;
-      wire        guard;
-      wire        check_here;
-      wire        winner_hit;
+      always @(posedge clk) begin
+        if (push & ((queue_count == 2'd0) | ((queue_count == 2'd1) & pop))) begin
+          queue_entry <= incoming;
+        end else if (pop) begin
+          queue_entry <= queue_tail;
+        end
+        if (push) begin
+          queue_tail <= incoming;
+        end
+      end
+
+      // contexts
+      reg  [1:0]   busy;
+      reg  [1:0]   ready;
+      reg  [1:0]   eligible;
+      reg  [1:0]   half;
+      reg  [15:0]  address;
+      reg  [3:0]   carry;
+      reg  [127:0] word;
+      wire         winner_here;
+      wire         rescrub;
+      wire         rescrub_read;
+      wire         rescrub_write;
+      wire         scrub_hold;
+      wire         taken;
+      wire         check_here;
+      wire         target;
+      wire         same_row;
+      wire         write_select;
+      wire [7:0]   write_address;
+      wire [63:0]  write_word;
+      wire [1:0]   write_carry;
+      wire         guard;
+      integer      slot;
 
       assign winner_here = winner_write_slot & (winner_bank == bank);
       assign rescrub = (scrub_flags[2*bank +: 2] != 2'b00);
@@ -390,67 +418,77 @@ module wfq_bank_seq (
       assign taken = frame[2] | frame[3] | winner_here | scrub_read | rescrub_read | rescrub_write;
       assign scrub_hold = ((scrub_due | scrub_check) & (queue_entry[30:23] == scrub_address)) |
                           (rescrub & (queue_entry[30:23] == scrub_write_address));
-      assign guard = slot5_guard & (winner_bank == bank) & (address == winner_address);
       assign check_here = check_valid & (check_bank == bank);
-      assign winner_hit = winner_here & busy & (address == winner_address);
+
+      // A queued update waits while the other context works on its row.
+      assign target = busy[0];
+      assign same_row = (busy[0] & (address[7:0] == queue_entry[30:23])) |
+                        (busy[1] & (address[15:8] == queue_entry[30:23]));
+      assign write_select = ~ready[0];
+      assign write_address = address[8*write_select +: 8];
+      assign write_word = word[64*write_select +: 64];
+      assign write_carry = carry[2*write_select +: 2];
+      assign guard = slot5_guard & (winner_bank == bank) & (write_address == winner_address);
 
       always @(posedge clk) begin
-        if (reset) begin
-          queue_full <= 1'b0;
-          reserved <= 1'b0;
-          busy <= 1'b0;
-          ready <= 1'b0;
-          carry <= 2'd0;
-        end else begin
-          queue_full <= push | (queue_full & ~pop);
-          reserved <= (command_issue & (command_bank == bank)) | (reserved & ~pop);
-          if (pop) begin
-            busy <= 1'b1;
-            ready <= 1'b0;
-            carry <= 2'd0;
+        for (slot = 0; slot < 2; slot = slot + 1) begin
+          if (reset) begin
+            busy[slot] <= 1'b0;
+            ready[slot] <= 1'b0;
+            carry[2*slot +: 2] <= 2'd0;
+          end else if (pop & (target == slot[0])) begin
+            busy[slot] <= 1'b1;
+            ready[slot] <= 1'b0;
+            carry[2*slot +: 2] <= 2'd0;
           end else begin
             // A write that read the word before the winner's in-flight
             // write must carry the bit, or it would clear it.
-            if (winner_hit) begin
-              carry[win_flow[0]] <= 1'b1;
+            if (winner_here & busy[slot] & (address[8*slot +: 8] == winner_address)) begin
+              carry[2*slot + win_flow[0]] <= 1'b1;
             end
-            if (check_here) begin
+            if (check_here & (check_context == slot[0])) begin
               if (rule_write) begin
-                ready <= 1'b1;
+                ready[slot] <= 1'b1;
               end else begin
-                busy <= 1'b0;
+                busy[slot] <= 1'b0;
               end
             end
-            if (write_fire[bank]) begin
-              busy <= 1'b0;
-              ready <= 1'b0;
+            if (write_fire[bank] & (write_select == slot[0])) begin
+              busy[slot] <= 1'b0;
+              ready[slot] <= 1'b0;
             end
           end
         end
       end
 
       always @(posedge clk) begin
-        if (pop) begin
-          address <= queue_entry[30:23];
-          half <= queue_entry[22];
-        end
-        if (check_here) begin
-          word <= check_word_next;
-          eligible <= rule_eligible;
+        for (slot = 0; slot < 2; slot = slot + 1) begin
+          if (pop & (target == slot[0])) begin
+            address[8*slot +: 8] <= queue_entry[30:23];
+            half[slot] <= queue_entry[22];
+          end
+          if (check_here & (check_context == slot[0])) begin
+            word[64*slot +: 64] <= check_word_next;
+            eligible[slot] <= rule_eligible;
+          end
         end
       end
 
-      assign read_request[bank] = ~busy & queue_full & ~taken & ~scrub_hold;
-      assign write_request[bank] = ready & ~taken & ~(merge_full & eligible) & ~guard;
+      // A bank port either reads or writes in a cycle, and a ready context
+      // writes before a new read starts.
+      assign read_request[bank] = (queue_count != 2'd0) & ~(busy[0] & busy[1]) & ~same_row &
+                                  (ready == 2'b00) & ~taken & ~scrub_hold;
+      assign write_request[bank] = (ready != 2'b00) & ~taken & ~(merge_full & eligible[write_select]) & ~guard;
 
-      assign bank_room[bank] = ~reserved;
-      assign context_busy[bank] = busy;
-      assign context_at_scrub[bank] = (address == scrub_address);
+      assign bank_room[bank] = ~reserved[1];
+      assign read_targets[bank] = target;
+      assign context_locked[bank] = (busy[0] & (address[7:0] == scrub_address)) |
+                                    (busy[1] & (address[15:8] == scrub_address));
       assign queue_entries[31*bank +: 31] = queue_entry;
-      assign context_addresses[8*bank +: 8] = address;
-      assign context_halves[bank] = half;
-      assign context_eligible[bank] = eligible;
-      assign context_tags[24*bank +: 24] = half ? word[57:34] : word[25:2];
+      assign context_addresses[8*bank +: 8] = write_address;
+      assign context_halves[bank] = half[write_select];
+      assign context_eligible[bank] = eligible[write_select];
+      assign context_tags[24*bank +: 24] = half[write_select] ? write_word[57:34] : write_word[25:2];
 
       // stale entries of the word read by the scrub
       wire [63:0] read_word;
@@ -470,12 +508,12 @@ module wfq_bank_seq (
                                          winner_here ? winner_address :
                                          scrub_read ? scrub_address :
                                          (rescrub_read | rescrub_write) ? scrub_write_address :
-                                         ready ? address :
+                                         (ready != 2'b00) ? write_address :
                                          queue_entry[30:23];
       assign bank_write_data[64*bank +: 64] = sweeping ? 64'd0 :
                                               winner_here ? winner_data :
                                               rescrub_write ? scrubbed :
-                                              (word | {30'd0, carry[1], 1'b0, 30'd0, carry[0], 1'b0});
+                                              (write_word | {30'd0, write_carry[1], 1'b0, 30'd0, write_carry[0], 1'b0});
     end
   endgenerate
 

@@ -968,6 +968,31 @@ module wfq_slice_tb;
       wait_config();
       start_traffic(50);
     end
+
+    // resets of the least length, one at each cycle of the frame after a
+    // grant, with rst_n low over three rising edges
+    for (int offset = 0; offset < 12; offset++) begin
+      wait_cycles(pick(300, 600));
+      wait_grants(model.grants() + 1, 2000);
+      wait_cycles(offset);
+      apply_reset(2);
+      wait_ready();
+      start_traffic(50);
+    end
+
+    // a shift with scan_en high, which only a reset ends; the queue manager
+    // and the checks stay off, and scan_en changes where the other inputs do
+    wait_cycles(pick(300, 600));
+    in_reset = 1;
+    @(posedge clk);
+    #(period_ns * 0.1);
+    scan_en = 1;
+    repeat (200) @(posedge clk);
+    #(period_ns * 0.1);
+    scan_en = 0;
+    apply_reset(2);
+    wait_ready();
+    start_traffic(50);
     wait_cycles(600);
     finish_run();
   endtask
@@ -1559,6 +1584,24 @@ module wfq_slice_tb;
     finish_run();
   endtask
 
+  // a reset, then a new pool of flows in one tag bank
+  task automatic restart_in_bank(int count, int packets);
+    traffic = 0;
+    foreach (flow_pool[i]) begin
+      active[flow_pool[i]] = 0;
+      burst_of[flow_pool[i]] = 0;
+    end
+    apply_reset(8);
+    wait_ready();
+    use_flows(count, pick(0, 7));
+    foreach (flow_pool[i]) burst_of[flow_pool[i]] = packets;
+  endtask
+
+  // Every active flow in one tag bank, in three mixes. Backlogged flows
+  // alone keep their weights of 2048, so that the scrub rewrites nothing,
+  // and must give 141 grants per us. Single-packet flows alone bring an
+  // empty response and an event with every grant, half of the pairs in one
+  // cycle, and must stay above the 74.4 M frames/s of 64-byte frames.
   task automatic run_one_bank();
     int first;
     real rate;
@@ -1577,6 +1620,36 @@ module wfq_slice_tb;
     rate = grant_rate(first, model.grants());
     $display("FIGURE one_bank_grants_per_us %.2f", rate);
     if (rate <= 74.4) model.fail($sformatf("one-bank grant rate %.2f per us, not above 74.4", rate));
+
+    // backlogged flows alone
+    restart_in_bank(64, ENDLESS);
+    delay_low = 0;
+    delay_high = 6;
+    start_traffic(100);
+    wait_grants(300, 20000);
+    first = model.grants();
+    wait_grants(first + 3000, 30000);
+    rate = grant_rate(first, model.grants());
+    $display("FIGURE one_bank_backlogged_grants_per_us %.2f", rate);
+    if (rate < 141.0)
+      model.fail($sformatf("backlogged flows in one tag bank: %.2f grants per us, below 141", rate));
+
+    // single-packet flows alone
+    restart_in_bank(256, 1);
+    delay_low = 0;
+    delay_high = 0;
+    gap_low = 0;
+    gap_high = 0;
+    same_cycle_chance = 512;
+    start_traffic(100);
+    wait_grants(300, 20000);
+    first = model.grants();
+    wait_grants(first + 2000, 40000);
+    rate = grant_rate(first, model.grants());
+    $display("FIGURE one_bank_single_grants_per_us %.2f", rate);
+    if (rate < 74.4)
+      model.fail($sformatf("single-packet flows in one tag bank: %.2f grants per us, below 74.4", rate));
+    same_cycle_chance = 0;
     finish_run();
   endtask
 
@@ -1673,6 +1746,7 @@ module wfq_slice_tb;
     $display("test %s, clock period %.3f ns", test_name, period_ns);
     case (test_name)
       "workload", "reply_stall", "wrap", "slow_response", "scrub_dip": cycle_limit = 80000;
+      "one_bank": cycle_limit = 150000;
       default: cycle_limit = 50000;
     endcase
 
