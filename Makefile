@@ -208,8 +208,23 @@ check-layout: $(PLACED)
 	PLACED=$(PLACED) SYNTH=$(BUILD)/synth.odb CONFIG=flow/config.mk \
 	  $(OPENROAD) -exit -no_init scripts/check_layout.tcl
 
+# $(call utilization_unlisted,DB,SYNTH_DB,CONFIG,FOLDER,BAND_AND_KEY)
+define utilization_unlisted
+	printf 'utilization         planted: fill 10.0%% of the frozen core\nc0-utilization      planted: fill 10.0%% of the frozen core\n' \
+	  > $(4)/planted_pending
+	@if $(5) WFQ_PENDING=$(4)/planted_pending PLACED=$(1) SYNTH=$(2) CONFIG=$(3) \
+	    $(OPENROAD) -exit -no_init scripts/check_layout.tcl > $(4)/planted_pending_check.log 2>&1; then \
+	  echo "check_layout passed a utilization that signoff/pending does not list"; exit 1; \
+	elif [ "$$(grep '^FAIL' $(4)/planted_pending_check.log | cut -d: -f1)" = "FAIL utilization" ]; then \
+	  grep '^FAIL' $(4)/planted_pending_check.log; echo "check_layout failed on the unlisted utilization as it must"; \
+	else \
+	  tail -20 $(4)/planted_pending_check.log; echo "check_layout failed on the unlisted utilization for another reason"; exit 1; \
+	fi
+endef
+
 # The check must fail on a placed database with a functional pin moved to
-# the north edge.
+# the north edge, and on its own utilization when signoff/pending lists a
+# figure that is not the block's.
 test-check-layout: $(PLACED)
 	PLACED=$(PLACED) OUT=$(BUILD)/moved_pin.odb $(OPENROAD) -exit -no_init tests/cases/moved_pin.tcl \
 	  > $(BUILD)/moved_pin.log 2>&1 || { cat $(BUILD)/moved_pin.log; exit 1; }
@@ -221,6 +236,7 @@ test-check-layout: $(PLACED)
 	else \
 	  tail -20 $(BUILD)/moved_pin_check.log; echo "check_layout failed for another reason"; exit 1; \
 	fi
+	$(call utilization_unlisted,$(PLACED),$(BUILD)/synth.odb,flow/config.mk,$(BUILD))
 
 # The floorplan must stop on a synthesis that misses 46% utilization at the
 # frozen outline by more than a point.
@@ -248,8 +264,25 @@ test-check-m7: $(PLACED)
 	  tail -20 $(BUILD)/m7_wire_check.log; echo "check_layout failed for another reason"; exit 1; \
 	fi
 
+# $(call shift_on_port,DB,FOLDER,REPORT_SCRIPT)
+define shift_on_port
+	sed -e '/^set scan_flops/d' -e 's/^set_case_analysis 1 .*/set_case_analysis 1 [get_ports scan_en]/' \
+	  constraints/wfq_slice_shift.sdc > $(2)/shift_on_port.sdc
+	@if WFQ_DB=$(1) WFQ_SDC=$(2)/shift_on_port.sdc WFQ_REPORT=$(2)/shift_on_port.rpt \
+	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) $(3) \
+	    > $(2)/shift_on_port.log 2>&1; then \
+	  echo "the placed timing report passed shift constraints with scan_en held at the port"; exit 1; \
+	elif grep -q 'FLW-0961.*unclocked' $(2)/shift_on_port.log; then \
+	  grep 'FLW-0961' $(2)/shift_on_port.log | cut -c 1-160; echo "the placed timing report failed as it must"; \
+	else \
+	  tail -20 $(2)/shift_on_port.log; echo "the placed timing report failed for another reason"; exit 1; \
+	fi
+endef
+
 # The constraint check must fail on the functional SDC with two exceptions
-# on names that the block does not have.
+# on names that the block does not have, and the placed timing report on
+# shift constraints that hold scan_en at the port, which leaves the
+# registers behind the clock gates unclocked.
 test-check-sdc: $(PLACED)
 	cat constraints/wfq_slice_func.sdc tests/cases/unmatched.sdc.tail > $(BUILD)/unmatched.sdc
 	WFQ_DB=$< WFQ_SDC=$(BUILD)/unmatched.sdc WFQ_REPORT=$(BUILD)/unmatched.rpt \
@@ -260,6 +293,7 @@ test-check-sdc: $(PLACED)
 	else \
 	  echo "check_sdc_log failed as it must"; \
 	fi
+	$(call shift_on_port,$<,$(BUILD),flow/report_place.tcl)
 
 # clock tree targets on a database with its tree built, timed with the
 # sign-off SPEF of that database, so sign-off must have run on it first

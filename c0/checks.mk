@@ -11,15 +11,17 @@ C0_CHECKS = $(C0)/checks
 # floorplan and scan targets with C0's settings
 # C0 keeps A0's frozen outline for the drop-in while gating removes the hold
 # muxes, so its utilization may fall below A0's 46%. The floor catches a
-# synthesis that lost logic.
-C0_UTILIZATION = WFQ_UTILIZATION_BAND="40 46.5"
+# synthesis that lost logic. A miss above the band stands in signoff/pending
+# under its own key.
+C0_UTILIZATION = WFQ_UTILIZATION_BAND="40 46.5" WFQ_UTILIZATION_KEY=c0-utilization
 
 c0-check-layout: $(C0_PLACED)
 	$(C0_UTILIZATION) PLACED=$(C0_PLACED) SYNTH=$(C0_FLOW)/synth.odb CONFIG=c0/config.mk \
 	  $(OPENROAD) -exit -no_init scripts/check_layout.tcl
 
 # The check must fail on C0's database with a functional pin moved to the
-# north edge, and pass every item that reads C0's settings.
+# north edge, and pass every item that reads C0's settings, and fail on C0's
+# utilization when signoff/pending lists a figure that is not C0's.
 test-c0-check-layout: $(C0_PLACED)
 	@mkdir -p $(C0_CHECKS)
 	PLACED=$(C0_PLACED) OUT=$(C0_CHECKS)/moved_pin.odb $(OPENROAD) -exit -no_init tests/cases/moved_pin.tcl \
@@ -32,9 +34,11 @@ test-c0-check-layout: $(C0_PLACED)
 	else \
 	  tail -20 $(C0_CHECKS)/moved_pin_check.log; echo "check_layout failed for another reason"; exit 1; \
 	fi
+	$(call utilization_unlisted,$(C0_PLACED),$(C0_FLOW)/synth.odb,c0/config.mk,$(C0_CHECKS),$(C0_UTILIZATION))
 
 # The constraint check must fail on C0's placed timing report with two
-# exceptions on names that the block does not have, and name both.
+# exceptions on names that the block does not have, and name both, and the
+# report must fail on shift constraints that hold scan_en at the port.
 c0-test-check-sdc: $(C0_PLACED)
 	@mkdir -p $(C0_CHECKS)
 	cat constraints/wfq_slice_func.sdc tests/cases/unmatched.sdc.tail > $(C0_CHECKS)/unmatched.sdc
@@ -48,6 +52,7 @@ c0-test-check-sdc: $(C0_PLACED)
 	else \
 	  cat $(C0_CHECKS)/unmatched_check.log; echo "check_sdc_log failed for another reason"; exit 1; \
 	fi
+	$(call shift_on_port,$(C0_PLACED),$(C0_CHECKS),c0/report_place.tcl)
 
 # constraints and taps of the placed block against C0's limits
 c0-early: $(C0_DESIGN) $(C0_PLACED)

@@ -96,16 +96,14 @@ if {[llength $root]} {
 }
 report_checks -path_delay min -digits 1 >> $output
 
-# An unconstrained endpoint or an unclocked register fails the run in the
-# functional mode. In shift mode the clock gates are held open by their test
-# enable, and OpenSTA then passes no clock edge through them, so the scan
-# inputs behind them are only listed (sign-off times those registers).
+# An unconstrained endpoint or an unclocked register fails the run in
+# either mode.
 set problems [sta::check_timing_cmd 0 0 0 1 1 0 0]
 set report [open $output a]
 foreach problem $problems {
   puts $report [join [lrange $problem 0 20] "\n  "]
 }
 close $report
-if {[llength $problems] && $clock eq "core_clk"} {
+if {[llength $problems]} {
   utl::error FLW 961 "[join [lmap problem $problems {lindex $problem 0}] {, }] in $::env(WFQ_SDC)"
 }

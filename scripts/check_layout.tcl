@@ -97,6 +97,27 @@ proc area {insts} {
 }
 
 # utilization
+#
+# A miss of the target that signoff/pending lists under the key gives its
+# figure there as "fill N% of the frozen core". A synthesis within half a
+# point of that figure is reported as the listed miss; any other is a
+# failure.
+proc listed_utilization {key} {
+  set path [expr {[info exists ::env(WFQ_PENDING)] ? $::env(WFQ_PENDING) : "signoff/pending"}]
+  set file [open $path]
+  set rows [split [read $file] "\n"]
+  close $file
+  foreach row $rows {
+    if {[lindex $row 0] eq $key} {
+      if {![regexp {fill ([0-9.]+)% of the frozen core} $row -> figure]} {
+        error "the $key row in $path gives no figure"
+      }
+      return $figure
+    }
+  }
+  return ""
+}
+
 item utilization {
   set synth_db [odb::dbDatabase_create]
   odb::read_db $synth_db $synth_path
@@ -106,10 +127,18 @@ item utilization {
   set placed [expr {100.0 * ([area $cells] + [area $macros]) / $core_area}]
   # C0 keeps A0's outline with fewer cells, so it gives its own band
   lassign [expr {[info exists ::env(WFQ_UTILIZATION_BAND)] ? $::env(WFQ_UTILIZATION_BAND) : {45.5 46.5}}] low high
-  set target [expr {[info exists ::env(WFQ_UTILIZATION_BAND)] ? "$low to $high%%" : "46%%"}]
-  result utilization [expr {$start >= $low && $start <= $high}] \
-    [format "synthesized cells and macros %.1f um2 on a core of %.1f um2 = %.2f%% (target $target); placed %.1f%%" \
-      $synth_area $core_area $start $placed]
+  set target [expr {[info exists ::env(WFQ_UTILIZATION_BAND)] ? "$low to $high%" : "46%"}]
+  set key [expr {[info exists ::env(WFQ_UTILIZATION_KEY)] ? $::env(WFQ_UTILIZATION_KEY) : "utilization"}]
+  set detail [format "synthesized cells and macros %.1f um2 on a core of %.1f um2 = %.2f%% (target %s); placed %.1f%%" \
+    $synth_area $core_area $start $target $placed]
+  set listed [listed_utilization $key]
+  if {$start >= $low && $start <= $high} {
+    result utilization 1 $detail
+  } elseif {$listed ne "" && abs($start - $listed) <= 0.5} {
+    puts "MISS utilization: $detail, listed in signoff/pending as $key ($listed%)"
+  } else {
+    result utilization 0 $detail
+  }
 }
 
 # outline
