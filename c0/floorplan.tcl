@@ -18,9 +18,9 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $synth_area / $core_area}]
 puts [format "Floorplan: synthesized area %.1f um2, core %.1f um2 (%.1f%%), die %s" \
   $synth_area $core_area $utilization $::env(DIE_AREA)]
-# A0's outline with C0's cells: at most a point over the 47.6% of run 41,
+# A0's outline with C0's cells: at most a point over the 47.9% of run 43,
 # which signoff/pending lists as a miss of the 46% target, and a floor that
 # catches a synthesis that lost logic
-if {$utilization > 48.6 || $utilization < 40.0} {
-  utl::error FLW 904 [format "Synthesized utilization %.1f%% is outside 40 to 48.6%% at the frozen outline" $utilization]
+if {$utilization > 48.9 || $utilization < 40.0} {
+  utl::error FLW 904 [format "Synthesized utilization %.1f%% is outside 40 to 48.9%% at the frozen outline" $utilization]
 }

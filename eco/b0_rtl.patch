@@ -30,14 +30,15 @@
      .half0_tag     (half0_tag),
 --- a/rtl/wfq_select_root.v
 +++ b/rtl/wfq_select_root.v
-@@ -3,11 +3,13 @@
+@@ -3,12 +3,13 @@
  // We compare the bypass and the two tree candidates in pairs beside this
  // module, all at once, and turn the three results into the half select here
  // with a few gates, so no compare sits in series with the bypass merge. Equal
 -// keys go to half 0. The key-equal term of the two candidates that meet here
 -// and the half select are kept as nets through synthesis, so that a
 -// metal-only change can alternate ties between the halves by gating the
--// select with a few spare cells.
+-// select with a few spare cells. The select leaves through a kept buffer,
+-// which synthesis cannot see through, so every winner mux reads it.
 +// keys take turns between the halves. The key-equal term of the two
 +// candidates that meet here and the half select are kept as nets through
 +// synthesis, and the turn logic gates the select after them.
@@ -48,9 +49,9 @@
    input  wire        half0_valid,
    input  wire [11:0] half0_flow,
    input  wire [23:0] half0_tag,
-@@ -40,8 +42,19 @@
-   // term also covers a bypass that has taken half 1.
-   assign take_half0 = (bypass_takes0 & bypass_first1) | (~bypass_first0 & tree0_first);
+@@ -49,8 +50,19 @@
+     .Y (take_half0)
+   );
  
 +  wire pick_half0;
 +

@@ -6,7 +6,8 @@
 // keys go to half 0. The key-equal term of the two candidates that meet here
 // and the half select are kept as nets through synthesis, so that a
 // metal-only change can alternate ties between the halves by gating the
-// select with a few spare cells.
+// select with a few spare cells. The select leaves through a kept buffer,
+// which synthesis cannot see through, so every winner mux reads it.
 module wfq_select_root (
   input  wire        half0_valid,
   input  wire [11:0] half0_flow,
@@ -38,7 +39,15 @@ module wfq_select_root (
   // candidate, or when half 0's candidate ranks before both the bypass and
   // half 1's candidate. The three compares use one order, so the second
   // term also covers a bypass that has taken half 1.
-  assign take_half0 = (bypass_takes0 & bypass_first1) | (~bypass_first0 & tree0_first);
+  wire take_select;
+
+  assign take_select = (bypass_takes0 & bypass_first1) | (~bypass_first0 & tree0_first);
+
+  (* keep, dont_touch = "true" *)
+  BUFx4_ASAP7_75t_L u_take_buffer (
+    .A (take_select),
+    .Y (take_half0)
+  );
 
   assign win_valid = half0_valid | half1_valid;
   assign win_flow = take_half0 ? half0_flow : half1_flow;
