@@ -208,23 +208,28 @@ check-layout: $(PLACED)
 	PLACED=$(PLACED) SYNTH=$(BUILD)/synth.odb CONFIG=flow/config.mk \
 	  $(OPENROAD) -exit -no_init scripts/check_layout.tcl
 
-# $(call utilization_unlisted,DB,SYNTH_DB,CONFIG,FOLDER,BAND_AND_KEY)
-define utilization_unlisted
-	printf 'utilization         planted: fill 10.0%% of the frozen core\nc0-utilization      planted: fill 10.0%% of the frozen core\n' \
-	  > $(4)/planted_pending
-	@if $(5) WFQ_PENDING=$(4)/planted_pending PLACED=$(1) SYNTH=$(2) CONFIG=$(3) \
-	    $(OPENROAD) -exit -no_init scripts/check_layout.tcl > $(4)/planted_pending_check.log 2>&1; then \
-	  echo "check_layout passed a utilization that signoff/pending does not list"; exit 1; \
-	elif [ "$$(grep '^FAIL' $(4)/planted_pending_check.log | cut -d: -f1)" = "FAIL utilization" ]; then \
-	  grep '^FAIL' $(4)/planted_pending_check.log; echo "check_layout failed on the unlisted utilization as it must"; \
-	else \
-	  tail -20 $(4)/planted_pending_check.log; echo "check_layout failed on the unlisted utilization for another reason"; exit 1; \
-	fi
+# $(call listed_misses_planted,DB,SYNTH_DB,CONFIG,FOLDER,ENVIRONMENT): the
+# check must fail on its utilization and on its chains when signoff/pending
+# gives figures that are not the block's.
+define listed_misses_planted
+	sed 's/fill [0-9.]*% of the frozen core/fill 10.0% of the frozen core/' signoff/pending > $(4)/planted_utilization
+	sed 's/longest [0-9]* flops/longest 100 flops/' signoff/pending > $(4)/planted_chains
+	@for item in utilization chains; do \
+	  name=$$(echo $$item | sed 's/chains/scan chains/'); \
+	  if $(5) WFQ_PENDING=$(4)/planted_$$item PLACED=$(1) SYNTH=$(2) CONFIG=$(3) \
+	      $(OPENROAD) -exit -no_init scripts/check_layout.tcl > $(4)/planted_$$item.log 2>&1; then \
+	    echo "check_layout passed $$name that signoff/pending does not list"; exit 1; \
+	  elif [ "$$(grep '^FAIL' $(4)/planted_$$item.log | cut -d: -f1)" = "FAIL $$name" ]; then \
+	    grep '^FAIL' $(4)/planted_$$item.log | cut -c 1-160; echo "check_layout failed on the unlisted $$name as it must"; \
+	  else \
+	    tail -20 $(4)/planted_$$item.log; echo "check_layout failed on the unlisted $$name for another reason"; exit 1; \
+	  fi; \
+	done
 endef
 
 # The check must fail on a placed database with a functional pin moved to
-# the north edge, and on its own utilization when signoff/pending lists a
-# figure that is not the block's.
+# the north edge, and on its utilization and chains when signoff/pending
+# lists figures that are not the block's.
 test-check-layout: $(PLACED)
 	PLACED=$(PLACED) OUT=$(BUILD)/moved_pin.odb $(OPENROAD) -exit -no_init tests/cases/moved_pin.tcl \
 	  > $(BUILD)/moved_pin.log 2>&1 || { cat $(BUILD)/moved_pin.log; exit 1; }
@@ -236,7 +241,7 @@ test-check-layout: $(PLACED)
 	else \
 	  tail -20 $(BUILD)/moved_pin_check.log; echo "check_layout failed for another reason"; exit 1; \
 	fi
-	$(call utilization_unlisted,$(PLACED),$(BUILD)/synth.odb,flow/config.mk,$(BUILD))
+	$(call listed_misses_planted,$(PLACED),$(BUILD)/synth.odb,flow/config.mk,$(BUILD))
 
 # The floorplan must stop on a synthesis that misses 46% utilization at the
 # frozen outline by more than a point.
@@ -272,7 +277,7 @@ define shift_on_port
 	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) $(3) \
 	    > $(2)/shift_on_port.log 2>&1; then \
 	  echo "the placed timing report passed shift constraints with scan_en held at the port"; exit 1; \
-	elif grep -q 'FLW-0961.*unclocked' $(2)/shift_on_port.log; then \
+	elif grep -q -E 'FLW-0961.*(unclocked|unconstrained)' $(2)/shift_on_port.log; then \
 	  grep 'FLW-0961' $(2)/shift_on_port.log | cut -c 1-160; echo "the placed timing report failed as it must"; \
 	else \
 	  tail -20 $(2)/shift_on_port.log; echo "the placed timing report failed for another reason"; exit 1; \

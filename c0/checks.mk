@@ -13,20 +13,20 @@ C0_CHECKS = $(C0)/checks
 # muxes, so its utilization may fall below A0's 46%. The floor catches a
 # synthesis that lost logic. A miss above the band stands in signoff/pending
 # under its own key.
-C0_UTILIZATION = WFQ_UTILIZATION_BAND="40 46.5" WFQ_UTILIZATION_KEY=c0-utilization
+C0_LAYOUT_KEYS = WFQ_UTILIZATION_BAND="40 46.5" WFQ_UTILIZATION_KEY=c0-utilization WFQ_CHAINS_KEY=c0-scan-chains
 
 c0-check-layout: $(C0_PLACED)
-	$(C0_UTILIZATION) PLACED=$(C0_PLACED) SYNTH=$(C0_FLOW)/synth.odb CONFIG=c0/config.mk \
+	$(C0_LAYOUT_KEYS) PLACED=$(C0_PLACED) SYNTH=$(C0_FLOW)/synth.odb CONFIG=c0/config.mk \
 	  $(OPENROAD) -exit -no_init scripts/check_layout.tcl
 
 # The check must fail on C0's database with a functional pin moved to the
 # north edge, and pass every item that reads C0's settings, and fail on C0's
-# utilization when signoff/pending lists a figure that is not C0's.
+# utilization and chains when signoff/pending lists figures that are not C0's.
 test-c0-check-layout: $(C0_PLACED)
 	@mkdir -p $(C0_CHECKS)
 	PLACED=$(C0_PLACED) OUT=$(C0_CHECKS)/moved_pin.odb $(OPENROAD) -exit -no_init tests/cases/moved_pin.tcl \
 	  > $(C0_CHECKS)/moved_pin.log 2>&1 || { cat $(C0_CHECKS)/moved_pin.log; exit 1; }
-	@if $(C0_UTILIZATION) PLACED=$(C0_CHECKS)/moved_pin.odb SYNTH=$(C0_FLOW)/synth.odb CONFIG=c0/config.mk \
+	@if $(C0_LAYOUT_KEYS) PLACED=$(C0_CHECKS)/moved_pin.odb SYNTH=$(C0_FLOW)/synth.odb CONFIG=c0/config.mk \
 	    $(OPENROAD) -exit -no_init scripts/check_layout.tcl > $(C0_CHECKS)/moved_pin_check.log 2>&1; then \
 	  echo "check_layout passed C0's database with a moved pin"; exit 1; \
 	elif [ "$$(grep '^FAIL' $(C0_CHECKS)/moved_pin_check.log | cut -d: -f1)" = "FAIL pin sides" ]; then \
@@ -34,7 +34,7 @@ test-c0-check-layout: $(C0_PLACED)
 	else \
 	  tail -20 $(C0_CHECKS)/moved_pin_check.log; echo "check_layout failed for another reason"; exit 1; \
 	fi
-	$(call utilization_unlisted,$(C0_PLACED),$(C0_FLOW)/synth.odb,c0/config.mk,$(C0_CHECKS),$(C0_UTILIZATION))
+	$(call listed_misses_planted,$(C0_PLACED),$(C0_FLOW)/synth.odb,c0/config.mk,$(C0_CHECKS),$(C0_LAYOUT_KEYS))
 
 # The constraint check must fail on C0's placed timing report with two
 # exceptions on names that the block does not have, and name both, and the

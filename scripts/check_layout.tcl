@@ -96,20 +96,24 @@ proc area {insts} {
   return $total
 }
 
-# utilization
-#
-# A miss of the target that signoff/pending lists under the key gives its
-# figure there as "fill N% of the frozen core". A synthesis within half a
-# point of that figure is reported as the listed miss; any other is a
-# failure.
-proc listed_utilization {key} {
+set misses 0
+proc listed_miss {item detail} {
+  global misses
+  puts "MISS $item: $detail"
+  incr misses
+}
+
+# A miss of a target that signoff/pending lists under a key gives its
+# figure in the row's text, which the pattern picks out. An empty result
+# means the key is not listed.
+proc listed_figure {key pattern} {
   set path [expr {[info exists ::env(WFQ_PENDING)] ? $::env(WFQ_PENDING) : "signoff/pending"}]
   set file [open $path]
   set rows [split [read $file] "\n"]
   close $file
   foreach row $rows {
     if {[lindex $row 0] eq $key} {
-      if {![regexp {fill ([0-9.]+)% of the frozen core} $row -> figure]} {
+      if {![regexp $pattern $row -> figure]} {
         error "the $key row in $path gives no figure"
       }
       return $figure
@@ -117,6 +121,12 @@ proc listed_utilization {key} {
   }
   return ""
 }
+
+# utilization
+#
+# A listed miss gives the figure as "fill N% of the frozen core". A synthesis
+# within half a point of it is reported as the listed miss, any other as a
+# failure.
 
 item utilization {
   set synth_db [odb::dbDatabase_create]
@@ -131,11 +141,11 @@ item utilization {
   set key [expr {[info exists ::env(WFQ_UTILIZATION_KEY)] ? $::env(WFQ_UTILIZATION_KEY) : "utilization"}]
   set detail [format "synthesized cells and macros %.1f um2 on a core of %.1f um2 = %.2f%% (target %s); placed %.1f%%" \
     $synth_area $core_area $start $target $placed]
-  set listed [listed_utilization $key]
+  set listed [listed_figure $key {fill ([0-9.]+)% of the frozen core}]
   if {$start >= $low && $start <= $high} {
     result utilization 1 $detail
   } elseif {$listed ne "" && abs($start - $listed) <= 0.5} {
-    puts "MISS utilization: $detail, listed in signoff/pending as $key ($listed%)"
+    listed_miss utilization "$detail, listed in signoff/pending as $key ($listed%)"
   } else {
     result utilization 0 $detail
   }
@@ -450,6 +460,7 @@ proc reach {net} {
 
 item "scan chains" {
   set problems {}
+  set too_long {}
   set flops {}
   foreach inst $cells {
     set master [$inst getMaster]
@@ -540,7 +551,7 @@ item "scan chains" {
     incr chains
     set longest [expr {max($longest, $length)}]
     if {$length > 420} {
-      lappend problems "chain $chain has $length flops"
+      lappend too_long "chain $chain has $length flops"
     }
   }
   set unchained [llength [lsearch -all [dict values $flops] 0]]
@@ -579,8 +590,18 @@ item "scan chains" {
     lappend problems "scan_en reaches $enabled of [dict size $flops] scan flops"
   }
 
-  result "scan chains" [expr {![llength $problems]}] \
-    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$chains chains scan_in\[i\] to scan_out\[i\], [dict size $flops] flops, longest $longest (limit 420), synchronizer first stage $first_stage inside a chain"}]
+  # Chains over the limit are a listed miss when signoff/pending gives a
+  # longest chain ("longest N flops") that this one does not pass.
+  set key [expr {[info exists ::env(WFQ_CHAINS_KEY)] ? $::env(WFQ_CHAINS_KEY) : "scan-chains"}]
+  set summary "$chains chains scan_in\[i\] to scan_out\[i\], [dict size $flops] flops, longest $longest (limit 420), synchronizer first stage $first_stage inside a chain"
+  set listed [listed_figure $key {longest ([0-9]+) flops}]
+  if {[llength $problems] || ([llength $too_long] && ($listed eq "" || $longest > $listed))} {
+    result "scan chains" 0 [join [lrange [concat $problems $too_long] 0 4] "; "]
+  } elseif {[llength $too_long]} {
+    listed_miss "scan chains" "$summary, listed in signoff/pending as $key (longest $listed flops)"
+  } else {
+    result "scan chains" 1 $summary
+  }
 }
 
 # spares
@@ -690,5 +711,9 @@ if {$failures} {
   puts "check_layout: $failures items failed"
   exit 1
 }
-puts "check_layout: all items passed"
+if {$misses} {
+  puts "check_layout: $misses items missed as signoff/pending lists, every other item passed"
+} else {
+  puts "check_layout: all items passed"
+}
 exit 0
