@@ -76,3 +76,18 @@ test-xcheck: $(NETLIST) $(MODELS)
 	else \
 	  tail -20 $(SIM)/test_xcheck/no_reset.log; echo "xcheck failed for another reason"; exit 1; \
 	fi
+
+# Grant rates of flows that all sit in one tag bank, with and without the
+# scrub rewriting that bank, on the RTL. The bench fails only on a stall or a
+# protocol fault; the rates are figures, printed from its log.
+RATE = build/rate
+
+.PHONY: rate-bench
+
+rate-bench:
+	@mkdir -p $(RATE)
+	jq '.bench.top = "wfq_rate_tb" | .bench.files = ["tb/rate/wfq_rate_tb.sv"] | .bench.plusargs = ["+case=one_bank"] | .bench.seconds = 120' \
+	  design.json > $(RATE)/design.json
+	scripts/gate_checks.sh build $(RATE)/design.json "$(MACRO_MODELS)" $(RATE)/bench
+	scripts/gate_checks.sh run $(RATE)/design.json $(RATE)/bench
+	grep -h '^FIGURE' $(RATE)/bench/runs/*.log
