@@ -113,8 +113,13 @@ gave, and the runs record (``runs/``) names that run.
      - minor
      - The winner's write reuses the loop's read, so a grant costs three
        slots, and updates wait in per-bank queues.
-     - ``test=one_bank`` prints its grant rate. Result: passes at
-       121.85 grants/us (bench at e000bd7).
+     - The testbench's ``one_bank`` run measures three mixes in one bank
+       and fails each below its own target: backlogged flows with
+       single-packet flows, backlogged flows alone (at least 141 grants/us)
+       and single-packet flows alone (above 74.4). ``make rate-bench``
+       measures backlogged flows while the scrub rewrites the bank. Result:
+       141.72, 141.72 and 94.39 grants/us, and 121.7 during each scrub pass
+       (run 43, design review B1).
    * - R12
      - An ICGx1 driving 30 leaf flops gives about 258 ps of clock slew at SS.
      - minor
@@ -202,9 +207,10 @@ gave, and the runs record (``runs/``) names that run.
        nothing times it. The ECO on run 13's block missed setup at the root
        by 179 ps.
      - serious
-     - The floorplan stage rebuilds the root's select terms from
-       ``take_half0`` after synthesis, and the flow's constraints hold
-       ``key_equal`` to 640 ps. The RTL stays frozen.
+     - ``take_half0`` leaves the root through a kept buffer, so every
+       winner mux reads it (B5; the floorplan stage rebuilt the select terms
+       until then), and the flow's constraints hold ``key_equal`` to
+       640 ps.
      - Records 17 and 20. Result: one select net at placement; the single
        gate is equivalent on a grafted block. Not yet routed.
 
@@ -543,3 +549,97 @@ again, and I5 came from release 1.2's own run.
        checkout) gave release 1.2's SIGNOFF PASS. Result: the new order has
        not run in full.
 
+Bank sequencer repair
+---------------------
+
+B1 came from testing at the ports against the specification, B2 from the
+shortest reset that the interface allows, B3 and B4 from reading the checks
+against what the documents claim for them, and B5 and B6 from the first
+layout runs of the repaired RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, result
+   * - B1
+     - A tag bank had one read-modify-write context, busy from its read to
+       its write three or more cycles later, and a one-entry queue, so a
+       bank completed one read-modify-write a frame. A grant of a
+       single-packet flow needs two (its empty response and its event), so
+       single-packet flows in one bank got one grant every second frame
+       (70.86 grants/us, below the 74.4 M frames/s of line rate), and
+       backlogged flows in one bank had no slot left for the scrub.
+     - serious
+     - Two contexts and a two-entry queue in each bank. A queued update
+       waits while the other context works on its word, a ready context
+       writes before a new read starts, and the scrub is locked out of both
+       contexts' words. C0's patch carries the same change with its
+       registers behind gates.
+     - The testbench's ``one_bank`` run. Result on the RTL: single-packet
+       flows alone 70.86 to 94.39 grants/us, backlogged flows alone 141.53
+       to 141.72, the mixed pool 121.85 to 141.72; ``make rate-bench``
+       106.5 to 121.7 during a scrub pass (run 43). A0 30 of 30 and 20 of
+       20 mutants caught, 571 of 571 lines and 296 of 296 branches covered.
+   * - B2
+     - C0's stage-2 hold check fired on legal input: after a reset of three
+       rising edges, at about half the frame offsets after a grant, and at
+       once in shift. Stage 1's gate passes the edge at which the reset
+       ends and stage 2 takes that value one edge later, and in shift the
+       gates stay open through ``scan_en``. Nothing wrong reached the
+       ports.
+     - minor
+     - Stage 2's loads also count the cycle after a reset and every cycle
+       with ``scan_en`` high. No other hold check reads a gated register
+       in every cycle.
+     - ``make c0-gate-checks`` on the testbench's ``reset`` run, which ends
+       with twelve resets of three edges and a 200-cycle shift. Result:
+       the run failed at ``held_without_load`` before the fix and passes
+       after it, 12 of 12 runs, and all six failing forms still fail.
+   * - B3
+     - The ``one_bank`` run failed only at 74.4 grants/us or less on a pool
+       of backlogged and single-packet flows together, which passes for any
+       rate between the two claims of the specification.
+     - minor
+     - The run now also measures each kind alone after a reset, each
+       against its own target, and the README lists both targets.
+     - Result: see B1.
+   * - B4
+     - The placed timing report raised its error on an unconstrained
+       endpoint or unclocked register only in the functional mode, so a
+       regression of the shift constraints passed CI.
+     - minor
+     - The report fails in both modes. Its failing form is shift
+       constraints that hold ``scan_en`` at the port, which leaves every
+       flop behind a clock gate unclocked.
+     - ``make test-check-sdc`` and ``make c0-test-check-sdc``. Result: see
+       run 44.
+   * - B5
+     - The floorplan rebuilt the selection root's winner-mux terms from the
+       structure that synthesis had given run 16's netlist, so that
+       ``take_half0`` was their one select for B0's tie-break. The repaired
+       RTL's synthesis built the muxes from the compares directly, left
+       ``take_half0`` without loads, and the floorplan stopped (FLW-0906,
+       run 42).
+     - serious
+     - ``take_half0`` leaves the root through a kept ``BUFx4``, which
+       synthesis cannot see through, so every winner mux reads it; the
+       floorplan checks that buffer instead of rebuilding.
+     - The floorplan's check and B0's equivalence with its RTL. Result: the
+       synthesis of run 43 drives 6 cells from ``take_half0``; B0 see run
+       44.
+   * - B6
+     - The repair adds 890 register bits, and the outline is frozen with the
+       die at its limit (36,551.7 of 36,600 um2).
+     - minor
+     - None possible at the frozen outline. The synthesized utilization,
+       48.6% in A0 and 47.9% in C0 against the 46% target, stands in
+       signoff/pending, and the floorplan holds a synthesis within a point
+       of those figures.
+     - ``make check-layout`` reports the listed miss, and fails on any
+       other utilization, with a planted pending file as its failing form.
+       Result: see run 44.

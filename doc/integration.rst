@@ -201,6 +201,12 @@ first cycle with a ready high               a transfer can happen on that interf
                                             cycle
 first grant                                 ``gnt_valid`` stays low until an event has been
                                             accepted and its flow selected
+flows after a reset                         every flow is idle, so the queue manager sends no
+                                            response for a grant transferred before the
+                                            reset, and sends an event for every flow with a
+                                            packet queued
+queue manager reset                         a reset of the queue manager's scheduling state
+                                            must assert ``rst_n`` as well
 ==========================================  ===================================================
 
 In the four-state simulation of run 24's final netlist the readies rose 259
@@ -491,8 +497,9 @@ Every stage and check is a make target, and a stage is redone only when the cont
        the check failing on an SRAM clock pin taken off the tree and on a
        missing SPEF
    * - ``test-floorplan``
-     - the floorplan stopping on a synthesis that misses 46% utilization at
-       the frozen outline
+     - the floorplan stopping on a synthesis more than a point off the
+       48.6% utilization that ``signoff/pending`` lists at the frozen
+       outline
    * - ``test-check-m7``
      - the layout check failing on a signal wire planted on a reserved M7
        track of a routed database

@@ -83,11 +83,12 @@ An event for an idle flow makes it eligible with the tag
 flight changes nothing and counts in the dropped event counter.
 
 The queue manager must not send an event for a flow between a grant of that
-flow and the acceptance of the flow's empty dequeue response. A flow whose
-last packet is granted is still in flight, so an event sent before its empty
-response has been accepted is dropped, and once that response arrives the
-flow is idle with a packet waiting that the scheduler does not know of. The
-testbench treats such an event as a protocol error of the queue manager.
+flow and either the acceptance of the flow's empty dequeue response or a
+reset of the block. A flow whose last packet is granted is still in flight,
+so an event sent before its empty response has been accepted is dropped,
+and once that response arrives the flow is idle with a packet waiting that
+the scheduler does not know of. The testbench treats such an event as a
+protocol error of the queue manager.
 
 Dequeue responses
 -----------------
@@ -104,7 +105,8 @@ bits       field   meaning
 A response without the empty bit makes a flow in flight eligible, with the tag
 ``max(old tag, Vmax - 2^21) + increment``. A response with the empty bit
 makes it idle and leaves its tag alone. A response for a flow that is not in
-flight changes nothing and counts in the dropped response counter.
+flight changes nothing and counts in the dropped response counter. A
+response may be offered from the cycle in which its grant is transferred.
 
 A response with the empty bit must still carry a nonzero length (1 will do),
 which the scheduler ignores. A length of 0 therefore never occurs in correct
@@ -175,7 +177,9 @@ reg   name                contents
 else  --                  refused (result 2)
 ====  ==================  ====================================================
 
-Counters are cleared only by reset.
+A status read samples its register in a cycle between its acceptance and its
+reply, at the earliest the cycle after its acceptance. Counters are cleared
+only by reset.
 
 Grants
 ------
@@ -229,12 +233,18 @@ Reset
 inside, so both its assertion and its release take effect two or three rising
 edges after the pin changes. From then on while reset is asserted, and for
 the 256-cycle initialisation sweep that follows, every ready and valid output
-of the block is low. The clock must run for at least three cycles while
-``rst_n`` is low. The
-sweep clears every tag entry (tag 0, epoch 0, idle) and sets every reciprocal
-weight to 2048 (a weight of one, so that the increment equals the length).
-V, Vmax, the counters, the grant queue and the replies are cleared. Anything
-inside the block when reset arrives is lost, including grants and replies
-not yet transferred.
+of the block is low. Every ready rises on the 259th or 260th rising edge
+after ``rst_n`` rises, which is two or three edges in the synchroniser, 256
+for the sweep and one for the ready registers. The clock must run for at
+least three cycles while ``rst_n`` is low. The sweep clears every tag entry
+(tag 0, epoch 0, idle) and sets every reciprocal weight to 2048 (a weight of
+one, so that the increment equals the length). V, Vmax, the counters, the
+grant queue and the replies are cleared. Anything inside the block when
+reset arrives is lost, including grants and replies not yet transferred.
+
+After a reset of the block, the queue manager treats every flow as idle. It
+sends no response for a grant transferred before the reset, and it sends an
+event for every flow with a packet queued. A reset of the queue manager's
+scheduling state must assert ``rst_n`` as well.
 
 The first transfer may happen in the first cycle in which a ready is high.

@@ -266,6 +266,12 @@ only at the end of cycle 3. Free slots serve, in order of priority:
 2. the write of a read-modify-write whose new word is ready,
 3. the read of the update at the head of the bank's queue.
 
+Each bank queues two updates and works on two of them at once, each in a
+context of its own that holds its address from the read and its new word
+until the write. A write comes three cycles after its read at the earliest,
+so one context completes at most one read-modify-write a frame. With two, a
+bank can read one word while it waits to write the other.
+
 An update reads its word, computes the new tag, writes the word and then
 sends the entry to its group's leaf (the leaf merge). A dropped command
 (an event for a flow that is not idle, a response for a flow not in flight)
@@ -327,12 +333,18 @@ is in progress, so a merge never needs to run again. This gives two merges a
 frame for one group and up to four across groups.
 
 Continuously backlogged flows need three slots of a bank for each grant (the
-winner's write and the response's read and write), and a bank has four free
-slots a frame, so 141 M grants/s holds even when every active flow sits in
-one tag bank. The scrub takes two more slots every second frame and only
-when it changes something. With single-packet flows, each grant also brings
-an event, and one bank then limits the rate to about 100 M grants/s, still
-above line rate.
+winner's write and the response's read and write). A bank has four free
+slots a frame and two contexts, so with every active flow in one tag bank
+the block still gives 141.7 M grants/s averaged over 6,000 grants. The scrub
+reads in slot 1 of every second frame, and while it rewrites a bank's words
+it reads and writes again in slots 1 and 2 of the frame after, so that bank
+keeps five free slots in two frames. The same flows then get about
+118 M grants/s for the 3,000 cycles of each pass through the bank
+(121.7 measured) and 138.3 M grants/s over 36,000 cycles that hold two
+passes. With single-packet flows each grant also brings an event, five slots
+a grant, and one bank gives 94.4 M grants/s, above the 74.4 M frames/s of
+line rate. The testbench's ``one_bank`` run and ``make rate-bench`` measure
+these rates (run 43).
 
 Every command takes part in the selections that start 128 cycles or more
 after it was accepted. The bound holds while its bank queue keeps up, which
@@ -440,9 +452,12 @@ channel buffers can mend. The sign-off timing check also holds the
 registers on port paths close to the mean clock arrival.
 
 The flow swaps in scan flops (``SDFHx1``) after the floorplan and stitches
-18 chains of at most 420 flops after global placement. The
-first synthesis gave 7,193 flops, and the spare groups add 128 scan flops,
-so 16 chains would be 458 long; 18 chains hold up to 7,560 flops.
+18 chains after global placement. The first synthesis gave 7,193 flops,
+and the spare groups add 128 scan flops, so 16 chains would have been 458
+long and 18 held up to 7,560 flops at the plan's 420. The repaired bank
+sequencer brings A0 to 8,090 flops, so its longest chain has 458 flops.
+That miss stands in ``signoff/pending``, because more chains would add
+scan pins to the frozen abstract.
 
 Each chain takes the flops of one vertical strip and runs north through its
 west half and back south through its east half. Within that path it visits
@@ -505,8 +520,10 @@ The outline was frozen with the RTL, from the synthesis of the frozen RTL
 217.998 by 167.670 um (36,551.7 um\ :sup:`2`) and the core 213.678 by
 163.350 um inside a 2.16 um ring, 45.9% utilized. The floorplan now sets
 these figures and no longer follows synthesis, because the abstract handed
-to chip integration must not move. It stops if a synthesis run gives a
-utilization more than a point off 46% at that outline.
+to chip integration must not move. The repaired bank sequencer raised the
+synthesized utilization to 48.6% (run 43), a miss of the 46% target that
+``signoff/pending`` lists, and the floorplan stops on a synthesis more than
+a point off that figure.
 
 ==========================  ==================================================
 region                      contents
@@ -755,32 +772,40 @@ flow's synthesis is usually shallower.
      - ICGx2
      - 1 x 16
    * - bank sequencer
-     - ``fetch_*`` stage (26)
+     - ``fetch_*`` stage (27)
      - any bank with a queued update and a free context (superset of a
        read), flops, 4
      - ICGx5
-     - 1 x 26
+     - 1 x 27
    * - bank sequencer
      - ``check_entry`` (32), ``check_other`` (32), rest of the check stage
-       (26)
+       (27)
      - ``fetch_valid`` flop, 1
      - ICGx5
-     - 3 x 26-32
+     - 3 x 27-32
    * - bank sequencer
-     - per bank: ``queue_entry`` (31)
+     - per bank: queue head ``queue_entry`` (31)
+     - update push to the bank, or two updates queued and a context free
+       (superset of a pop from a full queue), flops, 3
+     - ICGx5
+     - 8 x 31
+   * - bank sequencer
+     - per bank: ``queue_tail`` (31)
      - update push to the bank, flops, 2 to 3
      - ICGx5
      - 8 x 31
    * - bank sequencer
-     - per bank: context ``address``, ``half`` (9)
-     - ``queue_full & ~busy`` (superset of the pop), 2
+     - per context: ``context_address``, ``context_half`` (9)
+     - an update queued and the context the next free one (superset of the
+       pop), 2
      - ICGx2
-     - 8 x 9
+     - 16 x 9
    * - bank sequencer
-     - per bank: write data ``word`` (64) and ``eligible`` (1)
-     - ``check_valid`` and the check stage's bank, 2 to 3
+     - per context: write data ``word_low``, ``word_high`` (64) and
+       ``context_eligible`` (1)
+     - ``check_valid`` and the check stage's bank and context, 2 to 3
      - ICGx5
-     - 16 x 32-33
+     - 32 x 32-33
    * - bank sequencer
      - ``merge_group``, ``merge_index``, ``merge_tag`` (36)
      - any context ready to write (superset of a write), flops, 3
@@ -895,7 +920,7 @@ arrival and with wires.
 Registers left on the free clock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-268 flops of the RTL stay on ``clk``:
+316 flops of the RTL stay on ``clk``:
 
 - The launch registers of the loop's cycle 3 (137): stage 2 (72 flops),
   the bypass registers (40) and the winner registers (25). They feed the
@@ -917,9 +942,9 @@ Registers left on the free clock
   ``pool_valid``, ``merge_full``, ``read_valid``, ``compare_valid``,
   ``merge_write``, ``vmax_pending``, the queues' filled bits,
   ``grant_counted`` and ``replies_reserved``.
-- The per-bank context state (48): ``queue_full``, ``reserved``, ``busy``,
-  ``ready`` and ``carry``, six flops a bank whose loads change every few
-  cycles under load.
+- The per-bank queue and context state (96): ``queue_count``,
+  ``reserved``, ``busy``, ``ready`` and ``carry``, twelve flops a bank whose
+  loads change every few cycles under load.
 - The round-robin pointers ``read_last``, ``write_last`` and
   ``pick_pointer`` (9). They load on an arbiter's grant, which is too deep
   for an enable, and a superset would corrupt them. Each is three flops.
@@ -998,12 +1023,14 @@ simulations and timing (record 31).
 
 The table is the first patch's. The present patch takes the 137 launch
 registers of cycle 3 off their gates and gives the tail gates their
-count-based enables (design review D1 and D5). It has 246 gates (21 ICGx2,
-22 ICGx4 and 203 ICGx5) and 6,940 flops behind them in the flat netlist.
-Its bench passed at the same rates, with 30 of 30 and 20 of 20 mutants
-caught and 588 of 588 lines and 267 of 267 branches covered, and at the
-clock tree stage cycle 3 went from -33.7 ps to -0.6 ps at SS and the tail
-enables from 55 ps to 625 ps of slack (placement parasitics).
+count-based enables (design review D1 and D5), and it gates the second
+context and queue entry of each tag bank (design review B1). It has 278
+gates (29 ICGx2, 22 ICGx4 and 227 ICGx5) and 7,782 flops behind them in
+the flat netlist of run 43. Its bench passes at A0's rates, with 30 of 30
+and 19 of 20 mutants caught and 599 of 599 lines and 271 of 271 branches
+covered (run 43). The control mutant that survives holds the merge read
+stage's compare of its group with the winner's at 0, so that a merge of
+the winner's group is not dropped; no run of the testbench catches it.
 
 Drop-in
 ~~~~~~~

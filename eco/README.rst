@@ -88,18 +88,15 @@ port                            A0 signal
                                 placed with its output open
 ==============================  ============================================
 
-Flat synthesis does not leave ``take_half0`` as the half select. It folds
-the root mux and the bypass merge into one three-way mux per winner flow bit,
-with one term for each source (tree 0, tree 1 and the bypass) that is high
-when that source is not taken, and only the tree 1 term is built from
-``take_half0``. The A0 floorplan stage therefore rebuilds the tree 0 and
-bypass terms from ``take_half0`` and the two half merge signals, with five
-kit cells, and sets the net dont_touch, so that ``take_half0`` is the one
-select of the root from then on (``flow/floorplan.tcl``). It stops the
-floorplan when synthesis gives another structure. Changing synthesis itself
-was tried and moved ABC's area by 3%, beyond the frozen outline's point
-(record 17). The flow's constraints also hold the driver of ``key_equal`` to
-640 ps, so that the two tie gates fit in the 100 ps that the root keeps.
+Flat synthesis folds the root mux and the bypass merge into one three-way
+mux per winner flow bit, and left to itself builds the three select terms
+from the compares rather than from ``take_half0``. So ``take_half0`` leaves
+``wfq_select_root`` through a kept ``BUFx4_ASAP7_75t_L``, which synthesis
+cannot see through, and every winner mux reads that one net. The A0
+floorplan stage checks for the buffer and sets the net dont_touch
+(``flow/floorplan.tcl``). The flow's constraints also hold the driver of
+``key_equal`` to 640 ps, so that the two tie gates fit in the 100 ps that
+the root keeps.
 
 The first form of this ECO, on run 13's block, forced all three terms on a
 tie that half 1 takes. It was equivalent but missed setup by 179 ps (record

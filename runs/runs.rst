@@ -398,6 +398,39 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - n/a
      - n/a
      - n/a
+   * - 41 bank sequencer repair (``make signoff``)
+     - 89c57d0
+     - A0 stopped at the floorplan (utilization 49.6%, FLW-0904), C0 in synthesis (Yosys read of ``busy`` before its declaration)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,302.6 (synthesis, cells and macros)
+     - n/a
+     - n/a
+   * - 42 bank sequencer repair (``make signoff``, run 41's checkout)
+     - e2b44cb
+     - A0 stopped at the floorplan's root rebuild (FLW-0906), C0 stopped with it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,302.6 (synthesis, cells and macros)
+     - n/a
+     - n/a
+   * - 43 kept root buffer (``make synth floorplan c0-synth c0-floorplan``)
+     - d7e36ce
+     - floorplan of A0 (48.6%) and C0 (47.9%); function checks of A0, B0 and C0 on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,960.4 (A0 synthesis, cells and macros)
+     - n/a
+     - n/a
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's
