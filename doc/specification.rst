@@ -37,7 +37,9 @@ The first synthesis decides (see the runs record).
 
 The rate follows from the loop: 850 MHz / 6 = 141.7 M grants/s, against
 74.4 M frames/s of 64-byte frames at 50 Gb/s (84 bytes on the wire with
-preamble and gap).
+preamble and gap). The block sustains it averaged over 6,000 grants, and
+the testbench measures it over 3,000 grants (18,000 cycles) of its workload
+run and over 3,000 grants of backlogged flows in one tag bank.
 
 Tag entry
 ---------
