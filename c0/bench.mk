@@ -54,3 +54,47 @@ test-c0-gate-checks:
 	else \
 	  tail -20 $(C0)/enable_stuck_bench_alone.log; echo "B0's bench alone failed on the enable_stuck copy"; exit 1; \
 	fi
+
+# Leaf merges of the winner's group against its rescan, on A0's and C0's
+# RTL. The ports leave the order of flows younger than 128 cycles free, so
+# the bench also reads the tag bank pins and holds every grant to the flows
+# that the loop's row read before it saw written. test-merge-bench fails it
+# on copies whose merge read stage never drops a merge of the winner's group,
+# a control mutant that the testbench's runs do not catch in C0.
+MERGE = build/merge
+MERGE_BENCH = .bench.top = "wfq_merge_tb" | .bench.plusargs = ["+case=merge"] | .bench.seconds = 60
+
+.PHONY: merge-bench test-merge-bench
+
+# $(call merge_bench,NAME,DESIGN_JSON,MODEL)
+define merge_bench
+	@mkdir -p $(MERGE)
+	jq '$(MERGE_BENCH) | .bench.files = ["$(3)", "tb/merge/wfq_merge_tb.sv"]' $(2) > $(MERGE)/$(1).json
+	scripts/gate_checks.sh build $(MERGE)/$(1).json "$(MACRO_MODELS)" $(MERGE)/$(1)
+	scripts/gate_checks.sh run $(MERGE)/$(1).json $(MERGE)/$(1)
+endef
+
+merge-bench: $(C0_DESIGN)
+	$(call merge_bench,a0,design.json,tb/wfq_model.sv)
+	$(call merge_bench,c0,$(C0_DESIGN),$(C0_TREE)/tb/wfq_model.sv)
+
+# Each copy must fail with an error of a grant that a flow read by the
+# rescan ranks before.
+test-merge-bench: $(C0_DESIGN)
+	@rm -rf $(MERGE)/a0_stuck $(MERGE)/c0_stuck && mkdir -p $(MERGE)/a0_stuck
+	cp -r rtl $(MERGE)/a0_stuck/ && patch -s -d $(MERGE)/a0_stuck -p1 < tests/cases/merge_drop_stuck.patch
+	cp -r $(C0_TREE) $(MERGE)/c0_stuck && patch -s -d $(MERGE)/c0_stuck -p1 < tests/cases/c0_merge_drop_stuck.patch
+	jq --arg dir $(MERGE)/a0_stuck/ '.files |= map(sub("^rtl/"; $$dir + "rtl/"))' design.json > $(MERGE)/a0_stuck.design.json
+	jq --arg dir $(MERGE)/c0_stuck/ '.files |= map(sub("^$(C0_TREE)/"; $$dir))' $(C0_DESIGN) > $(MERGE)/c0_stuck.design.json
+	@for copy in a0_stuck c0_stuck; do \
+	  model=tb/wfq_model.sv; [ $$copy = c0_stuck ] && model=$(C0_TREE)/tb/wfq_model.sv; \
+	  jq '$(MERGE_BENCH) | .bench.files = ["'$$model'", "tb/merge/wfq_merge_tb.sv"]' $(MERGE)/$$copy.design.json > $(MERGE)/$$copy.json; \
+	  scripts/gate_checks.sh build $(MERGE)/$$copy.json "$(MACRO_MODELS)" $(MERGE)/$$copy.bench > $(MERGE)/$$copy.log 2>&1 || { tail -5 $(MERGE)/$$copy.log; exit 1; }; \
+	  if scripts/gate_checks.sh run $(MERGE)/$$copy.json $(MERGE)/$$copy.bench >> $(MERGE)/$$copy.log 2>&1; then \
+	    echo "the merge bench passed the $$copy copy"; exit 1; \
+	  elif grep -q 'read by the rescan of group' $(MERGE)/$$copy.bench/runs/*.log; then \
+	    grep -h -m 1 'read by the rescan' $(MERGE)/$$copy.bench/runs/*.log | cut -c 1-160; echo "the merge bench failed on the $$copy copy as it must"; \
+	  else \
+	    tail -5 $(MERGE)/$$copy.log; echo "the merge bench failed on the $$copy copy for another reason"; exit 1; \
+	  fi; \
+	done

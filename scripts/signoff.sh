@@ -118,6 +118,7 @@ c0)
   if [ -s build/c0/flow/final.gds ]; then
     start c0-views make c0-views
     start c0-gates make -k c0-gate-checks test-c0-gate-checks
+    start merge make -k merge-bench test-merge-bench
     finish
     start c0-signoff signoff run signoff/wfq_slice_c0.toml $flags
     start c0-layout make -k c0-check-layout test-c0-check-layout PLACED=build/c0/flow/final.odb
