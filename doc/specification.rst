@@ -1032,7 +1032,10 @@ the flat netlist of run 43. Its bench passes at A0's rates, with 30 of 30
 and 19 of 20 mutants caught and 599 of 599 lines and 271 of 271 branches
 covered (run 43). The control mutant that survives holds the merge read
 stage's compare of its group with the winner's at 0, so that a merge of
-the winner's group is not dropped; no run of the testbench catches it.
+the winner's group is not dropped. At the ports it only reorders flows
+younger than 128 cycles, which the interface leaves free, so no run of the
+testbench catches it; ``make test-merge-bench`` does, from the tag bank
+pins.
 
 Drop-in
 ~~~~~~~

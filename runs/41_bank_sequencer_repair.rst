@@ -51,8 +51,12 @@ C0        15 of 15       30 of 30         19 of 20           599, 271 of all
 C0's surviving control mutant holds ``read_group == winner_group`` in the
 merge read stage at 0 (``wfq_select.v`` of the patched copy), so that a
 merge of the winner's group is not dropped. No run of the testbench
-catches it. It lies outside the repaired code; the mutant sample changed
-with the sources.
+catches it, since at the ports it only reorders flows younger than 128
+cycles, which the interface leaves free. It lies outside the repaired code;
+the mutant sample changed with the sources. ``make merge-bench`` now holds
+every grant to the flows that the loop's row read saw written, read at the
+tag bank pins: it passes on A0 and C0 and fails on both with that compare
+held at 0 (``make test-merge-bench``).
 
 Runs 41 and 42: the floorplan stops
 -----------------------------------
