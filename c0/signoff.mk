@@ -20,7 +20,8 @@ test-c0-check-clock:
 	$(C0_CLOCK) test-check-clock
 
 c0-sims:
-	$(MAKE) --no-print-directory -k scan-sim xcheck test-scan-sim test-xcheck NETLIST_DB=$(C0_FINAL) SIM=build/sim_c0
+	WFQ_CHAINS_KEY=c0-scan-chains $(MAKE) --no-print-directory -k scan-sim xcheck test-scan-sim test-xcheck \
+	  NETLIST_DB=$(C0_FINAL) SIM=build/sim_c0
 
 c0-lef:
 	$(MAKE) --no-print-directory check-lef test-check-lef VIEWS_REVISION=c0 VIEWS_DB=$(C0_FINAL) \

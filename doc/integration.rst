@@ -228,19 +228,21 @@ mode                  ``scan_en``        clock                   use
 The shift constraints state this on the scan flops' ``SE`` pins and leave
 the gates' test enables to be timed from the port, since a constant test
 enable makes the timer disable the gate's clock arc.
-There are 18 chains, from ``scan_in[i]`` to ``scan_out[i]``, with 7,328 scan
-flops (``SDFHx1``) in all. A scan flop passes its data on inverted (it has
-only QN), so a chain with an odd number of flops inverts.
+There are 18 chains, from ``scan_in[i]`` to ``scan_out[i]``, with 8,218 scan
+flops (``SDFHx1``) in all in A0 and B0 (run 44). A scan flop passes its data
+on inverted (it has only QN), so a chain with an odd number of flops
+inverts. The longest chain is over the plan's 420 flops, a miss that
+``signoff/pending`` lists.
 
 ===========  ================  ========
 chains       flops each        inverts
 ===========  ================  ========
-0, 1, 3-16   408               no
-2            409               yes
-17           391               yes
+0            458               no
+1-16         457               yes
+17           448               no
 ===========  ================  ========
 
-A shift through every chain passed on run 24's final netlist. In ``func``
+A shift through every chain passed on run 44's final netlist. In ``func``
 the scan outputs follow the last flop of each chain and carry nothing of
 use.
 

@@ -2,6 +2,7 @@
 # Scan chains of a netlist, traced from scan_in to scan_out through SI pins
 # usage: scan_trace.py NETLIST REPORT INCLUDE [LONGEST]
 
+import os
 import re
 import sys
 
@@ -13,6 +14,7 @@ REPEATER = re.compile(r"^(BUF|HB|INV)")
 netlist_path, report_path, include_path = sys.argv[1:4]
 longest = int(sys.argv[4]) if len(sys.argv) > 4 else 420
 failures = []
+too_long = []
 
 try:
     design = reader.read(netlist_path)
@@ -93,7 +95,7 @@ for chain in range(chains):
     if not order:
         failures.append(f"chain {chain} holds no flop")
     if len(order) > longest:
-        failures.append(f"chain {chain} has {len(order)} flops, over the limit of {longest}")
+        too_long.append(f"chain {chain} has {len(order)} flops, over the limit of {longest}")
 
 unreached = [flop.name.strip() for flop in flops if flop.name not in placed]
 if unreached:
@@ -121,6 +123,26 @@ with open(include_path, "w") as include:
         include.write(f"  chain_length[{chain}] = {len(order)};\n")
         include.write(f"  chain_inverts[{chain}] = {inversions[chain] % 2};\n")
     include.write("end\n")
+
+# Chains over the limit are a listed miss when signoff/pending gives a
+# longest chain ("longest N flops") under the key that this one does not pass.
+key = os.environ.get("WFQ_CHAINS_KEY", "scan-chains")
+pending = os.environ.get("WFQ_PENDING", "signoff/pending")
+listed = None
+with open(pending) as rows:
+    for row in rows:
+        if row.split()[:1] == [key]:
+            match = re.search(r"longest (\d+) flops", row)
+            if not match:
+                failures.append(f"the {key} row in {pending} gives no longest chain")
+            else:
+                listed = int(match.group(1))
+longest_found = max((len(order) for order in orders), default=0)
+if too_long and listed is not None and longest_found <= listed:
+    print(f"MISS trace: {len(too_long)} chains over {longest} flops, the longest {longest_found}, "
+          f"listed in {pending} as {key} (longest {listed} flops)")
+else:
+    failures.extend(too_long)
 
 for chain, order in enumerate(orders):
     print(f"chain {chain:2}: {len(order):4} flops, {inversions[chain]:4} inversions")

@@ -42,6 +42,15 @@ test-scan-sim: $(NETLIST) $(MODELS)
 	@rm -f $(SIM)/test_scan/chains.rpt
 	python3 scripts/scan_trace.py $(NETLIST) $(SIM)/test_scan/chains.rpt $(SIM)/test_scan/chains.vh \
 	  > $(SIM)/test_scan/trace.log || test -s $(SIM)/test_scan/chains.rpt
+	sed 's/longest [0-9]* flops/longest 100 flops/' signoff/pending > $(SIM)/test_scan/planted_pending
+	@if WFQ_PENDING=$(SIM)/test_scan/planted_pending python3 scripts/scan_trace.py $(NETLIST) \
+	    $(SIM)/test_scan/planted.rpt $(SIM)/test_scan/planted.vh > $(SIM)/test_scan/planted.log 2>&1; then \
+	  echo "the trace passed chains longer than signoff/pending lists"; exit 1; \
+	elif grep -q '^FAIL trace: chain .* over the limit' $(SIM)/test_scan/planted.log; then \
+	  grep -m 1 '^FAIL trace' $(SIM)/test_scan/planted.log; echo "the trace failed as it must"; \
+	else \
+	  tail -5 $(SIM)/test_scan/planted.log; echo "the trace failed for another reason"; exit 1; \
+	fi
 	python3 tests/cases/scan_break.py swap $(NETLIST) $(SIM)/test_scan/chains.rpt $(SIM)/test_scan/swap.v
 	@if scripts/scan_sim.sh $(SIM)/test_scan/swap.v $(MODELS) $(SIM)/test_scan/swap > $(SIM)/test_scan/swap.log 2>&1; then \
 	  echo "scan-sim passed a netlist with two SI pins swapped"; exit 1; \
