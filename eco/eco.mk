@@ -69,7 +69,10 @@ ECO_LIBERTY = $(ECO)/lib/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib \
 	$(ECO)/lib/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib \
 	$(ECO)/lib/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib \
 	$(ECO_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-ECO_MACROS = $(ECO_NLDM)/fakeram_256x64.lib $(ECO_NLDM)/fakeram_256x128.lib
+# Macros and the kit cells that the RTL places itself (the LVT buffer on the
+# root's select) are read as black boxes.
+ECO_MACROS = $(ECO_NLDM)/fakeram_256x64.lib $(ECO_NLDM)/fakeram_256x128.lib \
+	$(ECO)/lib/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib
 ECO_BUDGET = 30
 ECO_CHANGES = "tie-break=rtl/wfq_tie_turn.v,rtl/wfq_select_root.v,rtl/wfq_select.v" \
 	"zero-length-flag=rtl/wfq_zero_length.v,rtl/wfq_slice.v"
@@ -86,10 +89,10 @@ endef
 
 # The tree's files are named by a shell pattern, since make reads the
 # folder before eco-rtl has made it.
-$(ECO)/gates_a0.inputs: FORCE | $(ECO_LIBERTY)
+$(ECO)/gates_a0.inputs: FORCE | $(ECO_LIBERTY) $(ECO_MACROS)
 	$(call eco_stamp,rtl/*.v eco/gates.tcl $(ECO_LIBERTY) $(ECO_MACROS))
 
-$(ECO)/gates_b0.inputs: $(ECO_TREE)/patched FORCE | $(ECO_LIBERTY)
+$(ECO)/gates_b0.inputs: $(ECO_TREE)/patched FORCE | $(ECO_LIBERTY) $(ECO_MACROS)
 	$(call eco_stamp,$(ECO_TREE)/rtl/*.v eco/gates.tcl $(ECO_LIBERTY) $(ECO_MACROS))
 
 $(ECO)/gates_a0.json: $(ECO)/gates_a0.inputs
