@@ -19,6 +19,14 @@ in every figure that both recorded. Unless a line says otherwise, the
 figures here are from those runs, from run 24's or run 26's routed block,
 and from ``make views`` run on them.
 
+Main carries a repair of the bank sequencer (design review B1), which
+changes the RTL of every revision. Its A0 is laid out and signed off
+(run 44), and ``views/a0/`` holds that layout's timing models; the abstract
+did not change. B0 and C0 of the repaired RTL are not closed, so
+``views/b0/`` and ``views/c0/`` still hold release 1.2's views, and a top
+level that takes them must take release 1.2's A0 with them. Figures below
+are release 1.2's unless they name run 44.
+
 Hand-off views
 --------------
 

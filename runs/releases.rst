@@ -204,3 +204,119 @@ and the README's text, renew ``runs/signoff.csv`` with the counts of timed
 endpoints that runs 38 and 39 gave (``signoff run --only constrained
 --record``), and make ``make signoff`` run C0's detailed route alone
 (7361168); that order has not run in full.
+
+Release 1.2's targets and results, as the README gave them at the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - A0
+     - B0
+     - C0
+     - run
+   * - sustained grants, at least 141 per us
+     - 141.72
+     - 141.72
+     - 141.72
+     - 38, 39
+   * - all tag flows in one bank
+     - 121.85
+     - 121.85
+     - 121.85
+     - 38, 39
+   * - mutants, at least 26/30 and 14/20
+     - 30/30, 20/20
+     - 30/30, 20/20
+     - 30/30, 20/20
+     - 38, 39
+   * - coverage of lines and branches, at least 90%
+     - 100%
+     - 100%
+     - 100%
+     - 38, 39
+   * - setup, both modes, SS/TT/FF
+     - +7.2 ps
+     - +7.2 ps
+     - +1.0 ps
+     - 38, 39
+   * - hold, both modes, SS/TT/FF
+     - +4.5 ps (FF)
+     - +4.5 ps (FF)
+     - +7.8 ps (FF)
+     - 38, 39
+   * - shift mode: every register clocked, every chain link and scan port timed
+     - yes
+     - yes
+     - yes
+     - 38, 39, ``scan-timing``
+   * - clock insertion at most 550 ps
+     - 379.7 ps
+     - A0's tree
+     - 378.2 ps
+     - 38, 39, ``check-clock``
+   * - clock skew at most 100 ps
+     - 92.1 ps
+     - A0's tree
+     - 89.6 ps
+     - 38, 39, ``check-clock``
+   * - SRAM clocks within 60 ps of the flop mean
+     - 53.7 ps
+     - A0's tree
+     - 18.7 ps
+     - 38, 39, ``check-clock``
+   * - routing, DRC and LVS clean
+     - clean
+     - clean
+     - clean
+     - 38, 39
+   * - static IR drop at most 2%
+     - 1.50%
+     - 1.50%
+     - 1.47%
+     - 38, 39
+   * - standard cell power, C0 at most 9.3 mW
+     - 12.38 mW
+     - 12.38 mW
+     - 5.11 mW
+     - 38, 39
+   * - block power at most 70.9 mW
+     - 70.91 mW
+     - 70.90 mW
+     - 63.66 mW
+     - 38, 39
+   * - die area at most 36,600 um2
+     - 36,551.7 um2
+     - the same
+     - the same
+     - 38, 39
+   * - SLVT share at most 35%
+     - 14.9%
+     - the same cells
+     - 16.3%
+     - 38, 39, ``check-layout``
+   * - scan chains of at most 420 flops
+     - 18, longest 409
+     - the same
+     - 18, longest 409
+     - 38, 39, ``check-layout``
+   * - B0 at most 30 spare cells per change
+     -  
+     - 11 and 20
+     -  
+     - 26, ``eco-b0``
+   * - drop-in for A0: abstract, pins, straps, ``clk`` pin
+     - (reference)
+     - equal
+     - equal
+     - 38, 39, ``check-dropin``
+   * - drop-in for A0: insertion within 10 ps
+     - (reference)
+     - equal
+     - SS passes, late 23.8 ps early at TT, 29.1 at FF
+     - 38, 39, ``check-dropin``
+   * - drop-in for A0: port arcs within 10 ps at SS
+     - (reference)
+     - 43 of 688 beyond, dequeue only
+     - 540 of 688 beyond
+     - 38, 39, ``check-dropin``

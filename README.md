@@ -12,74 +12,90 @@ floorplan, clock, power grid, closure scripts and views.
 Three revisions ship. A0 is the first build. B0 is a metal-only respin of
 A0 with a tie-break at the root and a zero-length flag, made from spare
 cells. C0 is a new stepping with B0's function and clock gates on every
-register bank, which takes the standard cells from 12.4 to 5.1 mW.
+register bank, which took the standard cells from 12.4 to 5.1 mW in
+release 1.2.
 
 ![Routed block](runs/final.png)
 
-A0's routed block (run 24, `make picture STAGE=final`). The ten SRAMs are
-dark grey. Flip-flops are coloured by unit: the selection tree blue, the
-rescan green, the bank sequencer orange, the tag update purple, the weight
-store red, the intake teal, grants and replies yellow. Other cells are grey
-and spare cells magenta. Functional pins are on the west edge and scan pins
-on the south edge. C0's routed block is `runs/c0_final.png`.
+A0's routed block of the repaired RTL (run 44, `make picture STAGE=final`).
+The ten SRAMs are dark grey. Flip-flops are coloured by unit: the selection
+tree blue, the rescan green, the bank sequencer orange, the tag update
+purple, the weight store red, the intake teal, grants and replies yellow.
+Other cells are grey and spare cells magenta. Functional pins are on the
+west edge and scan pins on the south edge.
+
+## State of main
+
+Main carries a repair of the bank sequencer: each tag bank now has two
+read-modify-write contexts and a two-entry update queue, so that
+single-packet flows that all sit in one bank get 94.4 M grants/s instead of
+70.9, below line rate (design review B1). The repair changes the RTL of
+every revision. A0 of the repaired RTL is laid out and signed off (run 44).
+B0's ECO on it and C0 are not closed yet, so neither is signed off at main.
+Release 1.2 (20f39cd) is the last release of all three revisions.
 
 ## Targets and results
 
-Figures are from release 1.2's runs, run 38 for A0 and B0 and run 39 for
-C0, both from commit 20f39cd, and from the sign-off command unless the run
-column names a make target. Every figure equals release 1.1's but the
-count of timed endpoints, and B0's spare count is run 26's. SRAM paths and
-power rest on typical-only SRAM views and are estimates.
+Bench figures are from the RTL at main (record 41, run 43), with C0's where
+they differ. Layout figures are A0's from run 44 and C0's from run 44 where
+it has them, from the sign-off command unless the run column names a make
+target. B0 has no layout of the repaired RTL. SRAM paths and power rest on
+typical-only SRAM views and are estimates.
 
-| target | A0 | B0 | C0 | run |
-|---|---|---|---|---|
-| sustained grants, at least 141 per us | 141.72 | 141.72 | 141.72 | 38, 39 |
-| all tag flows in one bank | 121.85 | 121.85 | 121.85 | 38, 39 |
-| mutants, at least 26/30 and 14/20 | 30/30, 20/20 | 30/30, 20/20 | 30/30, 20/20 | 38, 39 |
-| coverage of lines and branches, at least 90% | 100% | 100% | 100% | 38, 39 |
-| setup, both modes, SS/TT/FF | +7.2 ps | +7.2 ps | +1.0 ps | 38, 39 |
-| hold, both modes, SS/TT/FF | +4.5 ps (FF) | +4.5 ps (FF) | +7.8 ps (FF) | 38, 39 |
-| shift mode: every register clocked, every chain link and scan port timed | yes | yes | yes | 38, 39, `scan-timing` |
-| clock insertion at most 550 ps | 379.7 ps | A0's tree | 378.2 ps | 38, 39, `check-clock` |
-| clock skew at most 100 ps | 92.1 ps | A0's tree | 89.6 ps | 38, 39, `check-clock` |
-| SRAM clocks within 60 ps of the flop mean | 53.7 ps | A0's tree | 18.7 ps | 38, 39, `check-clock` |
-| routing, DRC and LVS clean | clean | clean | clean | 38, 39 |
-| static IR drop at most 2% | 1.50% | 1.50% | 1.47% | 38, 39 |
-| standard cell power, C0 at most 9.3 mW | 12.38 mW | 12.38 mW | 5.11 mW | 38, 39 |
-| block power at most 70.9 mW | 70.91 mW | 70.90 mW | 63.66 mW | 38, 39 |
-| die area at most 36,600 um2 | 36,551.7 um2 | the same | the same | 38, 39 |
-| SLVT share at most 35% | 14.9% | the same cells | 16.3% | 38, 39, `check-layout` |
-| scan chains of at most 420 flops | 18, longest 409 | the same | 18, longest 409 | 38, 39, `check-layout` |
-| B0 at most 30 spare cells per change | | 11 and 20 | | 26, `eco-b0` |
-| drop-in for A0: abstract, pins, straps, `clk` pin | (reference) | equal | equal | 38, 39, `check-dropin` |
-| drop-in for A0: insertion within 10 ps | (reference) | equal | SS passes, late 23.8 ps early at TT, 29.1 at FF | 38, 39, `check-dropin` |
-| drop-in for A0: port arcs within 10 ps at SS | (reference) | 43 of 688 beyond, dequeue only | 540 of 688 beyond | 38, 39, `check-dropin` |
+| target | A0 | C0 | run |
+|---|---|---|---|
+| sustained grants, at least 141 per us (workload, 3,000 grants) | 141.72 | 141.72 | 43, 44 |
+| backlogged flows alone in one tag bank, at least 141 per us | 141.72 | 141.72 | 43, 44 |
+| single-packet flows alone in one tag bank, above 74.4 per us | 94.39 | 94.42 | 43, 44 |
+| mutants, at least 26/30 and 14/20 | 30/30, 20/20 | 30/30, 19/20 (the survivor caught by `test-merge-bench`) | 43 |
+| coverage of lines and branches, at least 90% | 100% | 100% | 43 |
+| setup, both modes, SS/TT/FF | +4.4 ps | -24.4 ps (SS), missed | 44 |
+| hold, both modes, SS/TT/FF | +4.0 ps (FF) | -2.0 ps (SS), missed | 44 |
+| clock slew at most 60 ps | 21.7 ps | 76.1 ps (TT), missed | 44 |
+| clock insertion at most 550 ps | 331.4 ps | 345.9 ps | 44, `check-clock` |
+| clock skew at most 100 ps | 39.6 ps | 99.0 ps | 44, `check-clock` |
+| SRAM clocks within 60 ps of the flop mean | 24.1 ps | 29.7 ps | 44, `check-clock` |
+| routing, DRC and LVS clean | clean | clean | 44 |
+| static IR drop at most 2% | 1.52% | 1.47% | 44 |
+| block power at TT (C0 at most 70.9 mW, cells at most 9.3) | 73.01 mW | 63.98 mW, cells 5.43 | 44 |
+| die area at most 36,600 um2 | 36,551.7 um2 | the same | 44 |
+| synthesized utilization at the frozen outline, 46% | 48.6%, missed | 47.9%, missed | 43, `check-layout` |
+| SLVT share at most 35% | 12.6% | 13.6% | 44, `check-layout` |
+| scan chains of at most 420 flops | 18, longest 458, missed | 18, longest 458, missed | 44, `check-layout` |
+| drop-in for A0: abstract, pins, straps, `clk` pin | (reference) | equal | 44, `check-dropin` |
+| drop-in for A0: insertion within 10 ps | (reference) | +14.3 ps early at SS, missed | 44, `check-dropin` |
+| drop-in for A0: port arcs within 10 ps at SS | (reference) | 612 of 688 beyond, missed | 44, `check-dropin` |
+
+With every flow in one tag bank, backlogged flows get 121.7 grants per us
+while the scrub rewrites that bank and 138.3 over 36,000 cycles that hold
+two of its passes (`make rate-bench`, record 41). Release 1.2's figures for
+all three revisions are in `runs/releases.rst`.
 
 ## Closed and open
 
-Every revision gives SIGNOFF PASS with the release bars, and every own
-check passes but the drop-in's port arcs of B0 and C0 and C0's late
-insertion, which signoff/pending lists. The integration notes say what a
-top level that takes B0 or C0 in A0's place must redo: time the dequeue
-ports again with B0's models, and for C0 time every port again and balance
-its tree against C0's insertion at TT and FF.
+A0 of the repaired RTL gives SIGNOFF PASS (run 44's layout), and its own
+checks pass but for two listed misses. Everything that is open stands in
+signoff/pending:
 
-Open and weak points:
+- The synthesized utilization (48.6% in A0, 47.9% in C0) and the longest
+  scan chain (458 flops) miss their targets. The repair adds 890 register
+  bits, the outline is frozen with the die at its limit, and more chains
+  would add scan pins to the abstract.
+- B0's ECO on the new A0 stops on one M2 short after its four routing
+  rounds, so B0 of the repaired RTL has no layout (record 44).
+- C0 misses setup by 24.4 ps and hold by 2.0 ps at SS, and clock slew by
+  16 ps at TT, and its drop-in against the new A0 misses insertion and port
+  arcs. Its views and record stay release 1.2's until it is closed.
+- One `make signoff` from a fresh clone that passes at every level has not
+  run for the repaired RTL.
 
-- A0's clock targets pass with thin margins (skew 92.1 of 100 ps, SRAM
-  clocks 53.7 of 60). Design review RR1 traced both: A0's latest flop is a
-  spare flop at the end of a long leaf, and its SRAM buffers hang beside
-  leaves chosen by distance, not arrival. C0 places its SRAM buffers by
-  arrival (18.7 ps).
-- Hold is +4.5 ps at FF on a scan link in A0 and B0. Flat timing at the
-  chip reads a block's hold a few ps worse than the block alone.
-- Detailed routing costs about 25 GB a level. In run 38 `make signoff`
-  ran C0's route beside A0's sign-off and B0's ECO, the memory limit killed
-  it, and C0 was finished by `make c0-signoff` (run 39). 7361168 runs
-  C0's route alone; that order has not run in full (record 38, design
-  review I5). Padding the masters under C0's first-pass markers cut them
-  by 1.8% and not the memory, so it was not adopted (record 40, design
-  review RR2 and I4).
+Weak points:
+
+- A0's worst slew is 318 of 320 ps at SS, and hold is +4.0 ps at FF. Flat
+  timing at the chip reads a block's hold a few ps worse than the block
+  alone.
+- Detailed routing costs about 26 GB a level. `make signoff` runs C0's route
+  alone, after A0's; in run 44 no process went past 28.5 GB.
 - The SRAMs have typical-only views, so their paths and power are
   estimates.
 
