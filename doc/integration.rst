@@ -552,6 +552,12 @@ Every stage and check is a make target, and a stage is redone only when the cont
    * - ``c0-gate-checks``, ``test-c0-gate-checks``, ``c0-function``
      - C0's gate enable checks in our own simulation and their failing forms,
        and the command's function checks on C0
+   * - ``rate-bench``
+     - grant rates of backlogged flows in one tag bank, with and without the
+       scrub rewriting it, on the RTL
+   * - ``merge-bench``, ``test-merge-bench``
+     - leaf merges of the winner's group against its rescan, on A0's and C0's
+       RTL, and its failing form, copies that never drop such a merge
    * - ``c0-views``, ``c0-check-clock``, ``c0-check-layout``, ``c0-sims``,
        ``c0-lef`` and the ``test-`` forms
      - C0's views and own checks of its routed block
