@@ -26,7 +26,8 @@ and ``record``, since the committed timing models and ``runs/signoff.csv``
 were release 1.2's. The models were then committed from the run's ``make
 views`` (75efa63), and ``signoff run signoff/wfq_slice.toml --record`` on
 the same layout gave SIGNOFF PASS with 28 checks and wrote the csv. A run
-with ``--release`` followed on the same layout.
+with ``--release`` followed on the same layout and gave ``SIGNOFF PASS
+wfq_slice: 29 passed``, with the record's 23 figures compared.
 
 ==================================  ==================  ==================
 figure                              release 1.2 (38)    run 44

@@ -433,7 +433,7 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - n/a
    * - 44 repaired RTL (``make signoff``)
      - d7e36ce
-     - A0: GDS, SIGNOFF FAIL on the committed models and record alone, then SIGNOFF PASS with --record (75efa63); B0: ECO route stopped on one M2 short; C0: GDS, SIGNOFF FAIL (setup, hold, clock slew, models, record); 2 h 54 min
+     - A0: GDS, SIGNOFF FAIL on the committed models and record alone, then SIGNOFF PASS with --record and with --release (75efa63); B0: ECO route stopped on one M2 short; C0: GDS, SIGNOFF FAIL (setup, hold, clock slew, models, record); 2 h 54 min
      - +4.4 (A0 sign-off, SS); -24.4 (C0)
      - 0 (A0); -46.3 (C0)
      - +4.0 (A0 sign-off, FF); -2.0 (C0, SS)

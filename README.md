@@ -73,8 +73,8 @@ all three revisions are in `runs/releases.rst`.
 
 ## Closed and open
 
-A0 of the repaired RTL gives SIGNOFF PASS (run 44's layout), and its own
-checks pass but for two listed misses. Everything that is open stands in
+A0 of the repaired RTL gives SIGNOFF PASS with the release bars on run
+44's layout (29 checks), and its own checks pass but for two listed misses. Everything that is open stands in
 signoff/pending:
 
 - The synthesized utilization (48.6% in A0, 47.9% in C0) and the longest
@@ -136,9 +136,10 @@ global placement with spares and scan chains, times both modes on each
 placed block and fails on an unconstrained endpoint or a constraint that
 matches nothing, and runs `signoff lock`, the command's lock, design,
 bench, mutant and coverage checks for A0 and C0, C0's gate checks, the
-layout check with its failing forms and `signoff run --early` on each
-placed block. At 20f39cd it passed 15 of 15 steps in 9 min 41 s from a fresh
-clone with an empty HOME, beside run 38's A0 and C0 flows.
+layout and constraint checks with their failing forms (among them shift
+constraints that hold `scan_en` at the port) and `signoff run --early` on
+each placed block. At 96db2e3 it passed 15 of 15 steps in 10 min 14 s from
+a fresh clone with an empty HOME, beside A0's sign-off run.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, B0's ECO
 included, and runs the sign-off command with the release bars and the own
