@@ -561,10 +561,18 @@ global_route -end_incremental
 # a routing obstruction over each fault found so far (the fault's box and
 # eco_block_margin um around it, on its layer), while the rest is held; the
 # obstructions are removed before the round's database is written. Routing
-# a fault's held neighbour again as well was tried first: on run 24's A0 the
-# second round then had 11 faults, on the new paths of long A0 nets. The
-# rounds stop when the check is clean, or with an error after
-# eco_route_rounds rounds. The checked tiles are eco_check_tile um square,
+# a fault's held neighbour again as well, for every fault, was tried first:
+# on run 24's A0 the second round then had 11 faults, on the new paths of
+# long A0 nets. So a held neighbour is routed again only where a fault comes
+# back: when a round's fault lies within eco_repeat_distance um of an earlier
+# round's and shares a changed net with it, every signal net of both faults
+# is routed again in the next round and the obstructions over both are
+# dropped. On run 44's A0 a held scan net ran on M2 over the only access
+# point of a spare NOR's output, which A0 left unused: the changed net of
+# that output shorted to the scan net, then around the obstruction to the
+# next held net, and back, for four rounds. Clock and supply nets are never
+# routed again. The rounds stop when the check is clean, or with an error
+# after eco_route_rounds rounds. The checked tiles are eco_check_tile um square,
 # read with a margin of eco_check_margin um; a fault counts when its centre
 # lies in a tile and one of its nets is a changed net, since a fault at the
 # edge of a checked area can be the checker's own.
@@ -577,6 +585,7 @@ set eco_route_rounds 4
 set eco_check_tile 30
 set eco_check_margin 3
 set eco_block_margin 0.072
+set eco_repeat_distance 1.0
 
 set results $::env(RESULTS_DIR)
 set guides_path $results/6_0_eco_guides.txt
@@ -678,15 +687,19 @@ proc read_faults {stem boxes routed round} {
 }
 
 set routing $touched
+# every net that a round has routed: the changed nets and the held
+# neighbours of faults that came back
+set rerouted $touched
 set blocks {}
+set earlier {}
 set ::env(ECO_GUIDES) $guides_path
 set ::env(ECO_CHECK_TILE) $eco_check_tile
 set ::env(ECO_CHECK_MARGIN) $eco_check_margin
 for {set round 1} {1} {incr round} {
   set stem $results/6_0_eco_round_$round
   write_names $stem.routing [dict keys $routing]
-  write_names $stem.routed [dict keys $touched]
-  write_names $stem.blocks $blocks
+  write_names $stem.routed [dict keys $rerouted]
+  write_names $stem.blocks [lmap entry $blocks { lindex $entry 0 }]
   set ::env(ECO_ROUND) $round
   set ::env(ECO_ROUTE_IN) 6_0_eco_round_[expr {$round - 1}].odb
   set ::env(ECO_ROUTE_OUT) 6_0_eco_round_$round.odb
@@ -709,7 +722,7 @@ for {set round 1} {1} {incr round} {
     file delete $old
   }
   session 6_0_eco_check_$round [file dirname [info script]]/b0_check.tcl
-  set faults [read_faults $::env(ECO_CHECK_REPORT) $boxes $touched $round]
+  set faults [read_faults $::env(ECO_CHECK_REPORT) $boxes $rerouted $round]
   if {![llength $faults]} {
     break
   }
@@ -719,18 +732,61 @@ for {set round 1} {1} {incr round} {
   set routing [dict create]
   foreach fault $faults {
     lassign $fault type layer x y nets box
+    set back {}
+    foreach old $earlier {
+      lassign $old old_x old_y old_nets
+      if {abs($old_x - $x) > $eco_repeat_distance || abs($old_y - $y) > $eco_repeat_distance} {
+        continue
+      }
+      foreach name $nets {
+        if {[dict exists $rerouted $name] && $name in $old_nets} {
+          lappend back $old
+          break
+        }
+      }
+    }
     foreach name $nets {
-      if {[dict exists $touched $name]} {
+      if {[dict exists $rerouted $name]} {
         dict set routing $name 1
       }
     }
+    if {[llength $back]} {
+      set names $nets
+      foreach old $back {
+        lappend names {*}[lindex $old 2]
+      }
+      foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+          continue
+        }
+        if {![dict exists $rerouted $name]} {
+          utl::info FLW 1040 "round [expr {$round + 1}]: the fault at ([format %.3f $x], [format %.3f $y]) came back; held net $name is routed again"
+        }
+        dict set routing $name 1
+        dict set rerouted $name 1
+      }
+      set kept {}
+      foreach entry $blocks {
+        lassign [lindex $entry 1] block_x block_y
+        if {abs($block_x - $x) > $eco_repeat_distance || abs($block_y - $y) > $eco_repeat_distance} {
+          lappend kept $entry
+        }
+      }
+      set blocks $kept
+      continue
+    }
     lassign $box x1 y1 x2 y2
-    lappend blocks [list $layer {*}[lmap value [list [expr {$x1 - $eco_block_margin}] [expr {$y1 - $eco_block_margin}] \
-      [expr {$x2 + $eco_block_margin}] [expr {$y2 + $eco_block_margin}]] { expr {round($value * $dbu)} }]]
+    lappend blocks [list [list $layer {*}[lmap value [list [expr {$x1 - $eco_block_margin}] [expr {$y1 - $eco_block_margin}] \
+      [expr {$x2 + $eco_block_margin}] [expr {$y2 + $eco_block_margin}]] { expr {round($value * $dbu)} }]] [list $x $y]]
   }
-  utl::info FLW 1038 "round [expr {$round + 1}]: [dict size $routing] changed nets to route again, [llength $blocks] obstructions"
+  foreach fault $faults {
+    lassign $fault type layer x y nets box
+    lappend earlier [list $x $y $nets]
+  }
+  utl::info FLW 1038 "round [expr {$round + 1}]: [dict size $routing] nets to route again, [llength $blocks] obstructions"
 }
-utl::info FLW 1034 "[dict size $touched] changed nets routed in $round rounds, the checker clean on them"
+utl::info FLW 1034 "[dict size $touched] changed nets routed in $round rounds ([expr {[dict size $rerouted] - [dict size $touched]}] held nets routed again), the checker clean on them"
 file copy -force $::env(ECO_CHECK_REPORT).antennas.log $::env(REPORTS_DIR)/6_0_eco_antennas.log
 file copy -force $results/6_0_eco_round_$round.odb $results/6_1_fill.odb
 for {set i 0} {$i <= $round} {incr i} {
