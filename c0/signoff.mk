@@ -10,7 +10,7 @@ c0-views:
 	  VIEWS_NETLIST=$(C0_FLOW)/final.v VIEWS_GDS=$(C0_FLOW)/final.gds
 
 # The clock targets read the SPEF of C0's sign-off run.
-C0_CLOCK = env WFQ_CLOCK_GATES=246 WFQ_GATE_FANOUT=36 $(MAKE) --no-print-directory \
+C0_CLOCK = env WFQ_CLOCK_GATES=278 WFQ_GATE_FANOUT=36 $(MAKE) --no-print-directory \
 	BUILD=$(C0_FLOW) CLOCK_DB=$(C0_FINAL) CLOCK_SPEF=$(C0_CLOCK_SPEF)
 
 c0-check-clock:

@@ -683,6 +683,9 @@ clock as B0 builds them.
 
 The wrapper takes the number of flops it drives as the parameter ``FLOPS``
 and picks the cell: ICGx2 up to 16 flops, ICGx4 up to 24 and ICGx5 up to 36.
+A gate whose flops lie apart, beside several tag banks, has ``SPREAD`` set
+and takes at least the ICGx4, which can drive a leaf buffer for each part;
+the clock tree stage gives an ICGx2 one leaf buffer only.
 From the TT tables of the kit's SEQ Liberty, with 20 ps of input slew and
 about 0.3 fF of wire a flop, that gives about 57 ps at the clock pins for
 ICGx2 at 16 flops, 45 ps for ICGx4 at 24 and 55 ps for ICGx5 at 36, against
@@ -771,7 +774,7 @@ flow's synthesis is usually shallower.
    * - bank sequencer
      - ``scrub_flags`` (16)
      - ``reset | scrub_check | frame[1]``, 3
-     - ICGx2
+     - ICGx4 (``SPREAD``: two flags a tag bank)
      - 1 x 16
    * - bank sequencer
      - ``fetch_*`` stage (27)

@@ -92,6 +92,76 @@ foreach line [split $report "\n"] {
 }
 utl::info FLW 984 "$swaps drivers of slew violations swapped to SLVT"
 
+# Hold by threshold swaps: the cell that drives the data pin of an endpoint
+# under 0 hold slack goes one flavor slower (SLVT to LVT, LVT to RVT),
+# which lengthens its delay without wires. A swap is kept only if the
+# endpoint's hold slack rises and the design's worst setup slack stays at
+# least what it was (or 0). Clock cells and cells that repair may not touch
+# are left. C0's routed block of run 44 kept one such miss of 2.0 ps at SS,
+# on the link from a spare scan flop to the next flop of its chain.
+proc slower {master} {
+  set name [$master getName]
+  if {[regexp {_SL$} $name]} {
+    return [twin $master L]
+  } elseif {[regexp {_L$} $name]} {
+    return [twin $master R]
+  }
+  return NULL
+}
+set ::eco_clock_cells [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      dict set ::eco_clock_cells [$inst getName] 1
+    }
+  }
+}
+set hold_swaps 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set setup_floor [expr {min(0.0, [worst_slack -max])}]
+  # names first: a path end does not outlive the next timing update
+  set pins {}
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    lappend pins [get_full_name [$end pin]]
+  }
+  if {![llength $pins]} {
+    break
+  }
+  set progress 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    set slack [get_property $pin slack_min]
+    if {$slack >= 0} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [$inst getMaster]
+      set other [slower $master]
+      if {[dict exists $::eco_clock_cells [$inst getName]] || [$inst isDoNotTouch] || $other eq "NULL"} {
+        continue
+      }
+      if {[footprint $other] ne [footprint $master]} {
+        utl::error FLW 983 "[$other getName] does not match the layout of [$master getName]"
+      }
+      replace_cell [$inst getName] [$other getName]
+      set after [get_property $pin slack_min]
+      if {$after > $slack && [worst_slack -max] >= $setup_floor} {
+        incr hold_swaps
+        incr progress
+        utl::info FLW 988 [format "hold at %s: %.1f to %.1f ps by %s in %s" $name $slack $after \
+          [$inst getName] [$other getName]]
+      } else {
+        replace_cell [$inst getName] [$master getName]
+      }
+    }
+  }
+  if {!$progress} {
+    break
+  }
+}
+utl::info FLW 989 "$hold_swaps drivers of hold misses swapped to a slower flavor"
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

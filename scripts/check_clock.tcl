@@ -204,7 +204,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 result "clock gates" [expr {$gates == $gate_count && ![llength $problems]}] \
-  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$gates gates, ICGx2 or larger, at most $gate_fanout_limit flops each"}]
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$gates gates ($gate_count expected), ICGx2 or larger, at most $gate_fanout_limit flops each"}]
 
 if {$failures} {
   puts "check_clock: $failures items failed"
