@@ -554,8 +554,8 @@ Bank sequencer repair
 
 B1 came from testing at the ports against the specification, B2 from the
 shortest reset that the interface allows, B3 and B4 from reading the checks
-against what the documents claim for them, and B5 and B6 from the first
-layout runs of the repaired RTL.
+against what the documents claim for them, and B5 to B11 from the layout
+runs of the repaired RTL.
 
 .. list-table::
    :header-rows: 1
@@ -643,3 +643,67 @@ layout runs of the repaired RTL.
      - ``make check-layout`` reports the listed miss, and fails on any
        other utilization, with a planted pending file as its failing form.
        Result: see run 44.
+   * - B7
+     - B0's ECO route on run 44's A0 kept one M2 short for four rounds: a
+       held scan net of A0 ran on M2 over the only access point of the
+       spare NOR's output, which A0 left unused. The ECO's net shorted to
+       it, then around the round's obstruction to the next held net, and
+       back (FLW-1032).
+     - serious
+     - Where a round's fault lies within 1 um of an earlier round's on the
+       same changed net, its held neighbours are routed again in the next
+       round and the obstructions over it are dropped. Clock and supply
+       nets are never routed again.
+     - The ECO's own checker and sign-off's routing and drc checks. Result:
+       on run 44's A0 the ECO ended clean after 3 rounds with 3 held nets
+       routed again (run 45); B0's sign-off, see run 46.
+   * - B8
+     - The flow constraints gave the SRAM clock pins an uncertainty of
+       18 ps for hold alone. A pin's uncertainty takes the place of the
+       clock's for both checks, so the flow timed every SRAM input without
+       the clock's 35 ps of setup uncertainty: run 44's routed C0 met setup
+       in the flow's ECO stage (+0.4 ps) and missed it at sign-off
+       (-24.4 ps, stage-2 index to tag bank 7's address). A0's flow
+       constraints have the same line.
+     - serious
+     - The flow constraints of A0 and C0 give the pins 35 ps of setup as
+       well.
+     - Sign-off's setup check on the routed block. Result: the ECO stage
+       on run 44's routed C0 then read -24.4 ps as sign-off did, and its
+       swaps took it to +0.4 ps (run 45); A0's and C0's layouts, see run
+       46.
+   * - B9
+     - The 16 scrub flags, two beside each tag bank and spread over 70 by
+       45 um, sat behind one ICGx2, and the tree stage gives an ICGx2 one
+       leaf buffer: 76.1 ps of clock slew at TT against sign-off's 60
+       (run 44).
+     - minor
+     - The gate wrapper's ``SPREAD`` parameter takes at least the ICGx4 for
+       such a group, which the tree stage gives a leaf buffer for each part
+       of 40 um or less.
+     - Sign-off's clock slew check. Result: two BUFx8 leaf buffers, 33.9 ps
+       at the flags on placement parasitics after the tree (run 45); the
+       routed figure, see run 46.
+   * - B10
+     - Run 44's routed C0 kept a hold miss of 2.0 ps at SS on the link from
+       a spare scan flop to the next flop of its chain, and the routed ECO
+       stage only mended setup.
+     - minor
+     - The ECO stage swaps the driver of a data pin under 0 hold slack one
+       flavor slower, and keeps the swap only if hold rises and the worst
+       setup slack holds.
+     - Sign-off's hold check. Result: on run 44's routed C0 the stage took
+       the link from -2.0 to +11.8 ps with setup kept at +0.4 ps (run 45);
+       C0's layout, see run 46.
+   * - B11
+     - B0 on run 44's A0 missed setup by 20.9 ps at SS through the
+       tie-break into tag bank 0's address (run 45). The repaired bank
+       sequencer's cone behind ``take_half0`` reaches the tag banks'
+       addresses, and the flow's limit on ``key_equal`` (605 ps after the
+       launch edge) was set for a shorter cone: ``key_equal`` came at
+       610 ps, and zero slack asked 589.
+     - serious
+     - The limit on ``key_equal`` is 555 ps, which needs a new A0 layout.
+       A metal-only change cannot win 20.9 ps on two gate levels of x1
+       spares.
+     - B0's sign-off. Result: see run 46.
