@@ -210,7 +210,7 @@ gave, and the runs record (``runs/``) names that run.
      - ``take_half0`` leaves the root through a kept buffer, so every
        winner mux reads it (B5; the floorplan stage rebuilt the select terms
        until then), and the flow's constraints hold ``key_equal`` to
-       640 ps.
+       555 ps (B11).
      - Records 17 and 20. Result: one select net at placement; the single
        gate is equivalent on a grafted block. Not yet routed.
 

@@ -500,7 +500,8 @@ SRAM inputs    600        18.2              9.4          -1.0
 A margin of 15 ps keeps every flop above the worst loss with 2.8 ps to
 spare. The SRAM inputs lose more, so the flow's own constraints give the
 SRAM clock pins 18 ps of hold uncertainty, 10 ps over the clock's, which
-leaves them 6.8 ps. Run 13 repaired to 20 ps and ended at +12.8 ps at
+leaves them 6.8 ps, and the clock's 35 ps of setup uncertainty, since an
+uncertainty set on a pin takes the place of the clock's for both checks. Run 13 repaired to 20 ps and ended at +12.8 ps at
 sign-off. Its report at global route shows a scan input fed from a flop on
 the same leaf at 18.3 ps (32 ps of clock to output against 5.5 ps of hold
 time and 8 ps of uncertainty), so a 20 ps margin sends even such short

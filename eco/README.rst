@@ -95,8 +95,10 @@ from the compares rather than from ``take_half0``. So ``take_half0`` leaves
 cannot see through, and every winner mux reads that one net. The A0
 floorplan stage checks for the buffer and sets the net dont_touch
 (``flow/floorplan.tcl``). The flow's constraints also hold the driver of
-``key_equal`` to 640 ps, so that the two tie gates fit in the 100 ps that
-the root keeps.
+``key_equal`` to 555 ps after the launch edge, so that the two tie gates fit
+in the 100 ps that the root keeps: behind ``take_half0`` the repaired bank
+sequencer's cone reaches the tag banks' addresses, and on run 44's A0, with
+a limit of 605 ps, B0 missed setup there by 20.9 ps (record 45).
 
 The first form of this ECO, on run 13's block, forced all three terms on a
 tie that half 1 takes. It was equivalent but missed setup by 179 ps (record
