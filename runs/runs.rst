@@ -442,6 +442,17 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 9,868.6 cells (A0 sign-off)
      - 70,519 (A0 synthesis)
      - 12.6% (A0)
+   * - 45 B0 route and C0 trials on run 44's databases (``make eco-b0``, ``scripts/signoff.sh b0``, ``flow/eco.tcl``, ``make c0-cts``)
+     - 2b006ff, e9601d0
+     - B0: ECO routed clean in 3 rounds, SIGNOFF FAIL on setup (and the models and record); C0's ECO stage on run 44's route; C0 to its clock tree
+     - -20.9 (B0 sign-off, SS); +0.4 (C0 ECO stage); -17.6 (C0 global placement)
+     - -55.5 (B0)
+     - +4.0 (B0, FF); +5.0 (C0 ECO stage)
+     - 0
+     - 0 (B0 sign-off)
+     - n/a
+     - n/a
+     - n/a
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's
