@@ -61,6 +61,26 @@ set db [ord::get_db]
 # BUFx8 or BUFx12, and a larger buffer does not help where the wire is the
 # load (run 33 of C0: the 32 grant count flops, 11 by 8 um, at 64.2 ps
 # behind a BUFx8 whose output read 32 ps).
+#
+# The cut runs along the group's long side only, so a slice still spans the
+# group's whole extent across it: on run 46's C0 one slice of the check
+# stage's flops spanned 52 by 46 um, and its BUFx16f at one end left the
+# farthest flop (u_bank_seq.check_half, 74 um away) at 73.6 ps at TT. A slice
+# wider than slice_span either way is therefore halved along its own long
+# side until each part lies within it.
+proc split_slice {sinks span_limit} {
+  set xs [lsort -real -index 1 $sinks]
+  set ys [lsort -real -index 2 $sinks]
+  set width [expr {[lindex $xs end 1] - [lindex $xs 0 1]}]
+  set height [expr {[lindex $ys end 2] - [lindex $ys 0 2]}]
+  if {max($width, $height) <= $span_limit || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set sorted [expr {$width >= $height ? $xs : $ys}]
+  set half [expr {[llength $sinks] / 2}]
+  concat [split_slice [lrange $sorted 0 [expr {$half - 1}]] $span_limit] \
+    [split_slice [lrange $sorted $half end] $span_limit]
+}
 set slew_limit 60
 set slice_span 40.0
 set slice_flops 20
@@ -84,9 +104,17 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
   }
   set sinks [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set size [expr {int(ceil(double([llength $sinks]) / $slices))}]
+  set parts {}
   for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+    if {$slices == 1} {
+      lappend parts [lrange $sinks $first [expr {$first + $size - 1}]]
+    } else {
+      lappend parts {*}[split_slice [lrange $sinks $first [expr {$first + $size - 1}]] $slice_span]
+    }
+  }
+  foreach part $parts {
     set pins {}
-    foreach sink [lrange $sinks $first [expr {$first + $size - 1}]] {
+    foreach sink $part {
       lappend pins [lindex $sink 0]
     }
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [pin_centre $pins] \

@@ -649,6 +649,9 @@ the gates are SLVT. The builder builds no tree below a gate. A gate drives
 its flops through one leaf buffer, and a gate whose flops spread over more
 than 40 um gets one buffer for each 40 um slice of them, since a single
 buffer at the centre of a 66 um group read 72.3 ps at TT (run 30). A slice
+that still spans more than 40 um across the cut is halved along its own long
+side until each part lies within 40 um both ways (run 46: one slice of 52 by
+46 um left its farthest flop at 73.6 ps at TT). A slice
 holds at most 20 flops: global route read 30 to 36 flops behind one BUFx8
 or BUFx12 at 45 to 64 ps at TT where placement read under 40, and a larger
 buffer does not help where the wire is the load (record 34). The

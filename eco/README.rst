@@ -123,7 +123,7 @@ net back as normal wiring. A round after the first routes again only the
 changed nets of the faults found, with a routing obstruction over each fault
 found so far (its box and 0.072 um around it, on its layer, removed before
 the database is written). The rounds stop when the checker finds no fault on
-a changed net, or stop the ECO with an error after four rounds. Each round
+a changed net, or stop the ECO with an error after six rounds. Each round
 and each check is a session of its own: within one session the router keeps
 its first view of the block, so the checker found none of the 8 faults there,
 and a second ``detailed_route`` stopped with DRT-0053.

@@ -572,7 +572,10 @@ global_route -end_incremental
 # that output shorted to the scan net, then around the obstruction to the
 # next held net, and back, for four rounds. Clock and supply nets are never
 # routed again. The rounds stop when the check is clean, or with an error
-# after eco_route_rounds rounds. The checked tiles are eco_check_tile um square,
+# after eco_route_rounds rounds: six, since a fault that comes back takes a
+# round to route its held neighbour and one more for the changed net, and
+# on run 46's A0 the third round still had a fault between a changed net and
+# a held neighbour routed again. The checked tiles are eco_check_tile um square,
 # read with a margin of eco_check_margin um; a fault counts when its centre
 # lies in a tile and one of its nets is a changed net, since a fault at the
 # edge of a checked area can be the checker's own.
@@ -581,7 +584,7 @@ global_route -end_incremental
 # eco/b0_check.tcl): within one session the router keeps its first view of
 # the block, so the checker saw the held nets as special wiring and found
 # none of the faults, and a second detailed_route stopped with DRT-0053.
-set eco_route_rounds 4
+set eco_route_rounds 6
 set eco_check_tile 30
 set eco_check_margin 3
 set eco_block_margin 0.072
