@@ -656,7 +656,8 @@ runs of the repaired RTL.
        nets are never routed again.
      - The ECO's own checker and sign-off's routing and drc checks. Result:
        on run 44's A0 the ECO ended clean after 3 rounds with 3 held nets
-       routed again (run 45); B0's sign-off, see run 46.
+       routed again (run 45); run 46 was cut off during B0's fourth
+       round; B0's sign-off, see run 47.
    * - B8
      - The flow constraints gave the SRAM clock pins an uncertainty of
        18 ps for hold alone. A pin's uncertainty takes the place of the
@@ -670,8 +671,8 @@ runs of the repaired RTL.
        well.
      - Sign-off's setup check on the routed block. Result: the ECO stage
        on run 44's routed C0 then read -24.4 ps as sign-off did, and its
-       swaps took it to +0.4 ps (run 45); A0's and C0's layouts, see run
-       46.
+       swaps took it to +0.4 ps (run 45); run 46's A0 and C0 passed
+       sign-off's slack check.
    * - B9
      - The 16 scrub flags, two beside each tag bank and spread over 70 by
        45 um, sat behind one ICGx2, and the tree stage gives an ICGx2 one
@@ -682,8 +683,9 @@ runs of the repaired RTL.
        such a group, which the tree stage gives a leaf buffer for each part
        of 40 um or less.
      - Sign-off's clock slew check. Result: two BUFx8 leaf buffers, 33.9 ps
-       at the flags on placement parasitics after the tree (run 45); the
-       routed figure, see run 46.
+       at the flags on placement parasitics after the tree (run 45); on
+       run 46's routed C0 no scrub flag was over the limit (one other pin
+       was, see B13).
    * - B10
      - Run 44's routed C0 kept a hold miss of 2.0 ps at SS on the link from
        a spare scan flop to the next flop of its chain, and the routed ECO
@@ -694,7 +696,8 @@ runs of the repaired RTL.
        setup slack holds.
      - Sign-off's hold check. Result: on run 44's routed C0 the stage took
        the link from -2.0 to +11.8 ps with setup kept at +0.4 ps (run 45);
-       C0's layout, see run 46.
+       run 46's C0 passed sign-off's hold check after the stage's 31
+       swaps.
    * - B11
      - B0 on run 44's A0 missed setup by 20.9 ps at SS through the
        tie-break into tag bank 0's address (run 45). The repaired bank
@@ -706,4 +709,25 @@ runs of the repaired RTL.
      - The limit on ``key_equal`` is 555 ps, which needs a new A0 layout.
        A metal-only change cannot win 20.9 ps on two gate levels of x1
        spares.
-     - B0's sign-off. Result: see run 46.
+     - B0's sign-off. Result: ``key_equal`` read 555.26 ps after the
+       tree on run 46's A0; B0's sign-off, see run 47.
+   * - B12
+     - Run 46's A0 missed sign-off's slew limit on one placement buffer's
+       net, 54 loads over 34 um driven from one end: 328.2 ps at FF and
+       323.4 at SS against 320. The second slew repair after global route
+       had left it within the limit at a margin of 10%, and the routed wire
+       read more than that above the estimate.
+     - serious
+     - The second slew repair after global route keeps 20% below each
+       limit.
+     - Sign-off's electrical check on A0, B0 and C0. Result: see run 47.
+   * - B13
+     - The tree stage cut a wide group of gated flops along its long side
+       only, so a slice kept the group's whole extent across the cut. On
+       run 46's C0 one slice of the check stage's flops spanned 52 by
+       46 um, and its farthest flop read 73.6 ps of clock slew at TT
+       against 60.
+     - minor
+     - A slice wider than 40 um either way is halved along its own long
+       side until each part lies within 40 um both ways.
+     - Sign-off's clock slew check on C0. Result: see run 47.

@@ -453,6 +453,17 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - n/a
      - n/a
      - n/a
+   * - 46 closure changes (``make signoff``), cut off after 3 h 13 min
+     - fbe177c
+     - A0: GDS, SIGNOFF FAIL on slew (328.2 ps at FF on one net) and the models; C0: GDS, SIGNOFF FAIL on clock slew (73.6 ps at TT, one pin) and the models, slack passed; B0: ECO in its fourth routing round when the machine stopped
+     - +0.8 (A0 ECO stage); +1.4 (C0 ECO stage)
+     - n/a
+     - n/a
+     - 0
+     - 0 (detailed routing, A0 and C0)
+     - n/a
+     - n/a
+     - n/a
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's
