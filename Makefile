@@ -145,15 +145,30 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 # made on a fresh copy of it, on the way to GDS. On run 22's routed block it
 # read sign-off's figures (setup -13.3 ps, 30 pins over the slew limit) and
 # two swaps left setup at +1.5 ps and no pin over the limit (record 22).
+# A stepping may name a script of clock swaps (ECO_CLOCK_SCRIPT), chosen on
+# the routed block like the others and made ahead of them, so that setup and
+# hold are repaired on the tree as it will be; it adds the script to
+# ECO_EXTRA_INPUTS.
 ECO_LOG = $(BUILD)/orfs/logs/asap7/wfq_slice/base/5_4_eco.log
+ECO_CLOCK_SCRIPT ?=
+ECO_EXTRA_INPUTS ?=
 eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.inputs: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.inputs flow/eco.tcl flow/eco_apply.tcl)
+	$(call stamp,$(strip $(BUILD)/route.inputs flow/eco.tcl flow/eco_apply.tcl $(ECO_EXTRA_INPUTS)))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	cp $(BUILD)/route.odb $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/5_4_eco_swaps.tcl $(RESULTS)/5_4_eco.odb
+	@if [ -n "$(ECO_CLOCK_SCRIPT)" ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_CLOCK_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_clock > /dev/null \
+	  && test -f $(RESULTS)/5_4_eco_swaps.tcl \
+	  && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_apply > /dev/null \
+	  && test -s $(RESULTS)/5_4_eco.odb \
+	  && mv $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && rm $(RESULTS)/5_4_eco_swaps.tcl \
+	  || { echo "clock swaps failed, see $(basename $(ECO_LOG))_clock.log"; exit 1; }; \
+	  grep -h "FLW-106[04]" $(basename $(ECO_LOG))_clock.log; \
+	fi
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
 	@test -f $(RESULTS)/5_4_eco_swaps.tcl || { echo "ECO stage failed, see $(ECO_LOG)"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply > /dev/null
