@@ -18,11 +18,13 @@ check-dropin:
 # The check must pass A0 against itself, and fail on copies of A0 with
 # gnt_valid one M4 track higher, with every insertion figure at TT 15 ps
 # later, with an M7 obstruction over a reserved track, and with gnt_valid's
-# clock-to-output rise at TT 11 ps later, each on that item alone.
+# clock-to-output rise at TT 11 ps later, each on that item alone. The
+# expected lines name the differences, not A0's own figures, which change
+# with each layout.
 DROPIN_CASES = moved-pin:'^FAIL LEF pins: 1 problem: gnt_valid has M4 (0.000 73.968 0.240 73.992) where the reference has M4 (0.000 73.920' \
-	late-insertion:'^FAIL TT insertion: early 190.3 ps against 175.3 (+15.0), late 279.9 ps against 264.9 (+15.0), limit 10 ps' \
+	late-insertion:'^FAIL TT insertion: early [0-9.]* ps against [0-9.]* (+15.0), late [0-9.]* ps against [0-9.]* (+15.0), limit 10 ps' \
 	m7-obstruction:'^FAIL LEF M7 reservation: the candidate covers 1 reserved track more than the reference, the first at 100.816 um' \
-	shifted-arc:'^FAIL TT port arcs: 688 arcs judged at the reference index points, limit 10 ps, 1 beyond it; the worst gnt_valid from clk rising_edge cell_rise, 397.3 ps against 386.3 (+11.0) at 2.88 fF load$$'
+	shifted-arc:'^FAIL TT port arcs: 688 arcs judged at the reference index points, limit 10 ps, 1 beyond it; the worst gnt_valid from clk rising_edge cell_rise, [0-9.]* ps against [0-9.]* (+11.0) at [0-9.]* fF load$$'
 
 test-check-dropin:
 	@mkdir -p $(DROPIN)
