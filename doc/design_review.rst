@@ -657,7 +657,9 @@ runs of the repaired RTL.
      - The ECO's own checker and sign-off's routing and drc checks. Result:
        on run 44's A0 the ECO ended clean after 3 rounds with 3 held nets
        routed again (run 45); run 46 was cut off during B0's fourth
-       round; B0's sign-off, see run 47.
+       round; on run 47's A0 the route took five of its now six rounds,
+       with 6 held nets routed again, and B0 gave SIGNOFF PASS with the
+       release bars (record 47).
    * - B8
      - The flow constraints gave the SRAM clock pins an uncertainty of
        18 ps for hold alone. A pin's uncertainty takes the place of the
@@ -710,7 +712,8 @@ runs of the repaired RTL.
        A metal-only change cannot win 20.9 ps on two gate levels of x1
        spares.
      - B0's sign-off. Result: ``key_equal`` read 555.26 ps after the
-       tree on run 46's A0; B0's sign-off, see run 47.
+       tree on run 46's A0; run 47's B0 met setup at +3.3 ps at SS, A0's
+       own worst path.
    * - B12
      - Run 46's A0 missed sign-off's slew limit on one placement buffer's
        net, 54 loads over 34 um driven from one end: 328.2 ps at FF and
@@ -720,7 +723,9 @@ runs of the repaired RTL.
      - serious
      - The second slew repair after global route keeps 20% below each
        limit.
-     - Sign-off's electrical check on A0, B0 and C0. Result: see run 47.
+     - Sign-off's electrical check on A0, B0 and C0. Result: the repair
+       split 31 nets in A0 and 33 in C0; the worst slew was 304 ps in A0
+       and B0 (run 47) and 311 ps in C0 (run 48).
    * - B13
      - The tree stage cut a wide group of gated flops along its long side
        only, so a slice kept the group's whole extent across the cut. On
@@ -730,4 +735,27 @@ runs of the repaired RTL.
      - minor
      - A slice wider than 40 um either way is halved along its own long
        side until each part lies within 40 um both ways.
-     - Sign-off's clock slew check on C0. Result: see run 47.
+     - Sign-off's clock slew check on C0. Result: passed on run 47's C0;
+       52.4 ps at TT at most on run 48's.
+   * - B14
+     - Run 47's routed C0 missed the 100 ps skew target: the scrub flags
+       came 121.5 ps after the earliest flop at SS, behind an RVT ICGx4
+       whose two leaf buffers stood 55 um apart, and the check entries up
+       to 102.1 ps behind their ICGx5.
+     - serious
+     - C0's routed ECO stage swaps to SLVT the gate and leaf buffers of
+       each flop more than 95 ps after the earliest, before its setup and
+       hold swaps (``c0/eco_clock.tcl``).
+     - ``make c0-check-clock`` on sign-off's SPEF. Result: six swaps,
+       84.9 ps, and C0's sign-off passed with setup +0.7 ps (run 48).
+   * - B15
+     - Run 47's A0 drives its ``clk`` pin through a buffer 27.4 um in,
+       placed by the clock net repair, where earlier layouts had it about
+       12 um in: the pin reads 3.862 fF at SS against 2.463 in run 44's
+       views, and C0's port buffer, kept 12.2 um in, no longer matches it.
+     - minor
+     - None in this layout: placing A0's first buffer needs a new A0. The
+       drop-in miss stands in signoff/pending, and the integration notes
+       give the pin's figures.
+     - ``make check-dropin DROPIN_REVISION=c0``. Result: 2.421 against
+       3.862 fF (run 48).

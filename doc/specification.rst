@@ -667,11 +667,24 @@ SRAM more than 20 um from that gate gets two: a BUFx4 or BUFx6f beside the
 gate, which keeps the wire off the gate-level net, and a BUFx8 or BUFx12
 beside the pin, which drives the 25 fF pin alone. One buffer beside the
 gate left up to 94.4 ps at the pin at TT (record 32). The
-``clk`` port drives a BUFx6f where A0's does, about 12 um in, and kept from
-repair, so that the pin's load is A0's. A BUFx4 below it trims the
+``clk`` port drives a BUFx6f about 12 um in, kept from repair, where A0's
+first buffer stood up to run 44, so that the pin's load was A0's. Run 47's
+A0 has its first buffer 27.4 um in, placed by the clock net repair, and its
+pin reads 3.862 fF at SS against C0's 2.421 (a listed drop-in miss). A BUFx4 below it trims the
 insertion. The scan chains are stitched by location alone before the tree,
 because A0's stitching by gate group left 116 links over 50 um among C0's
 many small gates, one of which loaded a leaf flop in the loop.
+
+The gates and leaf buffers are RVT and LVT, and a gate that drives leaf
+buffers far apart adds its own delay to theirs: on run 47's routed C0 the
+scrub flags, behind an ICGx4 whose two leaf buffers stood 55 um apart,
+came 121.5 ps after the earliest flop at SS, against the 100 ps skew
+target. The routed ECO stage of C0 therefore first swaps to SLVT the gate
+and leaf buffers of each flop that arrives more than 95 ps after the
+earliest (``c0/eco_clock.tcl``), on its own extraction; a swap keeps pins
+and outline, so it needs no new wires. On run 47's routed C0 it swapped six
+cells, the gates of the scrub flags and the check entries and their four
+leaf buffers, and sign-off's SPEF then gave 84.9 ps of skew (run 48).
 
 Clock gating
 ~~~~~~~~~~~~

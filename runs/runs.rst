@@ -464,6 +464,28 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - n/a
      - n/a
      - n/a
+   * - 47 closure changes (``make signoff``, fresh clone)
+     - e4bb4ad
+     - A0 and B0: GDS, SIGNOFF FAIL on the committed models (and B0's record) alone, then SIGNOFF PASS with --record and with --release (999afc6); B0's ECO routed clean in 5 rounds; C0: GDS, SIGNOFF FAIL on the models, record and a stale pending row, clock skew 121.5 ps (``c0-check-clock``); 3 h 48 min
+     - +3.3 (A0 and B0 sign-off, SS)
+     - 0
+     - +7.2 (A0 and B0, FF)
+     - 0
+     - 0
+     - 9,888.7 cells (A0 sign-off)
+     - 70,519 (A0 synthesis)
+     - 12.5% (A0)
+   * - 48 C0's clock swaps (``make c0-final``, ``scripts/signoff.sh c0`` in run 47's build)
+     - 84eab0c, 999afc6
+     - C0: six SLVT swaps in the routed ECO stage, skew 84.9 ps; SIGNOFF PASS with --release
+     - +0.7 (C0 sign-off, SS)
+     - 0
+     - +3.5 (C0, FF)
+     - 0
+     - 0
+     - 9,252.0 cells (C0 sign-off)
+     - 66,486 (C0 synthesis)
+     - 13.6% (C0)
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's
