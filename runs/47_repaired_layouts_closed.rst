@@ -1,5 +1,5 @@
 Record 47: the repaired RTL laid out again, with C0's clock swaps (run 48)
-=========================================================================
+==========================================================================
 
 Run 47 is ``make signoff THREADS=8`` from a fresh clone of e4bb4ad, with an
 empty HOME: 3 h 48 min, A0 to GDS in 1 h 41 min beside C0's stages to
