@@ -342,11 +342,11 @@ reads in slot 1 of every second frame, and while it rewrites a bank's words
 it reads and writes again in slots 1 and 2 of the frame after, so that bank
 keeps five free slots in two frames. The same flows then get about
 118 M grants/s for the 3,000 cycles of each pass through the bank
-(121.7 measured) and 138.3 M grants/s over 36,000 cycles that hold two
+(121.7 measured) and about 138 M grants/s over 36,000 cycles that hold two
 passes. With single-packet flows each grant also brings an event, five slots
-a grant, and one bank gives 94.4 M grants/s, above the 74.4 M frames/s of
-line rate. The testbench's ``one_bank`` run and ``make rate-bench`` measure
-these rates (run 43).
+a grant, and one bank gives about 92 to 94 M grants/s, above the 74.4 M
+frames/s of line rate. The testbench's ``one_bank`` run and
+``make rate-bench`` measure these rates (run 43).
 
 Every command takes part in the selections that start 128 cycles or more
 after it was accepted. The bound holds while its bank queue keeps up, which

@@ -29,9 +29,9 @@ south edge.
 
 Main carries a repair of the bank sequencer: each tag bank now has two
 read-modify-write contexts and a two-entry update queue, so that
-single-packet flows that all sit in one bank get 94.4 M grants/s instead of
-70.9, below line rate (design review B1). All three revisions are laid out
-again from it. A0 and B0 come from one clean `make signoff` (run 47); C0
+single-packet flows that all sit in one bank get about 92 to 94 M grants/s
+instead of 70.9, below line rate (design review B1). All three revisions
+are laid out again from it. A0 and B0 come from one clean `make signoff` (run 47); C0
 from the same run with its routed ECO stage redone by make after the clock
 swaps of 84eab0c (run 48). With their views and `runs/signoff.csv`
 committed, C0 gives SIGNOFF PASS with the release bars at 999afc6, and A0
