@@ -21,26 +21,27 @@ and from ``make views`` run on them.
 
 Main carries a repair of the bank sequencer (design review B1), which
 changes the RTL of every revision. All three are laid out again from it:
-A0 and B0 in run 47, a clean ``make signoff``, signed off in their
-``--record`` runs, and C0 in run 48, signed off with the release bars, which redid C0's routed ECO
-stage in run 47's build (record 47). ``views/a0/``, ``views/b0/`` and
-``views/c0/`` hold those layouts' timing models; no abstract changed.
-Figures below are release 1.2's unless they name run 44, 47 or 48; the
-drop-in figures of the repaired layouts are in the next paragraphs.
+A0 and B0 in run 47 and C0 in run 48 (record 47). Run 49, a clean
+``make signoff`` of 618e6bf, repeated those layouts and gave SIGNOFF PASS
+with the release bars at every level (record 49). ``views/a0/``,
+``views/b0/`` and ``views/c0/`` hold those layouts' timing models; no
+abstract changed. Figures below are release 1.2's unless they name run 44,
+47, 48 or 49; the drop-in figures of the repaired layouts are in the next
+paragraphs.
 
-On the repaired layouts the drop-in check compares B0 and C0 with run 47's
-A0. B0's abstract, pins, straps, ``clk`` capacitance and insertion equal
-A0's, and its port arcs move more than 10 ps on 46, 30 and 28 of 688 arcs
-at SS, TT and FF, all on the dequeue interface (``deq_data[12]`` setup
+On the repaired layouts the drop-in check compares B0 and C0 with A0 (runs
+47 and 49). B0's abstract, pins, straps, ``clk`` capacitance and insertion
+equal A0's, and its port arcs move more than 10 ps on 46, 30 and 28 of 688
+arcs at SS, TT and FF, all on the dequeue interface (``deq_data[12]`` setup
 +112.4 ps at SS). C0's abstract, pins, straps and M7 reservation equal
-A0's. Its ``clk`` pin reads 2.421 fF at SS against A0's 3.862: run 47's A0
-drives the pin through a buffer 27.4 um in, which the clock net repair
-placed, while C0's BUFx6f stands 12.2 um in, where A0's stood up to run
-44. Its insertion is 11.5 ps earlier (early) and 29.4 ps later (late) than
-A0's at SS, and its port arcs move more than 10 ps on 594, 536 and 403 of
-688 arcs (``deq_data[12]`` setup +125.2 ps at SS). A top level that takes
-B0 or C0 in A0's place times its paths to them again with their own views,
-and balances its tree again against C0's insertion.
+A0's. Its ``clk`` pin reads 2.421 fF at SS against A0's 3.862: A0 drives
+the pin through a buffer 27.4 um in, which the clock net repair placed,
+while C0's BUFx6f stands 12.2 um in, where A0's stood up to run 44. Its
+insertion is 11.5 ps earlier (early) and 29.4 ps later (late) than A0's at
+SS, and its port arcs move more than 10 ps on 594, 536 and 403 of 688 arcs
+(``deq_data[12]`` setup +125.2 ps at SS). A top level that takes B0 or C0
+in A0's place times its paths to them again with their own views, and
+balances its tree again against C0's insertion.
 
 Hand-off views
 --------------

@@ -466,7 +466,7 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - n/a
    * - 47 closure changes (``make signoff``, fresh clone)
      - e4bb4ad
-     - A0 and B0: GDS, SIGNOFF FAIL on the committed models (and B0's record) alone, then SIGNOFF PASS with --record and with --release (999afc6); B0's ECO routed clean in 5 rounds; C0: GDS, SIGNOFF FAIL on the models, record and a stale pending row, clock skew 121.5 ps (``c0-check-clock``); 3 h 48 min
+     - A0 and B0: GDS, SIGNOFF FAIL on the committed models (and B0's record) alone, then SIGNOFF PASS with --record (their --release runs at 999afc6 did not end); B0's ECO routed clean in 5 rounds; C0: GDS, SIGNOFF FAIL on the models, record and a stale pending row, clock skew 121.5 ps (``c0-check-clock``); 3 h 48 min
      - +3.3 (A0 and B0 sign-off, SS)
      - 0
      - +7.2 (A0 and B0, FF)
@@ -486,6 +486,17 @@ parasitics are estimated from placement. Hold is the worst hold slack in
      - 9,252.0 cells (C0 sign-off)
      - 66,486 (C0 synthesis)
      - 13.6% (C0)
+   * - 49 clean release run (``make signoff``, fresh clone)
+     - 618e6bf
+     - A0, B0 and C0: GDS equal to runs 47 and 48 but for the stream date, SIGNOFF PASS with --release at every level; own checks pass but for the listed drop-in misses of B0 and C0; 3 h 52 min
+     - +3.3 (A0 and B0), +0.7 (C0), SS
+     - 0
+     - +7.2 (A0 and B0), +3.5 (C0), FF
+     - 0
+     - 0
+     - 9,888.7 (A0), 9,252.0 (C0) cells
+     - 70,519 (A0), 66,486 (C0) synthesis
+     - 12.5% (A0), 13.6% (C0)
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run signoff/wfq_slice.toml --record`` (run 24's
