@@ -153,8 +153,9 @@ matches nothing, and runs `signoff lock`, the command's lock, design,
 bench, mutant and coverage checks for A0 and C0, C0's gate checks, the
 layout and constraint checks with their failing forms (among them shift
 constraints that hold `scan_en` at the port) and `signoff run --early` on
-each placed block. At 5c7279c it passed 15 of 15 steps in 10 min 19 s from
-a fresh clone with an empty HOME.
+each placed block. At ac0b1d2 it passed 15 of 15 steps in 15 min 34 s from
+a fresh clone with an empty HOME, beside three sign-off runs (10 min 19 s
+alone at 5c7279c).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, B0's ECO
 included, and runs the sign-off command with the release bars and the own
