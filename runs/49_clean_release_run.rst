@@ -76,6 +76,18 @@ C0
   and late +29.4 ps at SS, port arcs beyond 10 ps on 594 of 688 at SS
   (``deq_data[12]`` setup +125.2 ps).
 
+Release bars at ac0b1d2
+-----------------------
+
+ac0b1d2 adds record 49 and document changes to 618e6bf and no file that a
+build step reads. In a clone of it whose ``build/`` links to run 49's,
+``signoff run`` with ``--release`` and its own ``--out`` gave SIGNOFF PASS
+at A0 (29 checks), B0 (30) and C0 (29). Three such runs side by side,
+beside CI, ran out of the machine's 48 GB and the kernel stopped them.
+Three again without CI: A0's ended, B0's and C0's were stopped, and then
+ran one after the other. Run 49's lists, which start their sign-off runs
+at different times, did not run out.
+
 Still open
 ----------
 
